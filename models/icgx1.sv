@@ -1,5 +1,5 @@
 // ============================================================================
-// asap7_cells.sv    Simulation models of kit cells used in the RTL
+// icgx1.sv    Simulation model of the clock-gate cell
 // ============================================================================
 
 module ICGx1_ASAP7_75t_L (
