@@ -1,0 +1,162 @@
+=========================
+Oatmeal-STB design review
+=========================
+
+.. sectnum::
+   :suffix: .
+
+Scope
+=====
+
+The plan of the block was reviewed against the Oatmeal-STB requirements before
+design work. Each finding below is a concrete case worked through the plan by
+hand, with the fix that the specification now carries. Findings R1 to R11 come
+from the first reading. S1 to S6 come from a second reading of the fixed plan,
+and none of them rests on a simulation or a run.
+
+The last column names the testbench run, protocol model or flow run that covers
+each case. Testbench runs are given as ``test=NAME``, the protocol models are
+``model/stb_messages.m`` and ``model/stb_pipeline.m``, and flow runs are
+recorded in ``runs/``. The table names the coverage only, and results are kept
+with the runs.
+
+Findings
+========
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A granted store leaves the forwarding search when its head pointer
+       moves, while it waits for the L1. A load of the same thread then reads
+       stale cache bytes.
+     - High
+     - Separate grant and release pointers. Forwarding searches from release to
+       tail, and refill is counted from release.
+     - ``test=backpressure``, ``model/stb_pipeline.m``
+   * - R2
+     - A commit in the cycle of the other thread's last grant records a store
+       that has already gone. Both heads then read as younger, and the drain
+       stalls or leaves age order.
+     - High
+     - The age record is taken after the same cycle's grant, with the same
+       bypass into the prefetch registers. If neither head reads as older,
+       thread 0 is granted and the testbench reports it.
+     - ``test=order``, ``model/stb_pipeline.m``
+   * - R3
+     - With one combining entry free, two back-to-back heads to new lines both
+       pass a test made a cycle early, and the second store is lost. Two stores
+       to one new line open two lines.
+     - High
+     - The drainable test sees the same cycle's grant. A match with the line
+       being granted counts as open unless that grant closes it, and a new line
+       needs two free entries while a grant allocates.
+     - ``test=close``
+   * - R4
+     - A store granted in its line's last cycle before timeout, or the store
+       that fills a line on beat 0, is not yet written when write-out reads the
+       line.
+     - High
+     - A grant reserves at once and wins over a timeout. Each line counts
+       stores in the drain path and starts write-out only at count zero.
+     - ``test=close``, ``model/stb_pipeline.m``
+   * - R5
+     - A core reset in mid-line clears the headers and the write pointer while
+       beats are still being sent. A pointer jump flips two Gray bits.
+     - High
+     - One domain's reset leaves the pointers, synchronizers and headers alone.
+       They are cleared only by both resets together.
+     - ``test=reset_core``, ``test=reset_l2``, ``test=reset_both``,
+       ``model/stb_messages.m``
+   * - R6
+     - A load presented just after reset has no ready to refuse it. A commit in
+       the cycle the pin falls is accepted into logic being reset.
+     - Medium
+     - ``load{p}_ready`` is added. The synchronizers assert with the pin and
+       clear the ready flops asynchronously.
+     - ``test=reset_pin``, ``test=reset_core``, ``test=reset_l2``
+   * - R7
+     - The outline was sized at 66% of a 67,000-cell estimate. At the required
+       85,000 cells, or with a 10% netlist swing, it reaches 72 to 79% and
+       cannot grow.
+     - High
+     - The floorplan is drawn for 85,000 cells (195 x 122 um). The outline is
+       fixed from the largest placed area over trial layouts and a reordered
+       synthesis input.
+     - ``runs/`` records of synthesis and placement, utilization at RTL freeze
+   * - R8
+     - An ICGx1 driving an entry's 66 flops gives about 276 ps of clock slew
+       against 60 ps, and gated branches can land 84 ps apart.
+     - Medium
+     - Large gated nets get their own subtree, or a gate drives at most about
+       14 flops. Gated-branch skew is budgeted in the 45 ps port window.
+     - Sign-off ``clocks``
+   * - R9
+     - An edge register ahead of the replicated address registers makes
+       forwarding take six cycles, with no spare.
+     - Medium
+     - The pins feed the eight replicas directly, giving five edges.
+     - ``test=forward`` (asserts 5), ``test=workload``
+   * - R10
+     - The macro Liberty charges every clock edge, so ungated macro clocks put
+       about 128 mW of SRAM power into the IR analysis instead of 32 mW.
+     - Medium
+     - Each macro clock is gated by its enable, and the grid is sized for
+       workload activity plus 2 mW per macro.
+     - Sign-off ``power`` and ``ir``
+   * - R11
+     - The port table assumed 60 ps of clock-to-output, so each output's slack
+       was about 50 ps too high.
+     - Medium
+     - Recomputed with 110 ps and the 45 ps port-register window.
+     - ``runs/`` placement records (placed timing at SS)
+   * - S1
+     - A registered ``l1_ready`` reaches the output register one cycle late, so
+       a valid/ready L1 port cannot carry one store per cycle.
+     - High
+     - Early permission. ``l1_ready`` in cycle *n* permits a store in cycle *n*
+       + 2, backed by a two-entry skid buffer.
+     - ``test=workload``, ``test=backpressure``
+   * - S2
+     - A line written every cycle never reaches count zero, so it keeps taking
+       stores and never leaves.
+     - High
+     - A line becomes closing at once on fill or timeout and takes no further
+       store.
+     - ``test=close``, ``model/stb_pipeline.m``
+   * - S3
+     - Briefly overlapping resets can clear one crossing pointer but not the
+       other, so the L2 link sends stale lines.
+     - High
+     - Joint-clear handshake decided in the core domain only, which clears both
+       pointers or neither.
+     - ``test=reset_both``, ``model/stb_messages.m``
+   * - S4
+     - An asynchronously asserted reset that reaches D-pin logic near a clock
+       edge can tear a Gray pointer that the reset must keep.
+     - High
+     - Synchronous resets and pointer gating come from a copy of the reset
+       passed through two more flops.
+     - ``test=reset_core``, ``test=reset_l2``, sign-off ``clocks``
+   * - S5
+     - The refusal count restarts when the combining buffer fills, so a thread
+       can be refused in 16 slots while its head is drainable.
+     - Medium
+     - The count rises only on grants that refuse a drainable head, holds while
+       the head is not drainable and clears when the thread is granted.
+     - ``test=order``, ``test=backpressure``
+   * - S6
+     - The fixed outline leaves no room for the cell growth of the late kit
+       update.
+     - High
+     - The outline is sized from the largest placed area after the kit update
+       and its repair are applied to the trial layouts.
+     - Rule for RTL freeze (not built yet), ``runs/`` records

@@ -1,0 +1,14 @@
+===========
+Oatmeal-STB
+===========
+
+Oatmeal-STB is the store buffer and drain arbiter of one core of a 96-core
+total-store-order server processor, built on ASAP7 at 1.11 GHz. Its documents
+are listed below.
+
+* `Oatmeal-STB specification <specification.html>`_ covers the design, its
+  pipelines, floorplan, clocking, power, resets and sizing.
+* `Oatmeal-STB interface <interface.html>`_ specifies every port and register
+  and the outcome of requests that meet.
+* `Oatmeal-STB design review <design_review.html>`_ lists the review findings,
+  their fixes and the tests that cover them.

@@ -1,0 +1,434 @@
+=====================
+Oatmeal-STB interface
+=====================
+
+.. sectnum::
+   :suffix: .
+
+Conventions
+===========
+
+Cycle *n* of a clock lies between its rising edges E(*n*) and E(*n* + 1). A pin
+value in cycle *n* is sampled at E(*n* + 1). A handshake in cycle *n* means
+that valid and ready are both high in cycle *n*.
+
+A commit, load or L1 address is a 16-byte chunk address, and bits [3:0] of the
+commit and load addresses are ignored. Mask bit *b* selects byte *b* of the
+chunk, which is data bits [8\ *b* + 7 : 8\ *b*]. Lane 0 is bytes 0 to 7 and
+lane 1 bytes 8 to 15. A 64-byte line holds chunks 0 to 3, selected by address
+bits [5:4].
+
+The block has two parameters.
+
+===================  =======  =========================================
+Parameter            Default  Meaning
+===================  =======  =========================================
+``SQ_DEPTH``         64       Store queue entries per thread (32 or 64)
+``L2_LINE_CREDITS``  4        L2 line credits held after an L2 reset
+===================  =======  =========================================
+
+Ports
+=====
+
+Every input goes straight into a flip-flop and every output comes straight from
+one. The external driver is BUFx2_ASAP7_75t_R and the external load is 5 fF.
+Budgets are external delays in ``func``. In ``scan_shift`` all ports have 3.0
+ns of the 10 ns period.
+
+Clocks, resets and scan
+-----------------------
+
+The clock, reset and scan ports are listed below.
+
+=================  ===  ======  ========  ==========  ===============================
+Port               Dir  Width   Clock     Budget      Function
+=================  ===  ======  ========  ==========  ===============================
+``clk_core``       in   1                             Core clock, 900 ps
+``rst_core_n``     in   1       async     360 ps in   Core reset, active low
+``clk_l2``         in   1                             L2 clock, 1250 ps, asynchronous
+``rst_l2_n``       in   1       async     360 ps in   L2 reset, active low
+``scan_en``        in   1       static    360 ps in   Scan enable, low in ``func``
+``scan_core_in``   in   [15:0]  clk_core  360 ps in   Core chain inputs
+``scan_core_out``  out  [15:0]  clk_core  405 ps out  Core chain outputs
+``scan_l2_in``     in   1       clk_l2    360 ps in   L2 chain input
+``scan_l2_out``    out  1       clk_l2    405 ps out  L2 chain output
+=================  ===  ======  ========  ==========  ===============================
+
+The reset pins assert asynchronously, and their budget applies to the release.
+The scan outputs are low until the chains are stitched.
+
+Commit, per thread
+------------------
+
+The commit ports of thread *t* (0 or 1) are listed below.
+
+====================  ===  =======  ========  ==========  =======================
+Port                  Dir  Width    Clock     Budget      Function
+====================  ===  =======  ========  ==========  =======================
+``commit{t}_valid``   in   1        clk_core  360 ps in   Store or packet offered
+``commit{t}_ready``   out  1        clk_core  360 ps out  Block can accept
+``commit{t}_config``  in   1        clk_core  360 ps in   Configuration packet
+``commit{t}_addr``    in   [45:0]   clk_core  360 ps in   Chunk address
+``commit{t}_mask``    in   [15:0]   clk_core  360 ps in   Byte mask
+``commit{t}_data``    in   [127:0]  clk_core  360 ps in   Store data
+====================  ===  =======  ========  ==========  =======================
+
+Load request and forward response, per port
+-------------------------------------------
+
+The ports of load port *p* (0 or 1) are listed below.
+
+==================  ===  =======  ========  ==========  =====================
+Port                Dir  Width    Clock     Budget      Function
+==================  ===  =======  ========  ==========  =====================
+``load{p}_valid``   in   1        clk_core  360 ps in   Load offered
+``load{p}_ready``   out  1        clk_core  360 ps out  Block can accept
+``load{p}_thread``  in   1        clk_core  360 ps in   Thread of the load
+``load{p}_addr``    in   [45:0]   clk_core  360 ps in   Chunk address
+``load{p}_mask``    in   [15:0]   clk_core  360 ps in   Requested bytes
+``fwd{p}_valid``    out  1        clk_core  405 ps out  Response
+``fwd{p}_data``     out  [127:0]  clk_core  405 ps out  Forwarded bytes
+``fwd{p}_hit``      out  [15:0]   clk_core  405 ps out  Byte forwarded
+``fwd{p}_replay``   out  [1:0]    clk_core  405 ps out  Lane must be replayed
+==================  ===  =======  ========  ==========  =====================
+
+L1 write ports
+--------------
+
+The L1 write ports are listed below.
+
+=============  ===  =======  ========  ==========  ============================
+Port           Dir  Width    Clock     Budget      Function
+=============  ===  =======  ========  ==========  ============================
+``l1_valid``   out  1        clk_core  450 ps out  Store transfer
+``l1_ready``   in   1        clk_core  450 ps in   Permission, two cycles ahead
+``l1_thread``  out  1        clk_core  450 ps out  Thread of the store
+``l1_addr``    out  [45:4]   clk_core  450 ps out  Chunk address
+``l1_mask``    out  [15:0]   clk_core  450 ps out  Byte mask
+``l1_data``    out  [127:0]  clk_core  450 ps out  Store data
+=============  ===  =======  ========  ==========  ============================
+
+L2 link ports
+-------------
+
+The L2 link ports are listed below.
+
+=============  ===  =======  ======  ==========  ===========================
+Port           Dir  Width    Clock   Budget      Function
+=============  ===  =======  ======  ==========  ===========================
+``l2_valid``   out  1        clk_l2  690 ps out  Beat
+``l2_last``    out  1        clk_l2  690 ps out  Fourth beat of a line
+``l2_addr``    out  [45:6]   clk_l2  690 ps out  Line address
+``l2_mask``    out  [15:0]   clk_l2  690 ps out  Byte-valid bits of the beat
+``l2_data``    out  [127:0]  clk_l2  690 ps out  Beat data
+``l2_credit``  in   1        clk_l2  690 ps in   One line credit returned
+=============  ===  =======  ======  ==========  ===========================
+
+Registers
+=========
+
+The registers below can be seen at the ports. They are written only by
+configuration packets (section `Configuration packets`_) and by reset.
+
+===========  ========  =====  =======================================
+Register     Range     Reset  Use
+===========  ========  =====  =======================================
+W0 (weight)  1 to 4    4      Refusals of thread 0 before it must win
+W1 (weight)  1 to 4    4      Refusals of thread 1 before it must win
+T (timeout)  0 to 255  64     Line timeout in cycles, 0 disables
+Credits      0 to 4    4      L2 lines that may be started
+===========  ========  =====  =======================================
+
+The credit count starts at ``L2_LINE_CREDITS`` after an L2 reset and never
+exceeds it.
+
+Commit
+======
+
+A commit transfer takes place in a cycle in which ``commit{t}_valid`` and
+``commit{t}_ready`` are both high. With ``commit{t}_config`` low it is a store,
+which is committed at the edge that ends the handshake cycle. Stores of one
+thread are ordered by handshake cycle. Between threads the earlier handshake is
+older, and in one cycle thread 0 is older.
+
+``commit{t}_ready`` is low while the core domain is in reset and whenever the
+thread's queue cannot promise a free entry for a store accepted in that cycle.
+It may be low with one entry still free, and the testbench must not depend on
+its exact timing beyond two rules. It is high in the first cycle after reset,
+and a single thread that commits every cycle keeps one commit per cycle while
+the drain keeps up. In the sustained workload of the testbench the drain moves
+at least 990 stores per 1000 cycles (``FIGURE drain_per_kcycle``), and the
+worst forwarding latency (``FIGURE fwd_latency_cycles``) is 5, against a bound
+of 6.
+
+A store with an all-zero mask is legal. It takes an entry, leaves on the L1
+port with mask 0 and writes no combining bytes.
+
+The cycle table below shows thread 0 offering store A in cycle 1 and store B in
+cycles 2 and 3, with the queue briefly unable to promise an entry.
+
+=================  ===  ===  ===  ===
+Cycle              1    2    3    4
+=================  ===  ===  ===  ===
+``commit0_valid``  1    1    1    0
+``commit0_ready``  1    0    1    1
+Transfer           A         B
+=================  ===  ===  ===  ===
+
+Configuration packets
+=====================
+
+A commit handshake with ``commit{t}_config`` high is a configuration packet. It
+takes no queue entry. The fields below are written when their mask bit is set,
+and all other bits are ignored.
+
+=====================  ================  =================
+Mask bit               Register written  Value
+=====================  ================  =================
+``commit{t}_mask[0]``  W\ *t*            ``data[1:0]`` + 1
+``commit{t}_mask[1]``  T (shared)        ``data[15:8]``
+=====================  ================  =================
+
+A packet accepted in cycle *n* governs the decisions from cycle *n* + 2 on. A
+decision in cycle *n* + 1 may use the old or the new value. When both threads
+write T in one cycle, the value of thread 1 is kept.
+
+A line allocated at E(*x*) has age 0 in cycle *x*, and its age rises by one
+each cycle. The line times out in the first cycle in which its age is at least
+T, read in that cycle, so a lowered T applies to open lines at once.
+
+Load and forward
+================
+
+A load transfer takes place in a cycle *m* in which ``load{p}_valid`` and
+``load{p}_ready`` are both high. ``load{p}_ready`` is low in reset and high
+otherwise, because the pipeline never stalls. The response is given in cycle
+*m* + 5 with ``fwd{p}_valid`` high, once for each accepted load. Responses on a
+port keep the order of its loads, and the two ports are independent.
+
+The load sees exactly the stores of thread ``load{p}_thread`` whose commit
+handshake was in a cycle before *m* and whose L1 transfer is in a cycle after
+*m*. A store transferred to the L1 in cycle *m* or earlier is not seen, because
+the L1 holds it from the cycle after its transfer. The response is formed per
+lane from the requested bytes R (the load's mask in that lane) as follows:
+
+1. The covering entries are the seen stores whose chunk address [45:4] equals
+   the load's and whose mask overlaps R.
+2. With no covering entry, the lane's hit bits and replay bit are 0, and all
+   bytes come from the cache.
+3. Otherwise E is the youngest covering entry. The replay bit of the lane is 1
+   when a requested byte is missing from E's mask but present in the mask of
+   another seen store of the chunk. The lane's hit bits are then 0.
+4. Otherwise each hit bit is R[*b*] and E.mask[*b*], and each byte with hit bit
+   1 carries E's byte.
+
+Data bytes with hit bit 0 are don't-care, and ``fwd{p}_data``, ``_hit`` and
+``_replay`` are don't-care while ``fwd{p}_valid`` is low. ``fwd{p}_valid`` is
+never unknown after reset.
+
+The cycle table below shows a store of thread 0 committed in cycle 2 and
+transferred to the L1 in cycle 9, with loads of thread 0 to its bytes.
+
+==============  ====  ========
+Load cycle *m*  Sees  Response
+==============  ====  ========
+2               no    cycle 7
+3               yes   cycle 8
+8               yes   cycle 13
+9               no    cycle 14
+==============  ====  ========
+
+L1 write
+========
+
+The L1 port uses early permission. ``l1_ready`` high in cycle *n* permits the
+block to present one store in cycle *n* + 2. The block raises ``l1_valid`` in
+cycle *k* only if ``l1_ready`` was high in cycle *k* - 2, and a cycle with
+``l1_valid`` high is a transfer that the L1 must take. A permission that is not
+used lapses, and the L1 must not depend on cycles with ``l1_valid`` low. With
+``l1_ready`` held high the block can present one store per cycle. The cycle
+table below shows the rule.
+
+====================  ===  ===  ===  ===  ===  ===
+Cycle                 1    2    3    4    5    6
+====================  ===  ===  ===  ===  ===  ===
+``l1_ready``          1    0    1    1    0    0
+``l1_valid`` allowed            yes  no   yes  yes
+====================  ===  ===  ===  ===  ===  ===
+
+Whether cycles 1 and 2 are allowed depends on ``l1_ready`` before cycle 1.
+``l1_thread``, ``l1_addr``, ``l1_mask`` and ``l1_data`` carry the store in the
+transfer cycle. The stores of one thread leave in commit order. Between threads
+the order is the grant order, which is age order except where the refusal bound
+makes the younger head win. The transfer cycle is the store's release, which
+ends its visibility to loads.
+
+L2 link
+=======
+
+A line leaves in four beats on four consecutive ``clk_l2`` cycles. ``l2_valid``
+is high on all four and ``l2_last`` on the fourth. ``l2_addr`` holds the line
+address [45:6] on all four beats. Beat *i* carries chunk *i* of the line, with
+``l2_data`` as bytes 16\ *i* to 16\ *i* + 15 and ``l2_mask`` as their
+byte-valid bits. A line with no valid byte is sent with mask 0.
+
+A line is started only while a credit is held. Each ``clk_l2`` cycle with
+``l2_credit`` high returns one credit, and the L2 must never return more
+credits than lines received. Lines can follow back to back, with beat 0 of the
+next line in the cycle after ``l2_last``, and a gap between lines is allowed.
+The cycle table below shows two lines back to back.
+
+============  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Cycle         1    2    3    4    5    6    7    8    9
+============  ===  ===  ===  ===  ===  ===  ===  ===  ===
+``l2_valid``  1    1    1    1    1    1    1    1    0
+``l2_last``   0    0    0    1    0    0    0    1    0
+Beat          A0   A1   A2   A3   B0   B1   B2   B3
+============  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Lines leave in the order in which they closed, and a line always leaves after
+any earlier line of the same address.
+
+Reset behaviour at the ports
+============================
+
+Each reset pin asserts asynchronously and is active low. The minimum length of
+either reset, alone or with the other, is 16 cycles of ``clk_l2`` (20 ns), as
+derived in the Oatmeal-STB specification, section Resets. If the pin of a
+domain falls in cycle *n* of its clock and rises in cycle *r*, the ports behave
+as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Port
+     - Behaviour
+   * - ``commit{t}_ready``, ``load{p}_ready``
+     - Low from the fall of ``rst_core_n`` (asynchronous clear), so no transfer
+       takes place in cycle *n*. High again from cycle *r* + 5, or *r* + 6 when
+       the rise falls within the synchronizer's resolution window, or later
+       while a joint clear holds the core in reset.
+   * - ``fwd{p}_valid``, ``l1_valid``
+     - May be high in cycles *n* to *n* + 2 (to *n* + 3 when the fall is within
+       the resolution window) with complete, correct transfers. Low from then
+       until the reset ends.
+   * - ``l1_ready``
+     - The permission rule holds through the reset. ``l1_valid`` in cycle *k*
+       still needs ``l1_ready`` in cycle *k* - 2.
+   * - ``l2_valid``, ``l2_last``
+     - May continue a line in cycles *n* to *n* + 2 of ``clk_l2`` (to *n* + 3
+       as above), then low until the L2 reset ends. The interrupted line is
+       sent again whole after the reset.
+   * - ``l2_credit``
+     - Ignored in each cycle in which the L2 link is in reset. The credit count
+       restarts at ``L2_LINE_CREDITS``.
+   * - Data outputs
+     - Don't-care while their valid is low.
+
+A core reset alone discards the stores not yet transferred to the L1, the loads
+without a response, the combining lines and a line whose write-out had not
+finished. Lines already published in the FIFO are still sent. An L2 reset alone
+keeps all core-side stores and lines. A joint reset also empties the FIFO, so
+its unsent lines are discarded. The first cycle after a reset ends is the first
+cycle in which the ready outputs are high, and a transfer in it is accepted
+normally.
+
+Requests that meet on one address or resource
+=============================================
+
+The outcome of the requests that can meet on one address or resource is listed
+below. Where the order is free, the testbench must accept either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Commit and load of one thread to one chunk, both in cycle *m*
+     - The load does not see the store. A load in cycle *m* + 1 sees it.
+   * - Load of one thread and commit of the other to one chunk
+     - Never seen, because a load sees only the stores of its thread.
+   * - Load in the grant cycle of the entry it matches
+     - Seen. A grant does not end visibility.
+   * - Load one cycle before the release (L1 transfer) cycle *k*
+     - Seen, and forwarded from the entry's data.
+   * - Load in the release cycle *k*
+     - Not seen. The bytes come from the cache.
+   * - Load one cycle after the release cycle
+     - Not seen.
+   * - Commit into an entry released in cycle *k*
+     - The entry is not written again before E(*k* + 5), so a load that saw the
+       old store gets the old store's data.
+   * - Both load ports on one address in one cycle
+     - Each is answered on its port in cycle *m* + 5 by the same rules, and the
+       two responses agree when thread and mask agree.
+   * - Both threads commit in one cycle
+     - Both are accepted if both readies are high. The store of thread 0 is
+       older.
+   * - Both threads configure in one cycle
+     - Each weight is written for the thread that sends it. When both write T,
+       the value of thread 1 is kept.
+   * - Configuration packet and a store of the other thread in one cycle
+     - Independent. The store is committed and the packet applies from cycle
+       *n* + 2.
+   * - Both heads drainable in one cycle
+     - The older head is granted, unless the other thread's refusal count has
+       reached its weight. No thread is refused in more than W cycles in which
+       its head is drainable.
+   * - Store granted to line X in X's timeout cycle
+     - Merged into X. X closes after the grant and leaves with the store's
+       bytes.
+   * - Store that fills line X
+     - Merged into X, which closes at once and takes no further store.
+   * - Store to line X in the cycle after X closed (filled or timed out)
+     - Allocates a new line of the same address, which leaves after X.
+   * - Stores to one address in every cycle
+     - The line still closes when full or timed out, and later stores open a
+       new line.
+   * - Two consecutive heads to one new line
+     - The second merges into the line that the first allocated.
+   * - Write-out and drain on one line
+     - Never at once. Write-out reads a line only after it has closed and all
+       stores granted to it have been written, so the L2 line holds all bytes
+       drained into it.
+   * - Combining buffer full (no free line)
+     - A head that needs a new line is not drainable, and a head that merges
+       into an open line still drains. The drain waits until a line closes and
+       leaves. With T = 0 and 16 open lines that never fill, no line closes and
+       such a head waits without bound.
+   * - Crossing FIFO full (16 lines unread)
+     - Write-out waits, closed lines stay in the buffer, and the drain then
+       behaves as with a full combining buffer.
+   * - Credits exhausted
+     - No line is started and ``l2_valid`` stays low. The FIFO fills, then the
+       combining buffer.
+   * - ``l2_credit`` in the cycle a line is started
+     - Both count, so the credit count is unchanged.
+   * - ``l1_ready`` low for a long time
+     - ``l1_valid`` stays low from two cycles after ``l1_ready`` falls. At most
+       two granted stores wait in the skid buffer, grants stop, and
+       ``commit{t}_ready`` falls when the queues fill. Loads still see all
+       stores that has not been transferred, including those waiting.
+   * - Core reset alone
+     - As in section `Reset behaviour at the ports`_. The L2 link goes on
+       sending the published lines.
+   * - L2 reset alone
+     - ``l2_valid`` falls, the credits restart and the line in flight is sent
+       again from beat 0. The core side keeps running, and write-out waits once
+       the FIFO is full.
+   * - Both resets together, each at least the minimum length
+     - Both FIFO pointers are cleared and the FIFO is empty after the reset.
+       Each domain leaves reset only after the clear handshake ends.
+   * - Both resets overlapping briefly
+     - Both FIFO pointers are cleared, or neither. Neither pointer is ever
+       cleared alone.
+   * - First cycle after each reset ends
+     - The ready outputs are high, and a commit or load in that cycle is
+       accepted normally. A load then sees no store from before the reset.
+   * - Commit or load in the cycle the reset pin falls
+     - Not transferred, because the ready output is low at the sampling edge.
+   * - Load accepted within five cycles before a core reset
+     - Answered only if its response cycle comes before ``fwd{p}_valid`` is
+       forced low. An answer that is given is correct.

@@ -1,0 +1,708 @@
+=========================
+Oatmeal-STB specification
+=========================
+
+.. sectnum::
+   :suffix: .
+
+Overview
+========
+
+Oatmeal-STB is the store buffer and drain arbiter of one core of a 96-core
+total-store-order server processor. One instance is placed in each core tile.
+It holds the committed stores of two hardware threads, forwards their bytes to
+two load ports and drains each thread's stores in order to an L1 write port.
+Drained stores are merged into 16 write-combining lines of 64 bytes, which
+cross to the L2 clock and leave on a credit link.
+
+The block is one flat level on ASAP7. The main figures are listed below.
+
+======================  ===========================================
+Figure                  Value
+======================  ===========================================
+Core clock              1.11 GHz (900 ps)
+L2 clock                800 MHz (1250 ps), asynchronous
+Placed cells            about 85,000
+SRAM macros             16 ``fakeregfile_64x64``
+Store queue             ``SQ_DEPTH`` entries per thread, planned 64
+Commit rate             one store per thread per cycle
+Drain rate              one store per cycle for both threads
+Forwarding latency      5 cycles (bound 6)
+Combining lines         16 of 64 bytes
+Crossing FIFO           16 lines of 4 beats
+L2 credits after reset  ``L2_LINE_CREDITS`` (default 4)
+======================  ===========================================
+
+The RTL is not frozen yet. It freezes after the first full layout, and the
+outline is fixed at the same time (section `Floorplan`_). The ports, their
+handshakes and the outcome of requests that meet on one address or resource are
+specified in the Oatmeal-STB interface, and cycles and edges are counted as in
+its section Conventions.
+
+Clocks and modes
+================
+
+The two clocks are asynchronous to each other, and paths between them exist
+only at the crossings of section `Crossing and credits`_.
+
+========  =======  =====  ==========  =========  ===================
+Clock     Period   Scan   Setup unc.  Hold unc.  Contents
+========  =======  =====  ==========  =========  ===================
+clk_core  900 ps   10 ns  27 ps       8 ps       all but the L2 link
+clk_l2    1250 ps  10 ns  38 ps       8 ps       L2 link, FIFO read
+========  =======  =====  ==========  =========  ===================
+
+The modes are ``func`` and ``scan_shift``. In ``scan_shift`` both clocks run at
+100 MHz and ``scan_en`` is high. Setup is checked at SS (0.63 V, 100 C) and
+hold at SS and FF, with 5% on-chip variation. The macros have a Liberty view of
+the typical corner only, which is used with a 10% derate, and figures that
+depend on it are marked as estimates.
+
+Ports
+=====
+
+Every port is registered at the block edge. No logic sits between a pin and its
+first or last flip-flop, except the asynchronous clear of the ready flops
+(section `Resets`_). The port groups are placed on the edges below, and the
+full port list is in the Oatmeal-STB interface, section Ports.
+
+====================  =====  ====  ======  ========
+Group                 Edge   Pins  Layers  Clock
+====================  =====  ====  ======  ========
+commit0\_, commit1\_  North  386   M5, M7  clk_core
+load0\_, load1\_      North  130   M5, M7  clk_core
+fwd0\_, fwd1\_        North  294   M5, M7  clk_core
+l1\_                  West   189   M4, M6  clk_core
+l2\_                  South  187   M5, M7  clk_l2
+clk_core, rst_core_n  North  2     M5, M7
+clk_l2, rst_l2_n      South  2     M5, M7
+scan\_                East   35    M4, M6  both
+====================  =====  ====  ======  ========
+
+The 812 north pins average 0.24 um apart over the 195 um edge, which is 0.48 um
+on each of the two layers. The L1 pins use the lower half of the west edge (61
+um, 0.32 um apart) and the L2 pins the east half of the south edge (97 um, 0.52
+um apart).
+
+Units
+=====
+
+The block contains the units below. Each is one module in a file of the same
+name. SRAMs, clock gates and synchronizers sit behind wrappers.
+
+.. list-table:: 
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Instances
+     - Function
+   * - Commit port
+     - ``u_commit0``, ``u_commit1``
+     - Registers the commit pins, drives ``commit{t}_ready`` and decodes
+       configuration packets.
+   * - Store queue
+     - ``u_queue0``, ``u_queue1``
+     - Holds one thread's circular partition. Address, mask, order record and
+       state are flops, written through one clock gate per entry. Keeps the
+       tail, grant, release and free pointers, the prefetch registers of the
+       next heads and the two drain macros.
+   * - Forwarding port
+     - ``u_forward0``, ``u_forward1``
+     - Compares a load against all 128 entries, picks the youngest covering
+       entry per lane, reads its data from the port's four macros and returns
+       data, hit bits and replay.
+   * - Drain arbiter
+     - ``u_arbiter``
+     - Grants one drainable head per cycle and keeps the refusal counts.
+   * - Drain path
+     - ``u_drain``
+     - Reads the granted store's data, drives the L1 port through a two-entry
+       skid buffer and writes the combining macros.
+   * - Write-combining buffer
+     - ``u_combine``
+     - Holds 16 line tags, byte-valid masks, in-flight counts and ages in
+       flops, with the line data in two macros. Keeps the closing order.
+   * - Write-out
+     - ``u_write_out``
+     - Reads a closing line's four beats into a FIFO slot, writes its header
+       and publishes it.
+   * - Crossing FIFO
+     - ``u_fifo``
+     - Holds 16 slots in two macros, with slot headers in flops and Gray write
+       and read pointers.
+   * - L2 link
+     - ``u_l2_link``
+     - Keeps the credit count and sends each line in four beats on ``clk_l2``.
+   * - Reset control
+     - ``u_core_reset``, ``u_l2_reset``, ``u_reset_control``
+     - Synchronizes each reset pin and runs the joint clear of the FIFO
+       pointers.
+
+Pipelines
+=========
+
+Forwarding
+----------
+
+A load accepted in cycle *m* is answered in cycle *m* + 5 through the five
+registers below, one cycle inside the bound of six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Edge
+     - Time
+     - Register loaded
+   * - 1
+     - E(*m* + 1)
+     - Request, taken straight from the pins into eight replicated port
+       registers, each placed beside a group of 16 entries.
+   * - 2
+     - E(*m* + 2)
+     - Lane hits: 42-bit address compare against all 128 entries, byte overlap
+       per lane and thread select, plus the per-byte vector of bytes covered by
+       any seen entry.
+   * - 3
+     - E(*m* + 3)
+     - Picked entry per lane (the youngest hit, searched circularly from the
+       tail) and its mask. The register is placed beside the forwarding macros.
+   * - 4
+     - E(*m* + 4)
+     - Address latch of the forwarding macro of that thread, port and lane. The
+       data is out 218 ps later.
+   * - 5
+     - E(*m* + 5)
+     - Response. Bytes of the picked entry are forwarded, other bytes are left
+       to the cache, and a lane is replayed when a requested byte missing from
+       the picked entry is covered by another seen entry.
+
+The compare of edge 2 uses the entry state of cycle *m* + 1. A store whose
+handshake is in cycle *n* is written into its entry at E(*n* + 2), and an entry
+is released at E(*k* + 1) for an L1 transfer in cycle *k*, so the load sees the
+stores with *n* < *m* < *k*. The latest load that sees a released entry reads
+its macro row at E(*k* + 3). The entry is therefore not written again before
+E(*k* + 5), which also keeps a read and a write of one macro row off the same
+edge.
+
+Drain
+-----
+
+The arbiter decides in cycle *g*, and the granted store passes the three
+registers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Edge
+     - Time
+     - Register loaded
+   * - 1
+     - E(*g* + 1)
+     - Grant. The head pointer advances, the granted index and read request are
+       registered, and the combining line is reserved and its in-flight count
+       raised.
+   * - 2
+     - E(*g* + 2)
+     - Address latch of the thread's two drain macros. The data is out 218 ps
+       later.
+   * - 3
+     - E(*g* + 3)
+     - L1 output register, or the skid buffer when no permission is held. The
+       combining macros are written with the byte mask at the same edge and the
+       line's count falls.
+
+The L1 port uses early permission. ``l1_ready`` high in cycle *n* is sampled
+into a flop and allows one store on the pins in cycle *n* + 2, which the L1
+must take. The block can therefore present one store per cycle while
+``l1_ready`` stays high, with no path from ``l1_ready`` to ``l1_valid`` inside
+one cycle. A grant in cycle *g* knows the permissions up to cycle *g* - 1 only.
+Up to two granted stores can therefore lack a permission. The two-entry skid
+buffer holds them, and the arbiter treats the L1 path as able to take a store
+only when the granted stores not yet transferred would all fit in the skid
+buffer if no further permission came. A store's L1 transfer cycle is its
+release.
+
+Write-out
+---------
+
+Write-out starts on the oldest closing line whose in-flight count is zero, when
+the FIFO has a free slot. It registers the line at E(*a* + 1) and writes the
+slot header (line address and byte mask) at the next edge. It reads one
+combining row per edge from E(*a* + 2) to E(*a* + 5) and writes each beat into
+the FIFO slot two edges after its read. The Gray write pointer advances at the
+edge after the fourth beat is written, and the L2 side cannot see a slot before
+its data and header. A new line can start every five core cycles (4.5 ns). The
+link needs 5.0 ns per line and sets the line rate.
+
+L2 sender
+---------
+
+The sender starts a line in cycle *s* when the synchronized write pointer shows
+an unsent slot and a credit is held. The credit is taken at E(*s* + 1). The
+four beats are read from the FIFO macros at E(*s* + 2) to E(*s* + 5) and
+registered on the pins one edge later, so ``l2_valid`` is high in cycles *s* +
+3 to *s* + 6 with ``l2_last`` in the last. The next line can start in the cycle
+of the fourth read, which sends lines back to back. The Gray read pointer
+advances at E(*s* + 7), after the fourth beat has left. An ``l2_credit`` cycle
+is sampled into a flop and counted one edge later.
+
+Ordering between threads
+========================
+
+Each thread drains in program order. Between threads the older head drains
+first, and age is kept by a record in each entry. At commit the entry stores
+the index of the other thread's youngest ungranted store and a flag that such a
+store exists. The flag clears when the other thread is granted that index. A
+head whose flag is clear is the older head.
+
+The record is taken from the other queue as it stands after the grant of the
+same cycle. A store granted in the commit cycle is therefore not recorded, and
+the same bypass feeds the prefetch registers. When both threads commit in one
+cycle, the store of thread 0 is older. If neither head reads as older, which
+must never happen, thread 0 is granted and the testbench reports an error.
+
+Drain arbitration
+=================
+
+One head is granted per cycle among the drainable heads. A head is drainable
+when all of the following hold:
+
+* the head is valid,
+* the L1 path can take a store (section `Drain`_),
+* the combining buffer has an open line of the head's 64-byte address, or a
+  free entry.
+
+The grant loop holds the head pointers, the arbitration and the pointer
+increment in one cycle. To keep it short, the next entry's order flag, line
+address and validity sit in prefetch registers, and drainability is worked out
+in the cycle before the head can be granted. That test must see the grant being
+made in the same cycle. A next head whose line equals the line being granted
+counts as having an open line, unless that grant fills the line or the line
+times out in that cycle. While the grant allocates a new entry, a next head to
+another new line needs two free entries.
+
+The older head wins, unless the other thread's refusal count has reached its
+drain weight W (1 to 4, reset value 4), in which case the other thread wins.
+The refusal count follows three rules:
+
+* it rises by one for each grant to the other thread in a cycle in which this
+  thread's head was drainable,
+* it holds while this thread's head is not drainable,
+* it clears when this thread is granted.
+
+A thread is therefore refused in at most W cycles in which its head was
+drainable, and it is granted in the next such cycle. With W at most 4, no
+thread waits more than four drain slots while its head is drainable. The two
+counts never reach their weights together, because the grant that raises one
+count clears the other.
+
+Write combining
+===============
+
+The buffer has 16 entries (lines) of 64 bytes. A granted store merges into the
+open line of its address, or else allocates a free entry. The grant reserves
+the line or entry at the grant edge. Each line counts its granted stores whose
+data is not yet written into the combining macros.
+
+A line enters the closing state at once when all 64 bytes are valid, counting
+the masks of reserved stores, or when T cycles have passed since its allocation
+(T is the combine timeout, and T = 0 disables it). A grant to the line in its
+timeout cycle is merged, and the line is closing from the next cycle. A closing
+line takes no further store, so a later store to that address allocates a new
+entry. A line that is written every cycle therefore still closes. A closing
+line keeps its place in the closing order, in which lines that close in one
+cycle are ordered by entry index, and starts write-out only when its count is
+zero.
+
+Lines leave in the order in which they closed. A line thus always leaves after
+any earlier line of the same address. A line is freed when write-out has read
+its four beats. Store order is kept at the L1 port, which is the point of
+visibility, and the L2 receives combined lines only.
+
+Crossing and credits
+====================
+
+Closed lines cross from ``clk_core`` to ``clk_l2`` through a FIFO of 16 slots.
+The slot data sits in two macros (bits 63:0 and 127:64, row = {slot, beat}),
+written on ``clk_core`` and read on ``clk_l2``. The slot headers are flops
+written on ``clk_core`` and read on ``clk_l2``. The 5-bit Gray pointers cross
+through two-flop synchronizers, and the FIFO is full when 16 slots are unread.
+The crossings of the block are listed below.
+
+==========================  ==========  =======
+Signal                      Direction   Stages
+==========================  ==========  =======
+Write pointer (Gray)        core to L2  2 flops
+Read pointer (Gray)         L2 to core  2 flops
+Slot headers and FIFO data  core to L2  none
+L2 reset state              L2 to core  2 flops
+Clear request               core to L2  2 flops
+Clear acknowledge           L2 to core  2 flops
+==========================  ==========  =======
+
+The headers and the FIFO data need no synchronizer, because a slot is published
+only after both are written and is never written again until the read pointer
+has passed it. Paths between the domains are held to one core period (900 ps)
+of delay. A sampled Gray pointer is then always its old or its new value.
+
+Credits stay in the ``clk_l2`` domain. The sender holds ``L2_LINE_CREDITS``
+after its reset, takes one to start a line and gets one back for each cycle
+with ``l2_credit`` high.
+
+Configuration packets
+=====================
+
+A commit handshake with ``commit{t}_config`` high is a configuration packet. It
+takes no queue entry, and its fields are decoded as below.
+
+=====================  ==========================  =================  =====
+Mask bit               Field written               Value              Reset
+=====================  ==========================  =================  =====
+``commit{t}_mask[0]``  Drain weight W of thread t  ``data[1:0]`` + 1  4
+``commit{t}_mask[1]``  Combine timeout T (shared)  ``data[15:8]``     64
+=====================  ==========================  =================  =====
+
+Other bits are ignored. A packet accepted in cycle *n* governs the decisions
+from cycle *n* + 2 on, and a decision in cycle *n* + 1 may use either value.
+When both threads write T in one cycle, the value of thread 1 is kept.
+
+Memories
+========
+
+All 16 macros are ``fakeregfile_64x64`` (64 words of 64 bits, one read and one
+write port, bit write mask, separate clocks, 8.36 x 28 um, pins on the left
+edge on M4). Each sits in the wrapper ``oatmeal_stb_sram``, which gates each
+macro clock with its enable. The kit's Verilog model has the wrong ports, so
+the project writes a model with the right ports. The groups are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 28 20 20
+
+   * - Group (instances)
+     - Count
+     - Row and write
+     - Read
+     - Clocks
+   * - Forwarding copies (``u_forward{p}/u_ram_thread{t}_lane{l}``)
+     - 8
+     - Entry index, written at commit
+     - Forwarding edge 4
+     - ``clk_core``
+   * - Drain copies (``u_queue{t}/u_drain_ram_lane{l}``)
+     - 4
+     - Entry index, written at commit
+     - Drain edge 2
+     - ``clk_core``
+   * - Combining data (``u_combine/u_ram_lane{l}``)
+     - 2
+     - {entry, chunk}, drain write with byte mask
+     - Write-out
+     - ``clk_core``
+   * - Crossing FIFO (``u_fifo/u_ram_low``, ``u_fifo/u_ram_high``)
+     - 2
+     - {slot, beat}, written by write-out
+     - L2 sender
+     - write ``clk_core``, read ``clk_l2``
+
+A read and a write of one row are never issued at the same edge. Lane 0 holds
+bytes 0 to 7 of a chunk and lane 1 bytes 8 to 15.
+
+Floorplan
+=========
+
+The core area is derived from the cell count, the macros and the target
+utilization of 66% in a 1.6:1 rectangle, as below.
+
+=========================================  ============
+Quantity                                   Value
+=========================================  ============
+Standard cells, 85,000 at 0.14 um2         11,900 um2
+Macros, 16 x 8.36 x 28 um                  3,745 um2
+Core area at 66%, 15,645 / 0.66            23,705 um2
+Height, sqrt(23,705 / 1.6)                 121.7 um
+Width, 1.6 x height                        194.8 um
+Core chosen                                195 x 122 um
+Utilization of the chosen core             65.8%
+Cell density in the area the macros leave  59%
+=========================================  ============
+
+The outline is fixed at RTL freeze and never grows. It is sized from the
+largest placed area (cells after scan insertion, clock trees and repair, plus
+taps) seen over the trial layouts and over a synthesis of a neutrally reordered
+input, because mapped area can move by double-digit percent under such changes
+(Oatmeal-STB requirements, section Context). The late kit update and its repair
+are applied to the trial layouts before that area is taken, so that the cell
+growth of the update is inside the outline. Every later netlist then lands at
+66% or below.
+
+The macros stand in two rows of four pairs, flush with the north and south core
+edges. In a pair the left macro is mirrored (MY) and the right one is not (R0).
+Both pin edges then face a shared channel of at least 14 um. A pair is
+therefore 30.7 um wide, or 32.7 um with its 1 um halos, and a row of four pairs
+takes 131 um of the 195 um width. Each row is 29 um deep with its halo, which
+leaves a middle band 64 um high. A pair's 284 data, mask, address and enable
+inputs at about five hold buffers each need 1,420 buffers (about 124 um2 at
+0.087 um2 a buffer), 31% of the 392 um2 channel, and the rest holds the tap
+rows.
+
+The rows and bands are arranged along the data flow:
+
+* North row: the eight forwarding copies, port 0 pairs (thread 0, thread 1) in
+  the west half and port 1 pairs in the east half. The forward output registers
+  sit at the channel mouths below the ``fwd{p}_`` pins.
+* South row, west to east: the drain pairs of thread 0 and thread 1, the
+  combining pair and the FIFO pair, which lies next to the L2 pins.
+* Middle band: the entry flops and comparators, thread 0 west and thread 1
+  east, with the commit registers along the north side. The arbiter, drain path
+  and combining tags sit between the entry array and the south row, so the
+  grant loop stays short.
+* Corners: the L1 port logic at the south-west and the L2 link at the
+  south-east.
+
+Pins are placed by script from the port groups. Along the north edge, load0 and
+fwd0 are west, commit is in the middle and load1 and fwd1 are east. Soft
+blockages keep logic out of the channel mouths until pin access is routed.
+
+Clock trees, clock gating and scan
+==================================
+
+``clk_core`` enters at the middle of the north edge, and its tree grows from a
+trunk placed at the centre of the entry array. The macro clock pins are taken
+off the automatic macro tree and hung on the register tree, with a small
+planned early arrival that covers the macros' 50 ps input hold. ``clk_l2``
+enters on the south edge next to the FIFO pair and has a separate small tree.
+Trunk wires use a rule of double width and double spacing on M5 and M6.
+
+Clock gates (ICG cells with the test enable on ``scan_en``) serve each entry,
+combining line and FIFO header slot, the valid of each pipeline stage and each
+macro clock pin. The clock-pin slew limit is 60 ps at TT, which an ICGx1 meets
+up to about 7 fF. A flop clock pin with its share of wire is about 0.48 fF (an
+entry's 66 flops load 31.5 fF). A gate therefore drives at most about 14 flops
+directly, and a larger gated net gets a buffered subtree from the tree builder.
+The skew between gated branches is budgeted in the 45 ps window of the port
+registers (section `Port budgets`_).
+
+Scan is mux-D with SDFHx1 flops, swapped in after the floorplan and stitched by
+location after the first global placement. There are 16 chains on ``clk_core``
+and one on ``clk_l2``. No chain crosses a domain, no chain ends on a
+synchronizer's first stage, and the reset synchronizers stay off the chains.
+With about 15,000 flops the core chains hold about 940 flops each, a load of
+9.4 us at 100 MHz. The L2 domain holds a few hundred flops in its single,
+shorter chain. Both figures are estimates before synthesis.
+
+Power grid and IR drop
+======================
+
+The grid has rails on M1 and M2, straps on M5 and M6 with an M5 grid over each
+macro's M4 supply stripes, and the main mesh on M7, M8 and M9. The block power
+pins are on M9. Signals use M1 to M7 only.
+
+Static IR drop is limited to 3% of the supply on each rail. Drops of stacked
+levels add, and the limit is shared between the levels of a hierarchy. This
+block is a single level with nothing beneath it and is given the whole 3%. The
+analysis takes the Liberty power of each macro at the workload's activity and
+adds 2 mW per macro (32 mW in total). The macro clock gates keep the Liberty
+power to real accesses, since the Liberty view charges each edge of an ungated
+macro clock.
+
+Port budgets
+============
+
+The time left for wire and buffering at each port is derived below. An input
+leaves the period less the external delay, the uncertainty and about 36 ps of
+setup and derate. An output leaves the period less the external delay, the
+uncertainty and 110 ps of SDFHx1 clock-to-output at SS with the 5% derate. A
+port register may be placed up to 45 ps (5% of the core period) from the mean
+clock arrival of its domain, and that window comes off the same time.
+
+==================  ======  =====  ====  ====  ============
+Port                Period  Delay  Unc.  Left  Left - 45 ps
+==================  ======  =====  ====  ====  ============
+commit, load in     900     360    27    477   432
+commit, load ready  900     360    27    403   358
+fwd out             900     405    27    358   313
+l1 out              900     450    27    313   268
+l1_ready in         900     450    27    387   342
+l2 out              1250    690    38    412   367
+l2_credit in        1250    690    38    486   441
+other in (func)     900     360    27    477   432
+other out (func)    900     405    27    358   313
+==================  ======  =====  ====  ====  ============
+
+All figures are in ps. The Oatmeal-STB requirements (section Targets) give no
+budget for the ready outputs or ``l1_ready``, and each takes its interface's
+figure. In ``scan_shift`` all ports have 3.0 ns of the 10 ns period. The
+external driver is BUFx2_ASAP7_75t_R and the external load is 5 fF.
+
+Resets
+======
+
+Synchronizers
+-------------
+
+Each domain has a reset synchronizer. Two set/reset flops (the kit's
+DFFASRHQNx1, kept off the scan chains) give ``reset_async``, which asserts with
+the pin and releases at the second clock edge after the pin rises.
+``reset_async`` clears the domain's ready flops asynchronously, so no port
+accepts a transfer once the pin has fallen. Two further plain flops give
+``reset_sync``, a copy that asserts and releases on the clock. It drives all
+synchronous resets and all pointer gating, because an asynchronous edge that
+reached D-pin logic could tear a Gray pointer that the reset must keep. Because
+ASAP7 scan flops have no asynchronous reset, all other flops are reset
+synchronously.
+
+Each reset alone
+----------------
+
+A core reset clears the queues, the forwarding pipeline (loads still in flight
+when the internal reset asserts get no response), the drain path, the L1
+output, the combining buffer, write-out and the configuration. It leaves the
+FIFO write pointer, the pointer synchronizers and the slot headers alone. Lines
+already published in the FIFO are still sent, and a line whose write-out had
+not finished is dropped.
+
+An L2 reset clears the L2 link. The credits restart at ``L2_LINE_CREDITS``, and
+the line in flight is sent again from its first beat, because the read pointer
+advances only after the fourth beat. The core domain keeps its state.
+
+Both together
+-------------
+
+The FIFO pointers are cleared only when both domains are in reset, and then
+both are cleared. The decision is made in the core domain alone, so a brief
+overlap clears both pointers or neither. The handshake runs as follows:
+
+1. The core domain, while in reset, sees the L2 reset state through a two-flop
+   synchronizer and raises a clear request. While the request is high the core
+   stays in reset and, from the next cycle, holds its write pointer at 0.
+2. The L2 side sees the request through two flops, holds itself in reset and
+   sets its read pointer to 0. One cycle later it raises an acknowledge.
+3. The core sees the acknowledge through two flops and drops the request.
+4. The L2 side sees the request low and drops the acknowledge.
+
+The request and acknowledge flops have no reset. From a random start state they
+settle into one complete clear of both pointers. Each domain stays in reset
+until its part of the clear is done.
+
+Minimum length
+--------------
+
+The terms that a reset must cover are listed below, counted from the pin's
+fall. A two-flop stage delivers a level within three destination cycles (one to
+the first sampling edge, one more if that sample resolves to the old value, one
+for the second flop), and a synchronous reset clears its flops one edge after
+it asserts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Term
+     - Count
+     - Time
+   * - Synchronizer, core
+     - 3 cycles to ``reset_sync``, 1 edge to clear
+     - 4 x 0.9 = 3.6 ns
+   * - Synchronizer, L2
+     - 3 cycles to ``reset_sync``, 1 edge to clear
+     - 4 x 1.25 = 5.0 ns
+   * - Forwarding pipeline
+     - 4 core cycles, then 5 stages
+     - 9 x 0.9 = 8.1 ns
+   * - Drain path and L1 permission
+     - 4 core cycles, then 3 stages and 2 permission cycles
+     - 9 x 0.9 = 8.1 ns
+   * - Line in flight
+     - 4 L2 cycles, then 4 beats
+     - 8 x 1.25 = 10.0 ns
+   * - L2 credit input
+     - 4 L2 cycles, then 1 input flop
+     - 5 x 1.25 = 6.25 ns
+   * - Joint clear, until both domains are held by it
+     - L2 reset copy (3 L2), into core (3 core), request (1 core), into L2 (3
+       L2)
+     - 7.5 + 3.6 = 11.1 ns
+
+The longest term is the joint clear at 11.1 ns. The minimum length of either
+reset, alone or together, is therefore set at 16 cycles of ``clk_l2`` (20 ns,
+about 22 core cycles), which covers it with 8.9 ns to spare. Once the L2 side
+has seen the request, both domains are held by the clear itself and the pins
+may rise. The rest of the handshake (two cycles to the acknowledge, three core
+cycles to see it, one to drop the request, three L2 cycles to see that and one
+to drop the acknowledge) ends within 22.2 ns of the fall, and the domains leave
+reset only after it. The figures assume the functional clocks. With a clock at
+the scan rate, the minimum is 16 cycles of the slower clock.
+
+Release
+-------
+
+After the pin rises, ``reset_async`` releases at the second edge and
+``reset_sync`` at the fourth, or one edge later if the first edge falls within
+the synchronizer's resolution window. The ready flops are set at the next edge.
+A joint clear in progress delays the release until its handshake ends.
+
+Sizing
+======
+
+``SQ_DEPTH`` is the number of entries per thread. It is a power of two within
+32 to 64, so 32 or 64, and is planned at 64. A bottom-up count at 64 gives
+about 15,000 flops and 42,000 combinational cells after synthesis (the
+comparators about 20,000 of them), about 67,000 placed cells. That is below the
+85,000 cells of the Oatmeal-STB requirements and does not agree with their
+remark (section Function) that 32 entries take over a third off the size. The
+floorplan is therefore drawn for 85,000 cells until synthesis gives a measured
+count. ``SQ_DEPTH`` is set after the first synthesis to come nearest 85,000
+placed cells. If the count at 64 is still below 85,000, the planned size in
+this specification is corrected, and no logic is added to reach it.
+
+Placed timing at SS, with scan flops, clock gates, derates and uncertainty,
+must be within 5% of the period at the end of the trial netlist. Otherwise the
+RTL is repipelined while that is cheap, and the spare forwarding cycle is kept
+for that.
+
+Late kit update
+===============
+
+The late kit update is taken by ECO on the frozen routed database, under the
+same limits and with a separate sign-off configuration. A script in the project
+builds the updated kit in the build area from the installed one. The update has
+three parts:
+
+* all AOI and OAI cells of drive xp33 are removed from the usable cells
+  (functions that exist only at that drive, such as AOI222 and OAI33, are
+  rebuilt from other cells),
+* all SLVT buffers and inverters below x2 are removed,
+* the unit capacitance of M2 to M5 rises by 12%, in the layer RC and in the
+  extraction rules.
+
+The ECO follows these rules:
+
+* no banned instance is left,
+* the outline, pins and macros are unchanged,
+* beyond the replacement of banned cells, at most 8% of instances are resized,
+  added or moved,
+* the frozen RTL and scripts stay as they are, and any RTL or test change is a
+  patch applied to a copy.
+
+The frozen design keeps at least 45 ps (5% of the period) of setup slack on
+paths with long M2 to M5 wires. A 12% rise in wire capacitance adds about 34 ps
+to an 850 ps path of which wire load sets a third.
+
+Verification
+============
+
+The testbench is self-checking against a reference model and is written from
+this specification and the Oatmeal-STB interface. Its sustained workload run
+reports the drain rate and the forwarding latency, which are held to the
+figures of the Oatmeal-STB interface, section Commit.
+
+The ordering, forwarding and crossing protocols are checked in two Murphi
+models at the smallest sizes at which requests collide. The message model
+covers the queues, the combining buffer, the crossing and the resets. The
+pipeline model covers the forwarding and drain pipelines cycle by cycle. Each
+counterexample becomes a testbench case. The results of the models, and what
+they leave out, are added to this section once they have run.
