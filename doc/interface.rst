@@ -135,7 +135,7 @@ Register     Range     Reset  Use
 ===========  ========  =====  =======================================
 W0 (weight)  1 to 4    4      Refusals of thread 0 before it must win
 W1 (weight)  1 to 4    4      Refusals of thread 1 before it must win
-T (timeout)  0 to 255  64     Line timeout in cycles, 0 disables
+T (timeout)  0 to 255  64     Line timeout in cycles, 0 means 256
 Credits      0 to 4    4      L2 lines that may be started
 ===========  ========  =====  =======================================
 
@@ -396,8 +396,8 @@ below. Where the order is free, the testbench must accept either order.
    * - Combining buffer full (no free line)
      - A head that needs a new line is not drainable, and a head that merges
        into an open line still drains. The drain waits until a line closes and
-       leaves. With T = 0 and 16 open lines that never fill, no line closes and
-       such a head waits without bound.
+       leaves. Every open line times out within 256 cycles, so the wait is
+       bounded.
    * - Crossing FIFO full (16 lines unread)
      - Write-out waits, closed lines stay in the buffer, and the drain then
        behaves as with a full combining buffer.

@@ -309,7 +309,8 @@ data is not yet written into the combining macros.
 
 A line enters the closing state at once when all 64 bytes are valid, counting
 the masks of reserved stores, or when T cycles have passed since its allocation
-(T is the combine timeout, and T = 0 disables it). A grant to the line in its
+(T is the combine timeout, and T = 0 selects 256 cycles, so that partial lines
+can never hold every entry for good). A grant to the line in its
 timeout cycle is merged, and the line is closing from the next cycle. A closing
 line takes no further store, so a later store to that address allocates a new
 entry. A line that is written every cycle therefore still closes. A closing

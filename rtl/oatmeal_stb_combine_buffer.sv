@@ -63,8 +63,8 @@ module oatmeal_stb_combine_buffer (
     logic [LINES-1:0][39:0]   tag_q;
     logic [LINES-1:0][63:0]   valid_bytes_q;
     logic [LINES-1:0][1:0]    pending_q;
-    logic [LINES-1:0][7:0]    age_q;
-    logic [7:0]               timeout_q;
+    logic [LINES-1:0][8:0]    age_q;
+    logic [8:0]               timeout_q;
 
     logic [LINES-1:0]         free_line;
     logic [LINES-1:0]         timeout_now;
@@ -83,14 +83,15 @@ module oatmeal_stb_combine_buffer (
     // Timeout register
     // ------------------------------------------------------------------------
 
-    // Thread 1 wins when both threads write in one cycle
+    // Thread 1 wins when both threads write in one cycle. A value of 0 selects
+    // 256 cycles, so that partial lines can never hold every entry for good.
     always_ff @(posedge clock) begin
         if (reset) begin
-            timeout_q <= 8'd64;
+            timeout_q <= 9'd64;
         end else if (timeout_write_thread1) begin
-            timeout_q <= timeout_value_thread1;
+            timeout_q <= {timeout_value_thread1 == 8'd0, timeout_value_thread1};
         end else if (timeout_write_thread0) begin
-            timeout_q <= timeout_value_thread0;
+            timeout_q <= {timeout_value_thread0 == 8'd0, timeout_value_thread0};
         end
     end
 
@@ -101,7 +102,7 @@ module oatmeal_stb_combine_buffer (
     assign free_line   = ~open_q & ~closing_q;
 
     for (genvar i = 0; i < LINES; i++) begin : g_status
-        assign timeout_now[i] = open_q[i] & (timeout_q != 8'd0) & (age_q[i] >= timeout_q);
+        assign timeout_now[i] = open_q[i] & (age_q[i] >= timeout_q);
     end
 
     assign stay_open = open_q & ~timeout_now;
@@ -292,8 +293,8 @@ module oatmeal_stb_combine_buffer (
                 end
 
                 if (reserve[i] & ~open_q[i]) begin
-                    age_q[i] <= 8'd1;
-                end else if (open_q[i] & (age_q[i] != 8'hff)) begin
+                    age_q[i] <= 9'd1;
+                end else if (open_q[i] & (age_q[i] != 9'h1ff)) begin
                     age_q[i] <= age_q[i] + 1'b1;
                 end
             end
