@@ -1,0 +1,33 @@
+# ============================================================================
+# flow.mk    Commands of the synthesis and layout tools
+# ============================================================================
+
+THREADS    := 8
+SYNTH_EXE  := $(shell command -v gatesyn)
+LAYOUT_EXE := $(shell command -v laypnr)
+YOSYS_EXE  := $(shell command -v yosys)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Arguments: output folder, constraints, threads, RTL files
+SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The ORFS make flow, with laypnr in place of openroad. Yosys only copies
+# the netlist named in SYNTH_NETLIST_FILES into the flow's results.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(abspath $(FLOW_WORK)) \
+    NETLIST=$(abspath $(NETLIST)) \
+    LAYOUT_EXE=$(LAYOUT_EXE) \
+    YOSYS_EXE=$(YOSYS_EXE) \
+    NUM_CORES=$(THREADS)
+
+LAYOUT_FLOORPLAN = $(LAYOUT_MAKE) do-yosys do-1_synth do-floorplan
+LAYOUT_PLACE     = $(LAYOUT_MAKE) do-place
+LAYOUT_SCRIPT    = $(LAYOUT_MAKE) run RUN_LOG_NAME_STEM=3_report RUN_SCRIPT=
