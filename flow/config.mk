@@ -1,0 +1,84 @@
+# ============================================================================
+# config.mk    Layout flow settings of the store buffer
+# ============================================================================
+
+FLOW_DIR    := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(realpath $(FLOW_DIR)/..)
+
+# ----------------------------------------------------------------------------
+# Design and tools
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME            = oatmeal_stb
+export DESIGN_NICKNAME        = oatmeal_stb
+export PLATFORM               = asap7
+
+export OPENROAD_EXE           = $(LAYOUT_EXE)
+export SYNTH_NETLIST_FILES    = $(NETLIST)
+export SDC_FILE               = $(PROJECT_DIR)/constraints/oatmeal_stb.sdc
+export CONSTRAINTS_FILE       = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 900
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT           = LVT RVT SLVT
+export CORNER                 = WC
+export CORNERS                = slow fast
+
+MACRO_LIB                     = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS        = $(MACRO_LIB)
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+
+# The platform sets this list after reading the design's settings, so it is
+# overridden here. Stronger flops stay out until the scan swap has run.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                                 DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The core is sized from the synthesized cells, the scan swap, taps and
+# macros. Placement repair, the clock tree and hold buffers are expected to
+# add about a tenth to the cell area, which the growth factor reserves.
+export FLOORPLAN_UTILIZATION  = 0.66
+export FLOORPLAN_ASPECT       = 1.6
+export FLOORPLAN_MARGIN       = 2.16
+export FLOORPLAN_GROWTH       = 1.10
+
+export MACRO_HALO             = 1.0
+export MACRO_CHANNEL          = 14.4
+export MACRO_ROWS_HALO_X      = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y      = $(MACRO_HALO)
+
+# Flops of the two-flop synchronizers and of both reset synchronizers stay
+# plain, off the scan chains
+export SCAN_EXCLUDE           = _sync u_core_reset. u_l2_reset.
+
+export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/die_size.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/macro_place.tcl
+export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Pins and routing layers
+# ----------------------------------------------------------------------------
+
+export IO_PLACER_H            = M4 M6
+export IO_PLACER_V            = M5 M7
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pin_place.tcl
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export HOLD_SLACK_MARGIN      = 10
