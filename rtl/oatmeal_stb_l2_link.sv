@@ -31,7 +31,19 @@ module oatmeal_stb_l2_link #(
 
     localparam int CREDIT_WIDTH = $clog2(L2_LINE_CREDITS + 1);
 
+    // The core samples the L2 reset through a synchronizer, so a clear request
+    // can still arrive after this side leaves reset. It is raised up to 3.6 ns
+    // later (0.9 ns crossing and three clk_core cycles) and seen here 4.65 ns
+    // after that (0.9 ns and three clk_l2 cycles), 8.25 ns or 6.6 cycles in
+    // all, which is rounded up to 7 with 1 cycle of margin added.
+    localparam int CLEAR_WINDOW_CYCLES = 8;
+    localparam int HOLD_WIDTH          = $clog2(CLEAR_WINDOW_CYCLES);
+
     logic                    credit_q;
+    logic                    reset_delay_q;
+    logic                    credit_counted;
+    logic [HOLD_WIDTH-1:0]   hold_count_q;
+    logic                    hold_done_q;
     logic [CREDIT_WIDTH-1:0] credits_q;
     logic [1:0]              lines_ahead_q;
     logic [4:0]              next_slot;
@@ -49,13 +61,31 @@ module oatmeal_stb_l2_link #(
     logic [127:0]            data_q;
 
     // Credit input and counter
+    // The pin flop has no reset, so no gate sits in front of its D pin. A
+    // credit it captured at the last reset edge is dropped by the delayed reset.
+    always_ff @(posedge clock) begin
+        credit_q      <= l2_credit;
+        reset_delay_q <= reset;
+    end
+
+    assign credit_counted = credit_q && !reset_delay_q;
+
     always_ff @(posedge clock) begin
         if (reset) begin
-            credit_q  <= 1'b0;
             credits_q <= CREDIT_WIDTH'(L2_LINE_CREDITS);
         end else begin
-            credit_q  <= l2_credit;
-            credits_q <= credits_q - CREDIT_WIDTH'(start) + CREDIT_WIDTH'(credit_q);
+            credits_q <= credits_q - CREDIT_WIDTH'(start) + CREDIT_WIDTH'(credit_counted);
+        end
+    end
+
+    // Start hold-off after reset
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            hold_count_q <= HOLD_WIDTH'(CLEAR_WINDOW_CYCLES - 1);
+            hold_done_q  <= 1'b0;
+        end else if (!hold_done_q) begin
+            hold_count_q <= hold_count_q - HOLD_WIDTH'(1);
+            hold_done_q  <= hold_count_q == '0;
         end
     end
 
@@ -66,7 +96,8 @@ module oatmeal_stb_l2_link #(
     assign next_slot = read_pointer + 5'(lines_ahead_q);
     assign start     = (!reading_q || read_beat_q == 2'd3)
                     && write_pointer_seen != next_slot
-                    && credits_q != '0;
+                    && credits_q != '0
+                    && hold_done_q;
 
     always_ff @(posedge clock) begin
         if (reset) begin
