@@ -318,8 +318,9 @@ as listed below.
        still needs ``l1_ready`` in cycle *k* - 2.
    * - ``l2_valid``, ``l2_last``
      - May continue a line in cycles *n* to *n* + 2 of ``clk_l2`` (to *n* + 3
-       as above), then low until the L2 reset ends. The interrupted line is
-       sent again whole after the reset.
+       as above), then low until the L2 reset ends and for at least 8 more
+       ``clk_l2`` cycles, the window in which a joint clear can still be
+       requested. The interrupted line is sent again whole after that.
    * - ``l2_credit``
      - Ignored in each cycle in which the L2 link is in reset. The credit count
        restarts at ``L2_LINE_CREDITS``.
