@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check.sh    Checks run on every change
+# ============================================================================
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+CONFIG=signoff/oatmeal_stb.toml
+PLACED_DEF=build/place/oatmeal_stb.def
+BAD_FLOORPLAN=build/check/floorplan_macro_turned.def
+
+# Sign-off of the sources, testbench and mutants
+signoff run "$CONFIG" --only lock,design,bench,mutants
+
+# Full-size flow to placement, with the floorplan and scan check
+make place
+
+# Constraints and taps on the placed design
+signoff run "$CONFIG" --early "$PLACED_DEF"
+
+# The floorplan check must reject a known bad layout
+mkdir -p build/check
+python3 tests/cases/turn_macro.py "$PLACED_DEF" "$BAD_FLOORPLAN" u_queue1.u_drain_ram_lane0.u_macro
+if python3 scripts/check_floorplan.py --def "$BAD_FLOORPLAN" --config flow/config.mk > build/check/bad_floorplan.log 2>&1; then
+    echo "floorplan check passed a bad layout: $BAD_FLOORPLAN"
+    exit 1
+fi
+echo "floorplan check rejects $BAD_FLOORPLAN"
+
+echo "checks passed"
