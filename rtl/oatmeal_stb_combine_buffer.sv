@@ -64,7 +64,9 @@ module oatmeal_stb_combine_buffer (
     logic [LINES-1:0][63:0]   valid_bytes_q;
     logic [LINES-1:0][1:0]    pending_q;
     logic [LINES-1:0][8:0]    age_q;
+    logic [LINES-1:0]         expired_q;
     logic [8:0]               timeout_q;
+    logic [8:0]               timeout_next;
 
     logic [LINES-1:0]         free_line;
     logic [LINES-1:0]         timeout_now;
@@ -85,13 +87,21 @@ module oatmeal_stb_combine_buffer (
 
     // Thread 1 wins when both threads write in one cycle. A value of 0 selects
     // 256 cycles, so that partial lines can never hold every entry for good.
+    always_comb begin
+        if (timeout_write_thread1) begin
+            timeout_next = {timeout_value_thread1 == 8'd0, timeout_value_thread1};
+        end else if (timeout_write_thread0) begin
+            timeout_next = {timeout_value_thread0 == 8'd0, timeout_value_thread0};
+        end else begin
+            timeout_next = timeout_q;
+        end
+    end
+
     always_ff @(posedge clock) begin
         if (reset) begin
             timeout_q <= 9'd64;
-        end else if (timeout_write_thread1) begin
-            timeout_q <= {timeout_value_thread1 == 8'd0, timeout_value_thread1};
-        end else if (timeout_write_thread0) begin
-            timeout_q <= {timeout_value_thread0 == 8'd0, timeout_value_thread0};
+        end else begin
+            timeout_q <= timeout_next;
         end
     end
 
@@ -102,7 +112,7 @@ module oatmeal_stb_combine_buffer (
     assign free_line   = ~open_q & ~closing_q;
 
     for (genvar i = 0; i < LINES; i++) begin : g_status
-        assign timeout_now[i] = open_q[i] & (age_q[i] >= timeout_q);
+        assign timeout_now[i] = open_q[i] & expired_q[i];
     end
 
     assign stay_open = open_q & ~timeout_now;
@@ -130,6 +140,7 @@ module oatmeal_stb_combine_buffer (
     // Head checks per thread
     // ------------------------------------------------------------------------
 
+    logic [1:0]              grant;
     logic [1:0][41:0]        head_address;
     logic [1:0][15:0]        head_mask;
     logic [1:0][39:0]        head_line;
@@ -138,7 +149,9 @@ module oatmeal_stb_combine_buffer (
     logic [1:0]              head_bypass;
     logic [1:0]              next_bypass;
     logic [1:0][63:0]        head_bytes;
+    logic [1:0][LINES-1:0]   head_match_q;
     logic [1:0][LINES-1:0]   merge;
+    logic [1:0][63:0]        merge_bytes;
     logic [1:0][LINES-1:0]   target;
     logic [1:0][3:0]         target_index;
     logic [1:0]              merge_any;
@@ -154,6 +167,7 @@ module oatmeal_stb_combine_buffer (
     logic [1:0]              room_own_grant;
     logic [1:0]              room_other_grant;
 
+    assign grant         = {grant_thread1, grant_thread0};
     assign head_address  = {head_address_thread1, head_address_thread0};
     assign head_mask     = {head_mask_thread1, head_mask_thread0};
     assign head_bypass   = {head_bypass_thread1, head_bypass_thread0};
@@ -162,10 +176,12 @@ module oatmeal_stb_combine_buffer (
     assign incoming_line = {incoming_line_thread1, incoming_line_thread0};
 
     for (genvar t = 0; t < 2; t++) begin : g_thread
-        logic [LINES-1:0] head_match;
         logic [LINES-1:0] next_match;
         logic [LINES-1:0] incoming_match;
-        logic [LINES-1:0] fill;
+        logic [LINES-1:0] head_view_match;
+        logic [LINES-1:0] next_view_match;
+        logic [LINES-1:0] own_allocate;
+        logic [LINES-1:0] other_allocate;
         logic             head_stays;
         logic             next_stays;
         logic             incoming_stays;
@@ -173,17 +189,52 @@ module oatmeal_stb_combine_buffer (
         assign head_line[t]  = head_address[t][41:2];
         assign head_bytes[t] = 64'(head_mask[t]) << {head_address[t][1:0], 4'd0};
 
+        // Tag compares of the entries behind the head
         for (genvar i = 0; i < LINES; i++) begin : g_line
-            assign head_match[i]     = (tag_q[i] == head_line[t]);
             assign next_match[i]     = (tag_q[i] == next_line[t]);
             assign incoming_match[i] = (tag_q[i] == incoming_line[t]);
-            assign fill[i]           = &(valid_bytes_q[i] | head_bytes[t]);
+        end
+
+        assign head_view_match = head_bypass[t] ? incoming_match : head_match_q[t];
+        assign next_view_match = next_bypass[t] ? incoming_match : next_match;
+
+        assign head_view_same_other[t] = head_bypass[t] ? (incoming_line[t] == head_line[1-t])
+                                                        : (head_line[t] == head_line[1-t]);
+        assign next_view_same_own[t]   = next_bypass[t] ? (incoming_line[t] == head_line[t])
+                                                        : (next_line[t] == head_line[t]);
+
+        // Head match for the next cycle. Only an allocation changes a tag, so
+        // the line that this edge allocates takes the compare of the new head
+        // with the granted line in place of its old match.
+        assign own_allocate   = merge_any[t] ? '0 : first_free;
+        assign other_allocate = merge_any[1-t] ? '0 : first_free;
+
+        always_ff @(posedge clock) begin
+            if (grant[t]) begin
+                head_match_q[t] <= (next_view_match & ~own_allocate)
+                                 | ({LINES{next_view_same_own[t]}} & own_allocate);
+            end else if (grant[1-t]) begin
+                head_match_q[t] <= (head_view_match & ~other_allocate)
+                                 | ({LINES{head_view_same_other[t]}} & other_allocate);
+            end else begin
+                head_match_q[t] <= head_view_match;
+            end
         end
 
         // Grant of the current head
-        assign merge[t]              = open_q & head_match;
-        assign merge_any[t]          = |merge[t];
-        assign merge_fill[t]         = |(merge[t] & fill);
+        assign merge[t]     = open_q & head_match_q[t];
+        assign merge_any[t] = |merge[t];
+
+        // At most one open line holds a tag, so the fill check needs only
+        // the byte-valid bits of the merge line
+        always_comb begin
+            merge_bytes[t] = '0;
+            for (int i = 0; i < LINES; i++) begin
+                merge_bytes[t] = merge_bytes[t] | ({64{merge[t][i]}} & valid_bytes_q[i]);
+            end
+        end
+
+        assign merge_fill[t]         = &(merge_bytes[t] | head_bytes[t]);
         assign merge_timeout[t]      = |(merge[t] & timeout_now);
         assign granted_stays_open[t] = ~(merge_any[t] & (merge_fill[t] | merge_timeout[t]));
         assign target[t]             = merge_any[t] ? merge[t] : first_free;
@@ -198,18 +249,12 @@ module oatmeal_stb_combine_buffer (
         end
 
         // Open lines after this edge for the heads of the next cycle
-        assign head_stays     = |(stay_open & head_match);
+        assign head_stays     = |(stay_open & head_match_q[t]);
         assign next_stays     = |(stay_open & next_match);
         assign incoming_stays = |(stay_open & incoming_match);
 
-        assign head_view_stays[t] = head_bypass[t] ? incoming_stays : head_stays;
-        assign next_view_stays[t] = next_bypass[t] ? incoming_stays : next_stays;
-
-        assign head_view_same_other[t] = head_bypass[t] ? (incoming_line[t] == head_line[1-t])
-                                                        : (head_line[t] == head_line[1-t]);
-        assign next_view_same_own[t]   = next_bypass[t] ? (incoming_line[t] == head_line[t])
-                                                        : (next_line[t] == head_line[t]);
-
+        assign head_view_stays[t]  = head_bypass[t] ? incoming_stays : head_stays;
+        assign next_view_stays[t]  = next_bypass[t] ? incoming_stays : next_stays;
         assign free_after_grant[t] = merge_any[t] ? free_after_one : free_after_two;
     end
 
@@ -267,8 +312,10 @@ module oatmeal_stb_combine_buffer (
         logic        write_done;
         logic [39:0] tag_entry_q;
         logic [63:0] valid_bytes_entry_q;
+        logic [8:0]  age_kept;
 
         assign write_done = combine_write & (combine_write_line == 4'(i));
+        assign age_kept   = (open_q[i] & (age_q[i] != 9'h1ff)) ? age_q[i] + 1'b1 : age_q[i];
 
         always_ff @(posedge clock) begin
             if (reset) begin
@@ -294,9 +341,21 @@ module oatmeal_stb_combine_buffer (
 
                 if (reserve[i] & ~open_q[i]) begin
                     age_q[i] <= 9'd1;
-                end else if (open_q[i] & (age_q[i] != 9'h1ff)) begin
-                    age_q[i] <= age_q[i] + 1'b1;
+                end else begin
+                    age_q[i] <= age_kept;
                 end
+            end
+        end
+
+        // The age is compared with the timeout one edge ahead to keep the
+        // compare out of the grant and close decisions
+        always_ff @(posedge clock) begin
+            if (reset) begin
+                expired_q[i] <= 1'b0;
+            end else if (reserve[i] & ~open_q[i]) begin
+                expired_q[i] <= (timeout_next == 9'd1);
+            end else begin
+                expired_q[i] <= (age_kept >= timeout_next);
             end
         end
 
