@@ -1,0 +1,1730 @@
+// ============================================================================
+// oatmeal_stb_tb.sv    Self-checking top-level testbench of the store buffer
+// ============================================================================
+
+`timescale 1ns/1ps
+
+// Clock periods come from plusargs, so delays are not constants
+// verilator lint_off ZERODLY
+
+module oatmeal_stb_tb;
+
+    // ------------------------------------------------------------------------
+    // Run settings
+    // ------------------------------------------------------------------------
+
+    localparam real L2_PERIOD     = 1.25;
+    localparam real DRIVE_DELAY   = 0.1;
+    localparam real STEP_DELAY    = 0.05;
+    localparam real RESET_MINIMUM = 20.0;
+
+    real        core_period = 0.9;
+    real        l2_phase    = 0.0;
+    real        watchdog_ns = 40000.0;
+    string      test_name   = "";
+    int         seed        = 1;
+    bit         running     = 1'b1;
+    bit         workload_figures = 1'b0;
+    int         drain_per_kcycle = 0;
+
+    // ------------------------------------------------------------------------
+    // Pins
+    // ------------------------------------------------------------------------
+
+    logic           clk_core   = 1'b0;
+    logic           rst_core_n = 1'b1;
+    logic           clk_l2     = 1'b0;
+    logic           rst_l2_n   = 1'b1;
+
+    logic           commit0_valid  = 1'b0;
+    logic           commit0_ready;
+    logic           commit0_config = 1'b0;
+    logic [45:0]    commit0_addr   = '0;
+    logic [15:0]    commit0_mask   = '0;
+    logic [127:0]   commit0_data   = '0;
+
+    logic           commit1_valid  = 1'b0;
+    logic           commit1_ready;
+    logic           commit1_config = 1'b0;
+    logic [45:0]    commit1_addr   = '0;
+    logic [15:0]    commit1_mask   = '0;
+    logic [127:0]   commit1_data   = '0;
+
+    logic           load0_valid  = 1'b0;
+    logic           load0_ready;
+    logic           load0_thread = 1'b0;
+    logic [45:0]    load0_addr   = '0;
+    logic [15:0]    load0_mask   = '0;
+
+    logic           load1_valid  = 1'b0;
+    logic           load1_ready;
+    logic           load1_thread = 1'b0;
+    logic [45:0]    load1_addr   = '0;
+    logic [15:0]    load1_mask   = '0;
+
+    logic           fwd0_valid;
+    logic [127:0]   fwd0_data;
+    logic [15:0]    fwd0_hit;
+    logic [1:0]     fwd0_replay;
+
+    logic           fwd1_valid;
+    logic [127:0]   fwd1_data;
+    logic [15:0]    fwd1_hit;
+    logic [1:0]     fwd1_replay;
+
+    logic           l1_valid;
+    logic           l1_ready = 1'b0;
+    logic           l1_thread;
+    logic [45:4]    l1_addr;
+    logic [15:0]    l1_mask;
+    logic [127:0]   l1_data;
+
+    logic           l2_valid;
+    logic           l2_last;
+    logic [45:6]    l2_addr;
+    logic [15:0]    l2_mask;
+    logic [127:0]   l2_data;
+    logic           l2_credit = 1'b0;
+
+    logic           scan_en      = 1'b0;
+    logic [15:0]    scan_core_in = '0;
+    logic [15:0]    scan_core_out;
+    logic           scan_l2_in   = 1'b0;
+    logic           scan_l2_out;
+
+    // ------------------------------------------------------------------------
+    // Design and reference model
+    // ------------------------------------------------------------------------
+
+    oatmeal_stb dut (
+        .clk_core       (clk_core),
+        .rst_core_n     (rst_core_n),
+        .clk_l2         (clk_l2),
+        .rst_l2_n       (rst_l2_n),
+        .commit0_valid  (commit0_valid),
+        .commit0_ready  (commit0_ready),
+        .commit0_config (commit0_config),
+        .commit0_addr   (commit0_addr),
+        .commit0_mask   (commit0_mask),
+        .commit0_data   (commit0_data),
+        .commit1_valid  (commit1_valid),
+        .commit1_ready  (commit1_ready),
+        .commit1_config (commit1_config),
+        .commit1_addr   (commit1_addr),
+        .commit1_mask   (commit1_mask),
+        .commit1_data   (commit1_data),
+        .load0_valid    (load0_valid),
+        .load0_ready    (load0_ready),
+        .load0_thread   (load0_thread),
+        .load0_addr     (load0_addr),
+        .load0_mask     (load0_mask),
+        .load1_valid    (load1_valid),
+        .load1_ready    (load1_ready),
+        .load1_thread   (load1_thread),
+        .load1_addr     (load1_addr),
+        .load1_mask     (load1_mask),
+        .fwd0_valid     (fwd0_valid),
+        .fwd0_data      (fwd0_data),
+        .fwd0_hit       (fwd0_hit),
+        .fwd0_replay    (fwd0_replay),
+        .fwd1_valid     (fwd1_valid),
+        .fwd1_data      (fwd1_data),
+        .fwd1_hit       (fwd1_hit),
+        .fwd1_replay    (fwd1_replay),
+        .l1_valid       (l1_valid),
+        .l1_ready       (l1_ready),
+        .l1_thread      (l1_thread),
+        .l1_addr        (l1_addr),
+        .l1_mask        (l1_mask),
+        .l1_data        (l1_data),
+        .l2_valid       (l2_valid),
+        .l2_last        (l2_last),
+        .l2_addr        (l2_addr),
+        .l2_mask        (l2_mask),
+        .l2_data        (l2_data),
+        .l2_credit      (l2_credit),
+        .scan_en        (scan_en),
+        .scan_core_in   (scan_core_in),
+        .scan_core_out  (scan_core_out),
+        .scan_l2_in     (scan_l2_in),
+        .scan_l2_out    (scan_l2_out)
+    );
+
+    oatmeal_stb_reference reference (.*);
+
+    // ------------------------------------------------------------------------
+    // Random numbers
+    // ------------------------------------------------------------------------
+
+    longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
+
+    // The L2 driver draws from its own sequence, so coinciding clock edges
+    // cannot reorder the draws of the two drivers
+    longint unsigned credit_random_state = 64'h6a09_e667_f3bc_c909;
+
+    function automatic longint unsigned random64();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 7;
+        random_state ^= random_state << 17;
+        return random_state;
+    endfunction
+
+    function automatic int random_below(input int limit);
+        return int'(random64() % 64'(limit));
+    endfunction
+
+    function automatic bit chance(input int percent);
+        return random_below(100) < percent;
+    endfunction
+
+    function automatic logic [127:0] random_data();
+        return {random64(), random64()};
+    endfunction
+
+    function automatic logic [15:0] random_mask();
+        int first;
+        case (random_below(12))
+            0, 1:    return 16'hffff;
+            2:       return 16'h00ff;
+            3:       return 16'hff00;
+            4:       return 16'h0001 << random_below(16);
+            5: begin
+                first = random_below(15);
+                return 16'h0003 << first;
+            end
+            6:       return 16'h000f << (4 * random_below(4));
+            7:       return chance(20) ? 16'h0000 : 16'h00f0;
+            default: return 16'(random64());
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("period_ns=%f", core_period));
+        random_state        = random_state ^ (longint'(seed) * 64'h2545_f491_4f6c_dd1d);
+        credit_random_state = credit_random_state ^ (longint'(seed) * 64'h9e37_79b9_7f4a_7c15);
+        repeat (4) begin
+            void'(random64());
+        end
+        l2_phase = real'(random_below(1250)) / 1000.0;
+
+        fork
+            while (running) begin
+                #(core_period / 2.0);
+                clk_core = 1'b1;
+                #(core_period / 2.0);
+                clk_core = 1'b0;
+            end
+            begin
+                #(l2_phase);
+                while (running) begin
+                    clk_l2 = 1'b1;
+                    #(L2_PERIOD / 2.0);
+                    clk_l2 = 1'b0;
+                    #(L2_PERIOD / 2.0);
+                end
+            end
+        join_none
+    end
+
+    initial begin
+        #1.0;
+        while (running) begin
+            #100.0;
+            if (running && $realtime > watchdog_ns) begin
+                reference.fail($sformatf("watchdog: test %s still running at %0.1f ns", test_name, $realtime));
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stimulus plans and traffic settings
+    // ------------------------------------------------------------------------
+
+    typedef struct {
+        int           at_cycle;
+        bit           configure;
+        logic [45:0]  address;
+        logic [15:0]  mask;
+        logic [127:0] data;
+    } commit_item_t;
+
+    typedef struct {
+        int           at_cycle;
+        bit           thread;
+        logic [45:0]  address;
+        logic [15:0]  mask;
+    } load_item_t;
+
+    typedef enum int {
+        TRAFFIC_OFF,
+        TRAFFIC_RANDOM,
+        TRAFFIC_WORKLOAD,
+        TRAFFIC_FULL_LINES
+    } traffic_t;
+
+    commit_item_t   commit_plan [2][$];
+    load_item_t     load_plan [2][$];
+    commit_item_t   commit_current [2];
+    load_item_t     load_current [2];
+    bit             commit_presenting [2] = '{default: 0};
+    bit             load_presenting [2] = '{default: 0};
+    bit             commit_taken [2] = '{default: 0};
+    bit             load_taken [2] = '{default: 0};
+
+    traffic_t       traffic [2] = '{default: TRAFFIC_OFF};
+    int             commit_rate [2] = '{default: 0};
+    int             config_rate = 0;
+    bit             allow_zero_timeout = 1'b0;
+    int             load_rate [2] = '{default: 0};
+    traffic_t       load_traffic = TRAFFIC_OFF;
+    logic [45:0]    pool_base = 46'h0000_0300_0000;
+    int             pool_lines = 4;
+
+    int             l1_ready_rate = 100;
+    bit             l1_bursty = 1'b0;
+    int             l1_low_from = 0;
+    int             l1_low_until = 0;
+
+    int             credit_delay_min = 1;
+    int             credit_delay_max = 3;
+    bit             credit_hold = 1'b0;
+
+    // Workload line streams
+    localparam int  WORKLOAD_LINES = 512;
+    logic [45:0]    workload_base [2] = '{46'h0000_1000_0000, 46'h0000_2000_0000};
+    int             workload_line [2] = '{default: 0};
+    int             workload_slot [2] = '{default: 0};
+    logic [45:0]    recent_address [2][16];
+    int             recent_next [2] = '{default: 0};
+
+    // Full-line streams
+    logic [45:0]    stream_base [2] = '{46'h0000_4000_0000, 46'h0000_5000_0000};
+    int             stream_line [2] = '{default: 0};
+    int             stream_slot [2] = '{default: 0};
+
+    int             fresh_count = 0;
+
+    initial begin
+        for (int t = 0; t < 2; t++) begin
+            commit_current[t] = '{at_cycle: 0, configure: 1'b0, address: '0, mask: '0, data: '0};
+            load_current[t]   = '{at_cycle: 0, thread: 1'b0, address: '0, mask: '0};
+            for (int i = 0; i < 16; i++) begin
+                recent_address[t][i] = workload_base[t];
+            end
+        end
+    end
+
+    function automatic int now();
+        return reference.cycle;
+    endfunction
+
+    function automatic logic [45:0] bytes_offset(input int count);
+        return {14'h0, count};
+    endfunction
+
+    function automatic logic [45:0] fresh_line();
+        fresh_count++;
+        return 46'h0000_6000_0000 + bytes_offset(fresh_count * 64);
+    endfunction
+
+    function automatic void remember(input int thread, input logic [45:0] address);
+        recent_address[thread][recent_next[thread]] = address;
+        recent_next[thread] = (recent_next[thread] + 1) % 16;
+    endfunction
+
+    function automatic commit_item_t configuration_item(input int weight_value, input int timeout_value);
+        commit_item_t item;
+        item.configure = 1'b1;
+        item.address   = 46'(random64());
+        item.mask      = 16'(random64());
+        item.data      = random_data();
+        item.mask[1:0] = 2'b00;
+        if (weight_value > 0) begin
+            item.mask[0]   = 1'b1;
+            item.data[1:0] = 2'(weight_value - 1);
+        end
+        if (timeout_value >= 0) begin
+            item.mask[1]    = 1'b1;
+            item.data[15:8] = 8'(timeout_value);
+        end
+        return item;
+    endfunction
+
+    function automatic commit_item_t generate_commit(input int thread);
+        commit_item_t item;
+        int           timeout_value;
+
+        item.configure = 1'b0;
+        item.data      = random_data();
+        case (traffic[thread])
+            TRAFFIC_WORKLOAD: begin
+                item.address = workload_base[thread] + bytes_offset(workload_line[thread] * 64 + (workload_slot[thread] / 2) * 16);
+                item.mask    = workload_slot[thread][0] ? 16'hff00 : 16'h00ff;
+                workload_slot[thread]++;
+                if (workload_slot[thread] == 8) begin
+                    workload_slot[thread] = 0;
+                    workload_line[thread] = (workload_line[thread] + 1) % WORKLOAD_LINES;
+                end
+            end
+            TRAFFIC_FULL_LINES: begin
+                item.address = stream_base[thread] + bytes_offset(stream_line[thread] * 64 + stream_slot[thread] * 16);
+                item.mask    = 16'hffff;
+                stream_slot[thread]++;
+                if (stream_slot[thread] == 4) begin
+                    stream_slot[thread] = 0;
+                    stream_line[thread] = (stream_line[thread] + 1) % 4096;
+                end
+            end
+            default: begin
+                if (random_below(1000) < config_rate) begin
+                    case (random_below(6))
+                        0:       timeout_value = allow_zero_timeout ? 0 : 12;
+                        1:       timeout_value = 4;
+                        2:       timeout_value = 16;
+                        3:       timeout_value = 40;
+                        4:       timeout_value = 100;
+                        default: timeout_value = 64;
+                    endcase
+                    return configuration_item(chance(60) ? 1 + random_below(4) : 0,
+                                              chance(50) ? timeout_value : -1);
+                end
+                item.address = pool_base + bytes_offset(random_below(pool_lines) * 64 + random_below(4) * 16 + random_below(16));
+                item.mask    = random_mask();
+            end
+        endcase
+        remember(thread, item.address);
+        return item;
+    endfunction
+
+    function automatic load_item_t generate_load();
+        load_item_t item;
+        int         thread;
+
+        thread      = random_below(2);
+        item.thread = thread[0];
+        case (random_below(10))
+            0, 1, 2, 3:    item.mask = 16'hffff;
+            4, 5:          item.mask = 16'h00ff;
+            6, 7:          item.mask = 16'hff00;
+            default:       item.mask = 16'(random64());
+        endcase
+        if (chance(60)) begin
+            item.address = recent_address[thread][random_below(16)];
+        end else if (load_traffic == TRAFFIC_WORKLOAD) begin
+            item.address = workload_base[thread]
+                         + bytes_offset(((workload_line[thread] + WORKLOAD_LINES - random_below(8)) % WORKLOAD_LINES) * 64 + random_below(4) * 16);
+        end else begin
+            item.address = pool_base + bytes_offset(random_below(pool_lines) * 64 + random_below(4) * 16);
+        end
+        return item;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Core-side drivers: sample at the edge, drive just after it
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk_core) begin
+        commit_taken[0] = commit0_valid && commit0_ready;
+        commit_taken[1] = commit1_valid && commit1_ready;
+        load_taken[0]   = load0_valid && load0_ready;
+        load_taken[1]   = load1_valid && load1_ready;
+    end
+
+    initial begin
+        while (running) begin
+            @(posedge clk_core);
+            #(DRIVE_DELAY);
+            drive_core();
+        end
+    end
+
+    function automatic void drive_core();
+        for (int t = 0; t < 2; t++) begin
+            if (commit_taken[t]) begin
+                commit_presenting[t] = 1'b0;
+            end
+            if (!commit_presenting[t]) begin
+                if (commit_plan[t].size() > 0 && commit_plan[t][0].at_cycle <= now()) begin
+                    commit_current[t]    = commit_plan[t].pop_front();
+                    commit_presenting[t] = 1'b1;
+                end else if (traffic[t] != TRAFFIC_OFF && chance(commit_rate[t])) begin
+                    commit_current[t]    = generate_commit(t);
+                    commit_presenting[t] = 1'b1;
+                end
+            end
+
+            if (load_taken[t]) begin
+                load_presenting[t] = 1'b0;
+            end
+            if (!load_presenting[t]) begin
+                if (load_plan[t].size() > 0 && load_plan[t][0].at_cycle <= now()) begin
+                    load_current[t]    = load_plan[t].pop_front();
+                    load_presenting[t] = 1'b1;
+                end else if (load_traffic != TRAFFIC_OFF && chance(load_rate[t])) begin
+                    load_current[t]    = generate_load();
+                    load_presenting[t] = 1'b1;
+                end
+            end
+        end
+
+        commit0_valid  = commit_presenting[0];
+        commit0_config = commit_current[0].configure;
+        commit0_addr   = commit_current[0].address;
+        commit0_mask   = commit_current[0].mask;
+        commit0_data   = commit_current[0].data;
+
+        commit1_valid  = commit_presenting[1];
+        commit1_config = commit_current[1].configure;
+        commit1_addr   = commit_current[1].address;
+        commit1_mask   = commit_current[1].mask;
+        commit1_data   = commit_current[1].data;
+
+        load0_valid    = load_presenting[0];
+        load0_thread   = load_current[0].thread;
+        load0_addr     = load_current[0].address;
+        load0_mask     = load_current[0].mask;
+
+        load1_valid    = load_presenting[1];
+        load1_thread   = load_current[1].thread;
+        load1_addr     = load_current[1].address;
+        load1_mask     = load_current[1].mask;
+
+        // L1 permission
+        if (now() >= l1_low_from && now() < l1_low_until) begin
+            l1_ready = 1'b0;
+        end else if (l1_bursty && chance(2)) begin
+            l1_low_from  = now();
+            l1_low_until = now() + 10 + random_below(150);
+            l1_ready     = 1'b0;
+        end else begin
+            l1_ready = chance(l1_ready_rate);
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // L2-side driver: one credit back per line received
+    // ------------------------------------------------------------------------
+
+    function automatic int credit_delay();
+        int span;
+        span = credit_delay_max - credit_delay_min + 1;
+        credit_random_state ^= credit_random_state << 13;
+        credit_random_state ^= credit_random_state >> 7;
+        credit_random_state ^= credit_random_state << 17;
+        return credit_delay_min + int'(credit_random_state % 64'(span));
+    endfunction
+
+    bit line_end_seen = 1'b0;
+    int credit_due [$];
+
+    always @(posedge clk_l2) begin
+        line_end_seen = l2_valid && l2_last && rst_l2_n && reference.judging_l2;
+    end
+
+    initial begin
+        while (running) begin
+            @(posedge clk_l2);
+            #(DRIVE_DELAY);
+            drive_l2();
+        end
+    end
+
+    function automatic void drive_l2();
+        int due;
+
+        // The link restarts with full credits after its reset
+        if (!rst_l2_n) begin
+            credit_due.delete();
+            l2_credit = 1'b0;
+            return;
+        end
+        if (line_end_seen) begin
+            due = reference.l2_cycle + credit_delay();
+            if (credit_due.size() > 0 && due <= credit_due[credit_due.size() - 1]) begin
+                due = credit_due[credit_due.size() - 1] + 1;
+            end
+            credit_due.push_back(due);
+        end
+        l2_credit = 1'b0;
+        if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= reference.l2_cycle) begin
+            void'(credit_due.pop_front());
+            l2_credit = 1'b1;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Test steps
+    // ------------------------------------------------------------------------
+
+    task automatic step(input int count = 1);
+        repeat (count) begin
+            @(posedge clk_core);
+            #(STEP_DELAY);
+        end
+    endtask
+
+    task automatic commit_store(input int thread, input logic [45:0] address, input logic [15:0] mask,
+                                input logic [127:0] data, input int at_cycle);
+        commit_item_t item;
+        item.at_cycle  = at_cycle;
+        item.configure = 1'b0;
+        item.address   = address;
+        item.mask      = mask;
+        item.data      = data;
+        commit_plan[thread].push_back(item);
+        remember(thread, address);
+    endtask
+
+    task automatic configure(input int thread, input int weight_value, input int timeout_value, input int at_cycle);
+        commit_item_t item;
+        item          = configuration_item(weight_value, timeout_value);
+        item.at_cycle = at_cycle;
+        commit_plan[thread].push_back(item);
+    endtask
+
+    task automatic load_request(input int port, input int thread, input logic [45:0] address,
+                                input logic [15:0] mask, input int at_cycle);
+        load_item_t item;
+        item.at_cycle = at_cycle;
+        item.thread   = thread[0];
+        item.address  = address;
+        item.mask     = mask;
+        load_plan[port].push_back(item);
+    endtask
+
+    function automatic bit plans_idle();
+        for (int t = 0; t < 2; t++) begin
+            if (commit_plan[t].size() > 0 || commit_presenting[t] || load_plan[t].size() > 0 || load_presenting[t]) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    task automatic wait_plans(input int limit);
+        int start;
+        start = now();
+        while (!plans_idle()) begin
+            if (now() - start > limit) begin
+                reference.fail($sformatf("stimulus not accepted within %0d cycles", limit));
+            end
+            step();
+        end
+    endtask
+
+    task automatic wait_drained(input int limit);
+        int start;
+        wait_plans(limit);
+        start = now();
+        while (reference.pending_count(0) + reference.pending_count(1) + reference.outstanding_loads() > 0) begin
+            if (now() - start > limit) begin
+                reference.fail($sformatf("stores still pending after %0d cycles (%0d, %0d)", limit,
+                                         reference.pending_count(0), reference.pending_count(1)));
+            end
+            step();
+        end
+    endtask
+
+    task automatic traffic_off();
+        traffic[0]   = TRAFFIC_OFF;
+        traffic[1]   = TRAFFIC_OFF;
+        load_traffic = TRAFFIC_OFF;
+    endtask
+
+    task automatic ports_friendly();
+        l1_ready_rate    = 100;
+        l1_bursty        = 1'b0;
+        l1_low_from      = 0;
+        l1_low_until     = 0;
+        credit_hold      = 1'b0;
+        credit_delay_min = 1;
+        credit_delay_max = 3;
+    endtask
+
+    // Lines close by timeout and leave the FIFO, until the L2 holds every byte
+    // that the L1 port has seen
+    task automatic wait_quiet();
+        int start;
+        traffic_off();
+        ports_friendly();
+        wait_drained(20000);
+        step(reference.current_timeout() + 20);
+        start = now();
+        while (!reference.all_delivered()) begin
+            if (now() - start > 3000) begin
+                reference.final_check();
+                reference.fail("lines still arriving 3000 cycles after the drain ended");
+            end
+            step(8);
+        end
+        step(20);
+    endtask
+
+    // Both readies come up once the reset, joint clear included, is over
+    task automatic wait_ready();
+        int start;
+        start = now();
+        while (!(commit0_ready && commit1_ready && load0_ready && load1_ready)) begin
+            if (now() - start > 400) begin
+                reference.fail("ready outputs not high 400 cycles after reset");
+            end
+            step();
+        end
+    endtask
+
+    task automatic pulse_core_reset(input real length);
+        rst_core_n = 1'b0;
+        #(length);
+        rst_core_n = 1'b1;
+    endtask
+
+    task automatic pulse_l2_reset(input real length);
+        rst_l2_n = 1'b0;
+        #(length);
+        rst_l2_n = 1'b1;
+    endtask
+
+    task automatic pulse_both_resets(input real length);
+        rst_core_n = 1'b0;
+        rst_l2_n   = 1'b0;
+        #(length);
+        rst_core_n = 1'b1;
+        rst_l2_n   = 1'b1;
+    endtask
+
+    task automatic power_on();
+        #0.2;
+        pulse_both_resets(25.0);
+        wait_ready();
+        step(2);
+    endtask
+
+    // Cycle in which a store to chunk left on the L1 port, searching from a log position
+    task automatic wait_l1(input logic [45:0] address, input int from_index, output int l1_cycle);
+        int start;
+        start = now();
+        forever begin
+            for (int i = from_index; i < reference.l1_log.size(); i++) begin
+                if (reference.l1_log[i].chunk == address[45:4]) begin
+                    l1_cycle = reference.l1_log[i].l1_cycle;
+                    return;
+                end
+            end
+            if (now() - start > 3000) begin
+                reference.fail($sformatf("store to %h never left on the L1 port", address));
+            end
+            step();
+        end
+    endtask
+
+    function automatic int l2_lines_of(input logic [45:0] address);
+        int count;
+        count = 0;
+        foreach (reference.l2_log[i]) begin
+            if (reference.l2_log[i].address == address[45:6]) begin
+                count++;
+            end
+        end
+        return count;
+    endfunction
+
+    function automatic int first_l2_arrival(input logic [45:0] address, input int after);
+        foreach (reference.l2_log[i]) begin
+            if (reference.l2_log[i].address == address[45:6] && reference.l2_log[i].arrival_cycle > after) begin
+                return reference.l2_log[i].arrival_cycle;
+            end
+        end
+        return -1;
+    endfunction
+
+    // Beat presented in the current L2 cycle, and whether the last beat came just before
+    int l2_beat_presented = -1;
+    bit l2_after_last     = 1'b0;
+    bit l2_last_presented = 1'b0;
+
+    always @(posedge clk_l2) begin
+        #(STEP_DELAY);
+        if (l2_valid) begin
+            l2_beat_presented = (l2_beat_presented >= 0 && l2_beat_presented < 3) ? l2_beat_presented + 1 : 0;
+        end else begin
+            l2_beat_presented = -1;
+        end
+        l2_after_last     = l2_last_presented;
+        l2_last_presented = l2_valid && l2_last;
+    end
+
+    task automatic wait_l2_beat(input int wanted);
+        int start;
+        start = now();
+        forever begin
+            @(posedge clk_l2);
+            #(2 * STEP_DELAY);
+            if ((wanted == 4) ? l2_after_last : (l2_beat_presented == wanted)) begin
+                return;
+            end
+            if (now() - start > 3000) begin
+                reference.fail($sformatf("no L2 beat %0d seen within 3000 cycles", wanted));
+            end
+        end
+    endtask
+
+    task automatic pass_run();
+        reference.final_check();
+        if (workload_figures) begin
+            $display("FIGURE drain_per_kcycle %0d", drain_per_kcycle);
+            $display("FIGURE fwd_latency_cycles %0d", reference.worst_latency);
+        end
+        if (!reference.failed) begin
+            $display("BENCH PASS");
+        end
+        running = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sustained workload
+    // ------------------------------------------------------------------------
+
+    task automatic test_workload();
+        int start_count;
+
+        power_on();
+        configure(0, 4, 96, now());
+        configure(1, 4, -1, now());
+        wait_plans(100);
+
+        traffic[0]       = TRAFFIC_WORKLOAD;
+        traffic[1]       = TRAFFIC_WORKLOAD;
+        commit_rate[0]   = 100;
+        commit_rate[1]   = 100;
+        load_traffic     = TRAFFIC_WORKLOAD;
+        load_rate[0]     = 100;
+        load_rate[1]     = 100;
+        credit_delay_min = 1;
+        credit_delay_max = 3;
+        step(400);
+
+        // Measured window
+        start_count = reference.l1_count;
+        step(1500);
+        configure(1, 3, -1, now());
+        step(1000);
+        configure(0, -1, 80, now());
+        configure(1, 4, -1, now());
+        step(1500);
+        drain_per_kcycle = (reference.l1_count - start_count) * 1000 / 4000;
+        workload_figures = 1'b1;
+
+        wait_quiet();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Random traffic
+    // ------------------------------------------------------------------------
+
+    task automatic random_phase(input int cycles);
+        int level;
+        for (int t = 0; t < 2; t++) begin
+            traffic[t] = TRAFFIC_RANDOM;
+            level = random_below(3);
+            commit_rate[t] = (level == 0) ? 20 : (level == 1) ? 60 : 100;
+            load_rate[t]   = chance(50) ? 100 : 30;
+        end
+        load_traffic       = TRAFFIC_RANDOM;
+        pool_lines         = 1 << random_below(4);
+        config_rate        = random_below(25);
+        allow_zero_timeout = 1'b1;
+        l1_ready_rate      = chance(40) ? 100 : 40 + random_below(60);
+        l1_bursty          = chance(30);
+        case (random_below(3))
+            0: begin
+                credit_delay_min = 1;
+                credit_delay_max = 3;
+            end
+            1: begin
+                credit_delay_min = 5;
+                credit_delay_max = 20;
+            end
+            default: begin
+                credit_delay_min = 20;
+                credit_delay_max = 60;
+            end
+        endcase
+        step(cycles);
+    endtask
+
+    task automatic finish_traffic();
+        traffic_off();
+        wait_plans(20000);
+        configure(0, -1, 32, now());
+        wait_quiet();
+    endtask
+
+    task automatic test_random();
+        power_on();
+        for (int phase = 0; phase < 10; phase++) begin
+            random_phase(300);
+        end
+        finish_traffic();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Forwarding cases
+    // ------------------------------------------------------------------------
+
+    task automatic test_forward();
+        logic [45:0] line;
+        logic [45:0] chunk_a;
+        logic [45:0] chunk_b;
+        logic [45:0] chunk_c;
+        logic [45:0] chunk_d;
+        logic [45:0] chunk_e;
+        int          c;
+
+        power_on();
+        line    = fresh_line();
+        chunk_a = line;
+        chunk_b = line + 16;
+        chunk_c = line + 32;
+        chunk_d = line + 48;
+        chunk_e = fresh_line();
+
+        // Stores held in the queue
+        l1_low_from  = 0;
+        l1_low_until = now() + 400;
+        c = now() + 2;
+
+        // Youngest of several
+        commit_store(0, chunk_a, 16'hffff, random_data(), c);
+        commit_store(0, chunk_a, 16'hffff, random_data(), c + 1);
+        commit_store(0, chunk_a, 16'hffff, random_data(), c + 2);
+        load_request(0, 0, chunk_a, 16'hffff, c + 5);
+        load_request(1, 1, chunk_a, 16'hffff, c + 5);
+        load_request(0, 0, chunk_a, 16'h0f0f, c + 6);
+
+        // Partial cover
+        commit_store(0, chunk_b, 16'h00ff, random_data(), c + 3);
+        commit_store(0, chunk_b, 16'h000f, random_data(), c + 4);
+        load_request(0, 0, chunk_b, 16'h00ff, c + 8);
+        load_request(1, 0, chunk_b, 16'h000f, c + 8);
+        load_request(0, 0, chunk_b, 16'hff00, c + 9);
+        load_request(1, 0, chunk_b, 16'hffff, c + 9);
+
+        // Bytes only in an older entry
+        commit_store(0, chunk_c, 16'h00f0, random_data(), c + 5);
+        commit_store(0, chunk_c, 16'h0f00, random_data(), c + 6);
+        commit_store(0, chunk_d, 16'h0001, random_data(), c + 7);
+        commit_store(0, chunk_d, 16'h0004, random_data(), c + 8);
+        load_request(0, 0, chunk_c, 16'h0ff0, c + 12);
+        load_request(1, 0, chunk_c, 16'hffff, c + 12);
+        load_request(0, 0, chunk_d, 16'h0005, c + 13);
+        load_request(1, 0, chunk_d, 16'h0004, c + 13);
+        load_request(0, 0, chunk_d, 16'h0001, c + 14);
+
+        // Both ports on one address in one cycle
+        load_request(0, 0, chunk_a, 16'hffff, c + 16);
+        load_request(1, 0, chunk_a, 16'hffff, c + 16);
+        load_request(0, 0, chunk_b, 16'hffff, c + 17);
+        load_request(1, 1, chunk_b, 16'hffff, c + 17);
+
+        // Commit and load to one chunk in one cycle
+        commit_store(0, chunk_e, 16'hffff, random_data(), c + 20);
+        load_request(0, 0, chunk_e, 16'hffff, c + 20);
+        load_request(1, 0, chunk_e, 16'hffff, c + 21);
+        commit_store(1, chunk_e, 16'h0ff0, random_data(), c + 22);
+        load_request(0, 1, chunk_e, 16'hffff, c + 22);
+        load_request(1, 1, chunk_e, 16'hffff, c + 22);
+        load_request(0, 1, chunk_e, 16'hffff, c + 23);
+
+        // Thread 1 on the same chunks
+        commit_store(1, chunk_a, 16'h00ff, random_data(), c + 24);
+        commit_store(1, chunk_a, 16'h0f00, random_data(), c + 25);
+        commit_store(1, chunk_a, 16'h0300, random_data(), c + 26);
+        load_request(0, 1, chunk_a, 16'hffff, c + 29);
+        load_request(1, 0, chunk_a, 16'hffff, c + 29);
+        load_request(0, 1, chunk_a, 16'h0c00, c + 30);
+        wait_plans(600);
+        step(20);
+
+        // Held by l1_ready low: granted stores still forward
+        for (int i = 0; i < 60; i++) begin
+            load_request(0, i % 2, (i % 3 == 0) ? chunk_a : (i % 3 == 1) ? chunk_e : chunk_b, 16'hffff, now() + i);
+            load_request(1, 0, (i % 2 == 0) ? chunk_c : chunk_d, 16'hffff, now() + i);
+        end
+        wait_plans(200);
+
+        // Release: loads in every cycle around each L1 transfer
+        l1_low_until = 0;
+        for (int i = 0; i < 60; i++) begin
+            load_request(0, 0, (i % 2 == 0) ? chunk_a : chunk_b, 16'hffff, now() + i);
+            load_request(1, i % 2, (i % 3 == 0) ? chunk_e : (i % 3 == 1) ? chunk_c : chunk_a, 16'hffff, now() + i);
+        end
+        wait_drained(500);
+
+        // Single stores, loaded in every cycle from before the commit to after the transfer
+        for (int gap = 0; gap < 4; gap++) begin
+            c = now() + 2;
+            commit_store(gap % 2, chunk_d, 16'hffff, random_data(), c);
+            commit_store(gap % 2, chunk_d, 16'h00f0, random_data(), c + gap);
+            for (int i = -1; i < 12; i++) begin
+                load_request(0, gap % 2, chunk_d, 16'hffff, c + i);
+                load_request(1, gap % 2, chunk_d, 16'h00ff, c + i);
+            end
+            wait_drained(200);
+        end
+
+        // Granted stores stuck in the skid buffer (review R1)
+        l1_low_from  = now() + 3;
+        l1_low_until = now() + 80;
+        c = now() + 1;
+        for (int i = 0; i < 6; i++) begin
+            commit_store(i % 2, chunk_a + bytes_offset(16 * (i % 3)), 16'hffff, random_data(), c + i);
+        end
+        for (int i = 0; i < 90; i++) begin
+            load_request(0, 0, chunk_a + bytes_offset(16 * (i % 3)), 16'hffff, c + i);
+            load_request(1, 1, chunk_a + bytes_offset(16 * ((i + 1) % 3)), 16'hffff, c + i);
+        end
+        wait_drained(500);
+        l1_low_from  = 0;
+        l1_low_until = 0;
+
+        // Dense random collisions
+        pool_base = line;
+        for (int phase = 0; phase < 4; phase++) begin
+            traffic[0]       = TRAFFIC_RANDOM;
+            traffic[1]       = TRAFFIC_RANDOM;
+            commit_rate[0]   = 70;
+            commit_rate[1]   = 70;
+            config_rate      = 0;
+            load_traffic     = TRAFFIC_RANDOM;
+            load_rate[0]     = 100;
+            load_rate[1]     = 100;
+            pool_lines       = 1 + phase % 2;
+            l1_ready_rate    = 30 + 20 * phase;
+            l1_bursty        = (phase % 2 == 1);
+            step(250);
+        end
+        finish_traffic();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Configuration
+    // ------------------------------------------------------------------------
+
+    // Cycles from L1 transfer to L2 arrival beyond the timeout, per probe
+    int probe_offsets [$];
+
+    // One store to a fresh line: it leaves on the L1 port in cycle k and reaches
+    // the L2 once its line times out (timeout 0 selects 256 cycles)
+    task automatic probe_timeout(input int timeout_setting, output logic [45:0] address);
+        int log_start;
+        int l1_cycle;
+        int arrival;
+        int timeout_value;
+
+        timeout_value = (timeout_setting == 0) ? 256 : timeout_setting;
+        address       = fresh_line();
+        log_start     = reference.l1_log.size();
+        commit_store(0, address, 16'h00ff, random_data(), now());
+        wait_l1(address, log_start, l1_cycle);
+        while (l2_lines_of(address) == 0) begin
+            if (now() > l1_cycle + timeout_value + 60) begin
+                reference.fail($sformatf("line %h (store on L1 in cycle %0d) not on the L2 by cycle %0d with timeout %0d",
+                                         address, l1_cycle, now(), timeout_value));
+            end
+            step();
+        end
+        arrival = first_l2_arrival(address, -1);
+        probe_offsets.push_back(arrival - l1_cycle - timeout_value);
+        if (arrival < l1_cycle + timeout_value - 8) begin
+            reference.fail($sformatf("line %h reached the L2 in cycle %0d, store on L1 in cycle %0d, timeout %0d",
+                                     address, arrival, l1_cycle, timeout_value));
+        end
+    endtask
+
+    // Thread `waiting` commits after `busy` in a stretch with both heads always drainable
+    task automatic fairness_window(input int busy, input int waiting, input int busy_count, input int waiting_count);
+        logic [45:0] busy_line;
+        logic [45:0] waiting_line;
+        int          c;
+
+        busy_line    = fresh_line();
+        waiting_line = fresh_line();
+        l1_low_from  = 0;
+        l1_low_until = now() + 200;
+        c = now() + 1;
+        for (int i = 0; i < busy_count; i++) begin
+            commit_store(busy, busy_line + bytes_offset(16 * (i % 2)), 16'h00ff << (8 * (i % 2)), random_data(), c + i);
+        end
+        for (int i = 0; i < waiting_count; i++) begin
+            commit_store(waiting, waiting_line + bytes_offset(16 * (i % 2)), 16'h00ff, random_data(), c + busy_count + i);
+        end
+        wait_plans(300);
+        step(20);
+        reference.set_symmetric(1'b1);
+        l1_low_until = 0;
+        wait_drained(500);
+        reference.set_symmetric(1'b0);
+    endtask
+
+    task automatic test_config();
+        logic [45:0] address;
+        int          c;
+        int          arrival;
+
+        power_on();
+        ports_friendly();
+
+        // Reset value, then each thread alone
+        probe_timeout(64, address);
+        configure(0, -1, 20, now());
+        wait_plans(50);
+        probe_timeout(20, address);
+        configure(1, -1, 36, now());
+        wait_plans(50);
+        probe_timeout(36, address);
+
+        // Both threads in one cycle: thread 1 wins
+        c = now() + 2;
+        configure(0, -1, 0, c);
+        configure(1, -1, 24, c);
+        wait_plans(50);
+        probe_timeout(24, address);
+        c = now() + 2;
+        configure(0, -1, 30, c);
+        configure(1, -1, 0, c);
+        wait_plans(50);
+        probe_timeout(0, address);
+
+        // A lowered timeout applies to an open line at once
+        address = fresh_line();
+        commit_store(1, address, 16'hff00, random_data(), now());
+        wait_plans(50);
+        step(80);
+        c = now() + 1;
+        configure(0, -1, 16, c);
+        wait_plans(50);
+        while (l2_lines_of(address) == 0) begin
+            if (now() > c + 60) begin
+                reference.fail($sformatf("line %h open for 80 cycles not on the L2 after the timeout was lowered to 16", address));
+            end
+            step();
+        end
+        arrival = first_l2_arrival(address, -1);
+        if (arrival <= c) begin
+            reference.fail($sformatf("line %h reached the L2 in cycle %0d, before the timeout was lowered in cycle %0d", address, arrival, c));
+        end
+        probe_timeout(16, address);
+
+        // Packet without weight or timeout bits changes nothing
+        configure(1, 0, -1, now());
+        wait_plans(50);
+        probe_timeout(16, address);
+        configure(0, -1, 255, now());
+        wait_plans(50);
+        probe_timeout(255, address);
+        configure(1, -1, 1, now());
+        wait_plans(50);
+        probe_timeout(1, address);
+
+        // The write-out and crossing latency is the same for every probe, so
+        // the timeout must add exactly; the spread allows for the clock phase
+        probe_offsets.sort();
+        if (probe_offsets[probe_offsets.size() - 1] - probe_offsets[0] > 4) begin
+            reference.fail($sformatf("line timeouts not proportional to T: L2 arrival minus L1 transfer minus T ranges from %0d to %0d",
+                                     probe_offsets[0], probe_offsets[probe_offsets.size() - 1]));
+        end
+
+        // Weights, with a timeout long enough that no head waits for a free line
+        configure(0, -1, 64, now());
+        wait_plans(50);
+        for (int w = 1; w <= 4; w++) begin
+            c = now() + 1;
+            configure(1, w, -1, c);
+            configure(0, 5 - w, -1, c);
+            wait_plans(50);
+            step(4);
+            fairness_window(0, 1, 12, 5);
+            fairness_window(1, 0, 12, 5);
+        end
+
+        // Timeout 0 under traffic, then weights and timeouts changed mid-traffic
+        configure(0, -1, 0, now());
+        wait_plans(50);
+        pool_base = fresh_line();
+        fresh_count += 8;
+        traffic[0]         = TRAFFIC_RANDOM;
+        traffic[1]         = TRAFFIC_RANDOM;
+        commit_rate[0]     = 50;
+        commit_rate[1]     = 50;
+        load_traffic       = TRAFFIC_RANDOM;
+        load_rate[0]       = 50;
+        load_rate[1]       = 50;
+        pool_lines         = 4;
+        config_rate        = 0;
+        step(300);
+        config_rate        = 60;
+        allow_zero_timeout = 1'b1;
+        step(600);
+        finish_traffic();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Backpressure
+    // ------------------------------------------------------------------------
+
+    // Fill the combining buffer with open lines, then new-line stores back to back
+    task automatic combine_full_case(input int open_lines, input int variant, output logic [45:0] first, output logic [45:0] second);
+        int c;
+        c = now() + 1;
+        for (int i = 0; i < open_lines; i++) begin
+            commit_store(0, fresh_line(), 16'h00ff, random_data(), c + i);
+        end
+        first  = fresh_line();
+        second = (variant == 1) ? first + 16 : fresh_line();
+        commit_store(0, first, 16'h0ff0, random_data(), c + open_lines);
+        if (variant == 2) begin
+            commit_store(1, second, 16'hf00f, random_data(), c + open_lines);
+            commit_store(1, fresh_line(), 16'h00ff, random_data(), c + open_lines + 1);
+        end else begin
+            commit_store(0, second, 16'hf00f, random_data(), c + open_lines + 1);
+            commit_store(0, fresh_line(), 16'h00ff, random_data(), c + open_lines + 2);
+        end
+        wait_quiet();
+    endtask
+
+    task automatic test_backpressure();
+        logic [45:0] first [4];
+        logic [45:0] second [4];
+
+        power_on();
+
+        // Random l1_ready with long low stretches
+        pool_base = fresh_line();
+        fresh_count += 8;
+        for (int phase = 0; phase < 3; phase++) begin
+            random_phase(250);
+            l1_ready_rate = 30;
+            l1_bursty     = 1'b1;
+            step(100);
+        end
+
+        // Credits slow, then exhausted: FIFO, combining buffer and queues fill
+        traffic[0]       = TRAFFIC_FULL_LINES;
+        traffic[1]       = TRAFFIC_FULL_LINES;
+        commit_rate[0]   = 100;
+        commit_rate[1]   = 100;
+        load_traffic     = TRAFFIC_RANDOM;
+        l1_ready_rate    = 100;
+        l1_bursty        = 1'b0;
+        credit_delay_min = 20;
+        credit_delay_max = 60;
+        step(300);
+        credit_hold      = 1'b1;
+        step(500);
+        credit_hold      = 1'b0;
+        step(300);
+        traffic_off();
+        wait_quiet();
+
+        // One free combining entry (review R3)
+        configure(0, -1, 250, now());
+        wait_plans(50);
+        combine_full_case(15, 0, first[0], second[0]);
+        combine_full_case(15, 1, first[1], second[1]);
+        combine_full_case(15, 2, first[2], second[2]);
+        combine_full_case(14, 0, first[3], second[3]);
+        configure(0, -1, 64, now());
+        wait_quiet();
+
+        if (l2_lines_of(first[1]) != 1) begin
+            reference.fail($sformatf("two stores to new line %h opened %0d lines", first[1], l2_lines_of(first[1])));
+        end
+        for (int i = 0; i < 4; i++) begin
+            if (i != 1 && (l2_lines_of(first[i]) != 1 || l2_lines_of(second[i]) != 1)) begin
+                reference.fail($sformatf("new lines %h and %h reached the L2 %0d and %0d times",
+                                         first[i], second[i], l2_lines_of(first[i]), l2_lines_of(second[i])));
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Drain order
+    // ------------------------------------------------------------------------
+
+    task automatic test_order();
+        logic [45:0] line_x;
+        logic [45:0] line_y;
+        logic [45:0] shared;
+        logic [45:0] busy_lines [26];
+        logic [45:0] waiting_line;
+        int          c;
+        int          ahead;
+        int          log_start;
+
+        power_on();
+        ports_friendly();
+        line_x = fresh_line();
+        line_y = fresh_line();
+
+        // Interleaved ages
+        for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+            l1_low_until = now() + 100;
+            c = now() + 1;
+            for (int i = 0; i < 12; i++) begin
+                commit_store(i % 2, (i % 2 == 1) ? line_y : line_x, 16'h0001 << i, random_data(), c + i * (repeat_index + 1));
+            end
+            wait_plans(100);
+            step(20);
+            reference.set_symmetric(1'b1);
+            l1_low_until = 0;
+            wait_drained(300);
+            reference.set_symmetric(1'b0);
+        end
+
+        // Refusal bound of thread 0
+        for (int w = 1; w <= 4; w++) begin
+            configure(0, w, -1, now());
+            wait_plans(50);
+            fairness_window(1, 0, 12, 5);
+        end
+
+        // Commit in the cycle of the other thread's last grant (review R2)
+        reference.set_symmetric(1'b1);
+        for (int first_thread = 0; first_thread < 2; first_thread++) begin
+            for (int d = 0; d < 8; d++) begin
+                for (int e = 0; e < 6; e += 3) begin
+                    c = now() + 2;
+                    commit_store(first_thread, line_x, 16'h00ff, random_data(), c);
+                    commit_store(1 - first_thread, line_y, 16'h00ff, random_data(), c + d);
+                    commit_store(first_thread, line_x + 16, 16'h00ff, random_data(), c + d + 1);
+                    commit_store(1 - first_thread, line_y + 16, 16'h00ff, random_data(), c + d + 2);
+                    l1_low_from  = c + d - 1 + e;
+                    l1_low_until = c + d + 29 + e;
+                    wait_drained(300);
+                    step(4);
+                end
+            end
+        end
+        reference.set_symmetric(1'b0);
+        l1_low_from  = 0;
+        l1_low_until = 0;
+
+        // Full combining buffer: thread 0 holds older stores to new lines (second review, case 5)
+        for (int w = 4; w >= 1; w -= 3) begin
+            wait_quiet();
+            configure(1, w, -1, now());
+            configure(0, -1, 160, now() + 1);
+            wait_plans(50);
+            step(4);
+            for (int i = 0; i < 26; i++) begin
+                busy_lines[i] = fresh_line();
+            end
+            waiting_line = fresh_line();
+            log_start    = reference.l1_log.size();
+            reference.set_symmetric(1'b1);
+            c = now() + 1;
+            for (int i = 0; i < 26; i++) begin
+                commit_store(0, busy_lines[i], 16'h0ff0, random_data(), c + i);
+            end
+            commit_store(1, waiting_line, 16'h0ff0, random_data(), c + 40);
+            wait_drained(2000);
+            reference.set_symmetric(1'b0);
+
+            // Thread 0 stores drained after the waiting store was committed and before it left
+            ahead = 0;
+            for (int i = log_start; i < reference.l1_log.size(); i++) begin
+                if (reference.l1_log[i].thread == 1'b1) begin
+                    break;
+                end
+                if (reference.l1_log[i].l1_cycle > c + 60) begin
+                    ahead++;
+                end
+            end
+            if (ahead > w) begin
+                reference.fail($sformatf("thread 1 waited behind %0d new-line stores of thread 0 with weight %0d", ahead, w));
+            end
+            configure(0, -1, 64, now());
+            wait_plans(50);
+        end
+
+        // Both threads on one chunk
+        shared = fresh_line();
+        for (int i = 0; i < 40; i++) begin
+            commit_store(i % 2, shared, (i % 3 == 0) ? 16'hffff : 16'h0ff0, random_data(), now() + i / 2);
+            load_request(i % 2, (i / 2) % 2, shared, 16'hffff, now() + i / 2);
+        end
+        wait_drained(500);
+        wait_quiet();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Line closing
+    // ------------------------------------------------------------------------
+
+    task automatic test_close();
+        logic [45:0] line_x;
+        logic [45:0] line_y;
+        logic [45:0] line_z;
+        int          first_l1;
+        int          previous;
+        int          arrival;
+        int          c;
+        int          count;
+
+        power_on();
+        ports_friendly();
+        configure(0, -1, 32, now());
+        wait_plans(50);
+
+        // A line written in every cycle still times out (second review, case 2)
+        line_x = fresh_line();
+        line_y = fresh_line();
+        c = now() + 1;
+        for (int i = 0; i < 300; i++) begin
+            commit_store(0, line_x, 16'h00ff, random_data(), c + i);
+            commit_store(1, line_y + 16, (i % 2 == 1) ? 16'hff00 : 16'h0ff0, random_data(), c + i);
+            load_request(0, 0, line_x, 16'hffff, c + i);
+            load_request(1, 1, line_y + 16, 16'hffff, c + i);
+        end
+        wait_l1(line_x, 0, first_l1);
+        wait_drained(2000);
+        step(120);
+        count    = 0;
+        previous = first_l1;
+        foreach (reference.l2_log[i]) begin
+            if (reference.l2_log[i].address == line_x[45:6]) begin
+                arrival = reference.l2_log[i].arrival_cycle;
+                if (arrival - previous > 32 + 60) begin
+                    reference.fail($sformatf("line %h written continuously: L2 arrivals in cycles %0d and %0d", line_x, previous, arrival));
+                end
+                previous = arrival;
+                count++;
+            end
+        end
+        if (count < 4) begin
+            reference.fail($sformatf("line %h written for 300 cycles reached the L2 only %0d times", line_x, count));
+        end
+
+        // Grant in the timeout cycle (review R4)
+        configure(0, -1, 16, now());
+        wait_plans(50);
+        for (int d = -6; d <= 6; d++) begin
+            line_z = fresh_line();
+            c = now() + 2;
+            commit_store(0, line_z + 16, 16'hffff, random_data(), c);
+            commit_store(0, line_z, 16'h00ff, random_data(), c + 16 + d);
+            load_request(0, 0, line_z, 16'hffff, c + 16 + d + 1);
+            wait_drained(200);
+            step(30);
+        end
+
+        // The store that fills a line is to beat 0, alone or in the timeout cycle
+        for (int gap = 0; gap < 4; gap++) begin
+            line_z = fresh_line();
+            c = now() + 2;
+            commit_store(gap % 2, line_z + 16, 16'hffff, random_data(), c);
+            commit_store(gap % 2, line_z + 32, 16'hffff, random_data(), c + 1);
+            commit_store(gap % 2, line_z + 48, 16'hffff, random_data(), c + 2);
+            commit_store(1 - gap % 2, line_z, 16'hffff, random_data(), c + 3 + gap);
+            wait_drained(200);
+            step(20);
+        end
+        for (int d = -4; d <= 4; d++) begin
+            line_z = fresh_line();
+            c = now() + 2;
+            commit_store(0, line_z + 16, 16'hffff, random_data(), c);
+            commit_store(0, line_z + 32, 16'hffff, random_data(), c + 1);
+            commit_store(0, line_z + 48, 16'hffff, random_data(), c + 2);
+            commit_store(0, line_z, 16'hffff, random_data(), c + 16 + d);
+            wait_drained(200);
+            step(30);
+        end
+
+        // Timeout 0 selects 256 cycles: a partial line stays open, then a fill closes it
+        configure(1, -1, 0, now());
+        wait_plans(50);
+        line_z = fresh_line();
+        c = now() + 1;
+        for (int i = 0; i < 60; i++) begin
+            commit_store(0, line_z, 16'h0f0f, random_data(), c + i);
+        end
+        wait_drained(500);
+        step(100);
+        if (l2_lines_of(line_z) != 0) begin
+            reference.fail($sformatf("partial line %h reached the L2 within 256 cycles with timeout 0", line_z));
+        end
+        c = now() + 1;
+        commit_store(1, line_z, 16'hf0f0, random_data(), c);
+        commit_store(1, line_z + 16, 16'hffff, random_data(), c + 1);
+        commit_store(1, line_z + 32, 16'hffff, random_data(), c + 2);
+        commit_store(1, line_z + 48, 16'hffff, random_data(), c + 3);
+        wait_drained(200);
+        step(80);
+        if (l2_lines_of(line_z) != 1) begin
+            reference.fail($sformatf("line %h filled after 200 cycles reached the L2 %0d times with timeout 0", line_z, l2_lines_of(line_z)));
+        end
+        configure(1, -1, 32, now());
+        wait_quiet();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+
+    task automatic mixed_traffic(input int rate);
+        traffic[0]       = TRAFFIC_RANDOM;
+        traffic[1]       = TRAFFIC_RANDOM;
+        commit_rate[0]   = rate;
+        commit_rate[1]   = rate;
+        load_traffic     = TRAFFIC_RANDOM;
+        load_rate[0]     = 100;
+        load_rate[1]     = 100;
+        pool_lines       = 8;
+        config_rate      = 10;
+        allow_zero_timeout = 1'b0;
+    endtask
+
+    task automatic line_traffic(input int rate);
+        traffic[0]       = TRAFFIC_FULL_LINES;
+        traffic[1]       = TRAFFIC_RANDOM;
+        commit_rate[0]   = rate;
+        commit_rate[1]   = rate;
+        load_traffic     = TRAFFIC_RANDOM;
+        load_rate[0]     = 100;
+        load_rate[1]     = 100;
+        pool_lines       = 8;
+        config_rate      = 0;
+    endtask
+
+    // Reset pins fall part-way through a core cycle
+    task automatic at_core_phase(input real fraction);
+        @(posedge clk_core);
+        #(core_period * fraction);
+    endtask
+
+    task automatic test_reset_core();
+        logic [45:0] line;
+        int          l1_cycle;
+        int          log_start;
+
+        power_on();
+        pool_base = fresh_line();
+        fresh_count += 8;
+        mixed_traffic(80);
+        l1_ready_rate = 80;
+        step(300);
+
+        // Mid-traffic, valid held high through reset
+        for (int i = 0; i < 3; i++) begin
+            at_core_phase(0.2 + 0.2 * i);
+            pulse_core_reset(RESET_MINIMUM);
+            wait_ready();
+            step(150 + random_below(100));
+        end
+        traffic_off();
+        wait_plans(500);
+        l1_ready_rate = 100;
+
+        // Reset in each cycle of a line's write-out
+        for (int offset = 0; offset < 8; offset++) begin
+            line      = fresh_line();
+            log_start = reference.l1_log.size();
+            for (int i = 0; i < 4; i++) begin
+                commit_store(offset % 2, line + bytes_offset(16 * i), 16'hffff, random_data(), now() + 1 + i);
+            end
+            wait_l1(line + 48, log_start, l1_cycle);
+            while (now() < l1_cycle + offset) begin
+                step();
+            end
+            #(core_period * 0.3);
+            commit_store(0, line, 16'h0ff0, random_data(), now());
+            load_request(0, 0, line, 16'hffff, now());
+            pulse_core_reset(RESET_MINIMUM);
+            wait_ready();
+            load_request(1, 0, line, 16'hffff, now());
+            wait_drained(300);
+            step(20);
+        end
+
+        // Lines in the FIFO survive a core reset
+        wait_quiet();
+        credit_hold = 1'b1;
+        line = fresh_line();
+        for (int i = 0; i < 32; i++) begin
+            commit_store(0, line + bytes_offset(16 * i), 16'hffff, random_data(), now() + 1 + i);
+        end
+        wait_drained(500);
+        step(200);
+        reference.mark_flushed();
+        at_core_phase(0.5);
+        pulse_core_reset(RESET_MINIMUM);
+        wait_ready();
+        step(50);
+        credit_hold = 1'b0;
+        wait_quiet();
+    endtask
+
+    task automatic test_reset_l2();
+        power_on();
+        pool_base = fresh_line();
+        fresh_count += 8;
+        line_traffic(60);
+
+        // L2 reset in each cycle of a line transfer, at the minimum length
+        for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+            for (int wanted = 0; wanted <= 4; wanted++) begin
+                step(60 + random_below(40));
+                wait_l2_beat(wanted);
+                pulse_l2_reset(RESET_MINIMUM + 10.0 * repeat_index);
+                step(40);
+            end
+        end
+
+        // Mid-traffic with credits outstanding, and with credits held
+        credit_delay_min = 10;
+        credit_delay_max = 30;
+        step(200);
+        at_core_phase(0.4);
+        pulse_l2_reset(RESET_MINIMUM);
+        step(200);
+        credit_hold = 1'b1;
+        step(200);
+        at_core_phase(0.7);
+        pulse_l2_reset(RESET_MINIMUM);
+        step(50);
+        credit_hold = 1'b0;
+        step(200);
+        finish_traffic();
+    endtask
+
+    task automatic test_reset_both();
+        // Arbitrary start: no reset, random pins
+        for (int i = 0; i < 40 + random_below(40); i++) begin
+            @(posedge clk_core);
+            #(DRIVE_DELAY + 0.05);
+            commit0_valid = chance(50);
+            commit1_valid = chance(50);
+            commit0_addr  = 46'(random64());
+            commit1_addr  = 46'(random64());
+            commit0_data  = random_data();
+            commit1_data  = random_data();
+            load0_valid   = chance(50);
+            load1_valid   = chance(50);
+            load0_addr    = 46'(random64());
+            l1_ready      = chance(50);
+        end
+        at_core_phase(0.37);
+        pulse_both_resets(RESET_MINIMUM);
+        wait_ready();
+
+        pool_base = fresh_line();
+        fresh_count += 8;
+        line_traffic(60);
+        step(200);
+
+        // Together at the minimum length, in each cycle of a line transfer
+        for (int wanted = 0; wanted <= 4; wanted++) begin
+            wait_l2_beat(wanted);
+            pulse_both_resets(RESET_MINIMUM);
+            wait_ready();
+            step(80 + random_below(40));
+        end
+
+        // Overlapping by about 1 ns, with lines waiting in the FIFO (second review, case 3)
+        for (int order = 0; order < 4; order++) begin
+            credit_hold = 1'b1;
+            step(250);
+            at_core_phase(0.1 + 0.2 * order);
+            if (order % 2 == 0) begin
+                fork
+                    pulse_core_reset(RESET_MINIMUM);
+                    begin
+                        #(RESET_MINIMUM - 1.0);
+                        pulse_l2_reset(RESET_MINIMUM);
+                    end
+                join
+            end else begin
+                fork
+                    pulse_l2_reset(RESET_MINIMUM);
+                    begin
+                        #(RESET_MINIMUM - 1.0);
+                        pulse_core_reset(RESET_MINIMUM);
+                    end
+                join
+            end
+            wait_ready();
+            step(20);
+            credit_hold = 1'b0;
+            step(150);
+        end
+
+        // Different lengths, core released first
+        fork
+            pulse_core_reset(RESET_MINIMUM + 5.0);
+            begin
+                #3.0;
+                pulse_l2_reset(RESET_MINIMUM + 15.0);
+            end
+        join
+        wait_ready();
+        step(200);
+        finish_traffic();
+    endtask
+
+    task automatic test_reset_pin();
+        power_on();
+        pool_base = fresh_line();
+        fresh_count += 8;
+        mixed_traffic(100);
+        step(100);
+
+        // Pin falls with commit and load valid in that cycle (review R6)
+        for (int i = 0; i < 6; i++) begin
+            at_core_phase(0.15 + 0.14 * i);
+            pulse_core_reset(RESET_MINIMUM);
+            wait_ready();
+            step(60 + random_below(30));
+        end
+
+        // L2 pin at several phases of its own clock
+        for (int i = 0; i < 4; i++) begin
+            @(posedge clk_l2);
+            #(L2_PERIOD * (0.1 + 0.25 * i));
+            pulse_l2_reset(RESET_MINIMUM);
+            step(60);
+        end
+        finish_traffic();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run
+    // ------------------------------------------------------------------------
+
+    initial begin
+        #0.01;
+        case (test_name)
+            "workload":     test_workload();
+            "random":       test_random();
+            "forward":      test_forward();
+            "config":       test_config();
+            "backpressure": test_backpressure();
+            "order":        test_order();
+            "close":        test_close();
+            "reset_core":   test_reset_core();
+            "reset_l2":     test_reset_l2();
+            "reset_both":   test_reset_both();
+            "reset_pin":    test_reset_pin();
+            default: begin
+                reference.fail($sformatf("unknown test '%s'", test_name));
+            end
+        endcase
+        pass_run();
+    end
+
+endmodule
