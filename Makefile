@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile    Store buffer build from RTL to placed layout
+# Makefile    Store buffer build from RTL to routed layout
 # ============================================================================
 
 BUILD      := build
@@ -12,14 +12,19 @@ NETLIST    := $(SYNTH_DIR)/oatmeal_stb.v
 FLOW_WORK  := $(BUILD)/flow
 PLACE_DIR  := $(BUILD)/place
 PLACED_DEF := $(PLACE_DIR)/oatmeal_stb.def
+SCAN_DIR   := $(BUILD)/scan
+FINAL_DIR  := $(BUILD)/final
+RESULTS    := $(FLOW_WORK)/results/asap7/oatmeal_stb/base
+REPORTS    := $(FLOW_WORK)/reports/asap7/oatmeal_stb/base
 STAMPS     := $(BUILD)/stamps
 RUN_TIMES  := $(BUILD)/run_times.txt
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan place check-floorplan model bench clean FORCE
+.PHONY: all synth floorplan place cts grt route picture check-floorplan \
+        check-final model bench clean FORCE
 
-all: place
+all: route
 
 synth: $(NETLIST)
 
@@ -27,6 +32,15 @@ floorplan: $(STAMPS)/floorplan.done
 
 place: $(STAMPS)/place.done
 	@$(MAKE) --no-print-directory check-floorplan
+
+cts: $(STAMPS)/cts.done
+
+grt: $(STAMPS)/grt.done
+
+route: $(STAMPS)/final.done picture
+	@$(MAKE) --no-print-directory check-final
+
+picture: $(FINAL_DIR)/oatmeal_stb.png
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -36,7 +50,13 @@ SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/flow.mk
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) tools/flow.mk flow/config.mk \
                    flow/die_size.tcl flow/scan_swap.tcl flow/macro_place.tcl \
                    flow/pdn.tcl flow/layer_rc.tcl
-PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/pin_place.tcl flow/place_report.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/pin_place.tcl flow/place_report.tcl \
+                   flow/scan_stitch.tcl
+CTS_INPUTS       = $(STAMPS)/place.hash flow/cts_prepare.tcl flow/cts_finish.tcl \
+                   flow/stage_summary.tcl
+GRT_INPUTS       = $(STAMPS)/cts.hash flow/grt_prepare.tcl flow/grt_summary.tcl
+ROUTE_INPUTS     = $(STAMPS)/grt.hash
+FINAL_INPUTS     = $(STAMPS)/route.hash flow/final_summary.tcl
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when
 # that hash changes, so a stage is redone for new contents, not new dates.
@@ -56,6 +76,18 @@ $(STAMPS)/floorplan.hash: $(NETLIST) FORCE
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.done FORCE
 	@$(call update_hash,$(PLACE_INPUTS))
+
+$(STAMPS)/cts.hash: $(STAMPS)/place.done FORCE
+	@$(call update_hash,$(CTS_INPUTS))
+
+$(STAMPS)/grt.hash: $(STAMPS)/cts.done FORCE
+	@$(call update_hash,$(GRT_INPUTS))
+
+$(STAMPS)/route.hash: $(STAMPS)/grt.done FORCE
+	@$(call update_hash,$(ROUTE_INPUTS))
+
+$(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
+	@$(call update_hash,$(FINAL_INPUTS))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -88,10 +120,57 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash
 	@$(call timed,place_report,$(LAYOUT_SCRIPT)$(CURDIR)/flow/place_report.tcl \
 	    PLACED_DEF=$(abspath $(PLACED_DEF)) > $(BUILD)/place_report.log 2>&1)
 	@head -9 $(FLOW_WORK)/reports/asap7/oatmeal_stb/base/place_timing.rpt
+	@mkdir -p $(SCAN_DIR)
+	cp $(REPORTS)/scan_chains.txt $(REPORTS)/scan_order.txt $(SCAN_DIR)/
 	touch $@
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
+
+# ----------------------------------------------------------------------------
+# Clock trees and repair against the built tree
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash
+	@$(call timed,cts,$(LAYOUT_CTS) > $(BUILD)/cts.log 2>&1)
+	@head -4 $(REPORTS)/summary_cts.txt
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing, fill
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.hash
+	@$(call timed,grt,$(LAYOUT_GLOBAL_ROUTE) > $(BUILD)/grt.log 2>&1)
+	@head -4 $(REPORTS)/summary_grt.txt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash
+	@$(call timed,route,$(LAYOUT_DETAIL_ROUTE) > $(BUILD)/route.log 2>&1)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Final database, netlist, stream and picture
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash
+	@$(call timed,final,$(LAYOUT_FINISH) > $(BUILD)/final.log 2>&1)
+	@$(call timed,stream,$(LAYOUT_STREAM) > $(BUILD)/stream.log 2>&1)
+	@mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.odb $(FINAL_DIR)/oatmeal_stb.odb
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/oatmeal_stb.def
+	cp $(RESULTS)/6_final.v   $(FINAL_DIR)/oatmeal_stb.v
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/oatmeal_stb.gds
+	@head -4 $(REPORTS)/summary_final.txt
+	touch $@
+
+$(FINAL_DIR)/oatmeal_stb.png: $(STAMPS)/final.done scripts/layout_picture.tcl
+	@$(call timed,picture,LAYOUT_DEF=$(FINAL_DIR)/oatmeal_stb.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1)
+
+check-final:
+	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/oatmeal_stb.def --config flow/config.mk \
+	    --chain-table $(SCAN_DIR)/chains_final.txt
 
 # ----------------------------------------------------------------------------
 # Models, testbench and housekeeping

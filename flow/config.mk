@@ -82,3 +82,55 @@ export MAX_ROUTING_LAYER      = M7
 
 export PLACE_DENSITY_LB_ADDON = 0.20
 export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Scan stitch
+# ----------------------------------------------------------------------------
+
+# Stitched by location once the first global placement has run. The
+# clk_core flops split into one group a chain by halving, so the chain count
+# must be a power of two.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CORE_CHAINS       = 16
+export SCAN_PORT_BUFFER       = BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The tree builder would spend skew on timing, so it is bounded to the port
+# register window. Trunk rules are given after the tree, not by the builder.
+export CTS_ARGS               = -max_skew 25 -max_sink_slew 60 -apply_ndr none
+export CTS_TRUNK_LAYERS       = M5 M6
+export CTS_TRUNK_LENGTH       = 20
+
+# Macro clock pins hang on the register tree behind their own buffers, a
+# little ahead of the registers' mean arrival for the macros' 50 ps hold.
+export MACRO_CLOCK_PINS       = rclk wclk
+export MACRO_CLOCK_BUFFER     = BUFx6f_ASAP7_75t_R
+export MACRO_CLOCK_LEAD       = 25
+
+# Port budgets follow the built tree, so the constraints are read again
+# after it and timing is repaired then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_summary.tcl
+export M6_ROUTING_ADJUSTMENT  = 0.15
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Fill, final report and stream
+# ----------------------------------------------------------------------------
+
+# The register file has no layout of its own
+export GDS_ALLOW_EMPTY        = fake.*
+export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_summary.tcl

@@ -36,6 +36,9 @@ ROWS = {
 
 LEAST_CHANNEL_UM = 14.0
 
+# Fill and decap cells count neither as placed cells nor in utilization
+FILL_CELLS = ("FILLER", "DECAP")
+
 
 class Report:
     def __init__(self):
@@ -76,7 +79,7 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "special": {}, "routed_layers": set()}
+    design = {"components": {}, "pins": {}, "blockages": [], "special": {}, "routed_layers": set(), "nets": {}}
     section = None
     entry = ""
     with open(path) as handle:
@@ -136,6 +139,9 @@ def parse_entry(design, section, entry):
         design["special"][name] = set(re.findall(r"(?:\+ ROUTED|NEW) (M\d+)", entry))
     elif section == "NETS":
         design["routed_layers"].update(re.findall(r"(?:\+ ROUTED|NEW) (M\d+)", entry))
+        head = entry.split(" + ")[0]
+        name = head.split()[1]
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", head)
 
 
 def layer_number(name):
@@ -145,11 +151,141 @@ def layer_number(name):
 def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
+# Cells that pass a scan bit on, and the clock cells traced back from a flop
+# to its clock port, with their input pins. Timing repair may put inverter
+# pairs on a shift path, so inverters count towards the chain's polarity.
+PASS_CELLS = ("BUF", "HB", "INV")
+CLOCK_CELLS = {"ICG": "CLK", "BUF": "A", "INV": "A", "HB": "A"}
+
+
+def scan_chains(design, core_chains):
+    chains = [(f"scan_core_in[{index}]", f"scan_core_out[{index}]", "clk_core") for index in range(core_chains)]
+    chains.append(("scan_l2_in", "scan_l2_out", "clk_l2"))
+    return chains
+
+
+def check_chains(design, report, core_chains, excluded):
+    components = design["components"]
+    nets = design["nets"]
+    pin_net = {}
+    for net, terms in nets.items():
+        for term in terms:
+            pin_net[term] = net
+    chains = scan_chains(design, core_chains)
+    out_ports = {out_port for _, out_port, _ in chains}
+
+    def master(inst):
+        return components.get(inst, {}).get("master", "")
+
+    # Scan inputs and scan output ports reached from a net through buffers
+    # and inverters, each with the number of inverters passed
+    def reached(net):
+        found = []
+        pending = [(net, 0)]
+        while pending:
+            net, inversions = pending.pop()
+            for inst, pin in nets.get(net, []):
+                if inst == "PIN" and pin in out_ports:
+                    found.append((inst, pin, inversions))
+                elif pin == "SI" and master(inst).startswith("SDFH"):
+                    found.append((inst, pin, inversions))
+                elif pin == "A" and master(inst).startswith(PASS_CELLS) and (inst, "Y") in pin_net:
+                    pending.append((pin_net[(inst, "Y")], inversions + master(inst).startswith("INV")))
+        return found
+
+    domains = {}
+
+    def domain(inst):
+        net = pin_net.get((inst, "CLK"))
+        visited = []
+        while net is not None and net not in domains and len(visited) < 64:
+            visited.append(net)
+            terms = nets.get(net, [])
+            ports = [pin for owner, pin in terms if owner == "PIN" and pin in ("clk_core", "clk_l2")]
+            if ports:
+                domains[net] = ports[0]
+                break
+            drivers = [(owner, pin) for owner, pin in terms if owner != "PIN" and pin in ("Y", "GCLK")]
+            if not drivers:
+                domains[net] = None
+                break
+            owner = drivers[0][0]
+            kind = next((prefix for prefix in CLOCK_CELLS if master(owner).startswith(prefix)), None)
+            net = pin_net.get((owner, CLOCK_CELLS[kind])) if kind else None
+        found = domains.get(net)
+        for net in visited:
+            domains[net] = found
+        return found
+
+    scan_flops = {name for name, part in components.items() if part["master"].startswith("SDFH")}
+    membership = {}
+    broken = []
+    mixed = []
+    lengths = {}
+    first_stage_ends = []
+    polarity = {}
+    for in_port, out_port, clock in chains:
+        net = pin_net.get(("PIN", in_port))
+        members = []
+        inversions = 0
+        problem = None
+        while problem is None:
+            hits = reached(net) if net else []
+            if len(hits) == 1:
+                inversions += hits[0][2]
+            if len(hits) != 1:
+                problem = f"{len(hits)} scan loads after {members[-1] if members else in_port}"
+            elif hits[0][0] == "PIN":
+                if hits[0][1] != out_port:
+                    problem = f"ends on {hits[0][1]}"
+                break
+            else:
+                flop = hits[0][0]
+                if flop in members:
+                    problem = f"loops at {flop}"
+                    break
+                members.append(flop)
+                net = pin_net.get((flop, "QN"))
+        if problem:
+            broken.append(f"{in_port}: {problem}")
+        for flop in members:
+            membership.setdefault(flop, []).append(in_port)
+        clocks = {domain(flop) for flop in members}
+        if clocks != {clock}:
+            mixed.append(f"{in_port}: {sorted(str(found) for found in clocks)}")
+        lengths[in_port] = len(members)
+        polarity[in_port] = (out_port, clock, len(members), (len(members) + inversions) % 2)
+        if members and "stage1_q" in members[-1]:
+            first_stage_ends.append(in_port)
+
+    report.check(not broken, "scan chains from in to out port",
+                 f"{len(chains) - len(broken)} of {len(chains)} whole {broken[:2]}")
+    report.check(not mixed, "scan chain clock domains",
+                 f"{len(chains) - len(mixed)} of {len(chains)} on their port's clock alone {mixed[:2]}")
+    missing = sorted(scan_flops - set(membership))
+    repeated = sorted(flop for flop, owners in membership.items() if len(owners) > 1)
+    report.check(not missing and not repeated, "scan flops in one chain",
+                 f"{len(scan_flops)} scan flops, {len(missing)} in no chain, {len(repeated)} in several {(missing + repeated)[:2]}")
+    core_lengths = [lengths[in_port] for in_port, _, clock in chains if clock == "clk_core"]
+    report.check(max(core_lengths) - min(core_lengths) <= 1, "scan chain balance",
+                 f"clk_core chains of {min(core_lengths)} to {max(core_lengths)} flops, clk_l2 chain of {lengths['scan_l2_in']}")
+    report.check(not first_stage_ends, "scan chain ends", f"{len(first_stage_ends)} end on a synchronizer first stage")
+    return polarity
+
+
+def write_chain_table(path, polarity):
+    with open(path, "w") as handle:
+        handle.write(f"{'chain':<6} {'scan in':<18} {'scan out':<18} {'clock':<9} {'flops':>7}  polarity\n")
+        for number, (in_port, (out_port, clock, length, inverted)) in enumerate(polarity.items()):
+            handle.write(f"{number:<6} {in_port:<18} {out_port:<18} {clock:<9} {length:>7}  "
+                         f"{'inverting' if inverted else 'non-inverting'}\n")
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--chain-table", help="writes each chain's length and shift polarity here")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     arguments = parser.parse_args()
@@ -188,6 +324,8 @@ def main():
     used_area = 0.0
     unplaced = []
     for name, part in design["components"].items():
+        if part["master"].startswith(FILL_CELLS):
+            continue
         width, height = sizes.get(part["master"], (0.0, 0.0))
         used_area += width * height
         if part["location"] is None:
@@ -343,6 +481,14 @@ def main():
                  f"{len(scan)} scan flops, {len(plain)} plain flops left, {len(kept)} synchronizer flops kept")
     wrong_kind = [name for name in scan if any(pattern in name for pattern in excluded)]
     report.check(not wrong_kind, "synchronizers off scan", f"{len(wrong_kind)} synchronizer flops swapped")
+
+    # ------------------------------------------------------------------
+    # Scan chains
+    # ------------------------------------------------------------------
+
+    polarity = check_chains(design, report, int(settings["SCAN_CORE_CHAINS"]), excluded)
+    if arguments.chain_table:
+        write_chain_table(arguments.chain_table, polarity)
 
     print("\n".join(report.lines))
     if report.failures:
