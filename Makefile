@@ -21,7 +21,7 @@ RUN_TIMES  := $(BUILD)/run_times.txt
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan place cts grt route picture check-floorplan \
+.PHONY: all check synth floorplan place cts grt route picture check-floorplan \
         check-final model bench clean FORCE
 
 all: route
@@ -181,6 +181,9 @@ model:
 
 bench:
 	scripts/run_bench.sh
+
+check:
+	scripts/check.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -978,7 +978,7 @@ module oatmeal_stb_tb;
             wait_drained(200);
         end
 
-        // Granted stores stuck in the skid buffer (review R1)
+        // Granted stores stuck in the skid buffer (design review R1)
         l1_low_from  = now() + 3;
         l1_low_until = now() + 80;
         c = now() + 1;
@@ -1047,14 +1047,23 @@ module oatmeal_stb_tb;
         end
     endtask
 
-    // Thread `waiting` commits after `busy` in a stretch with both heads always drainable
-    task automatic fairness_window(input int busy, input int waiting, input int busy_count, input int waiting_count);
+    // Thread `waiting` commits after `busy` while l1_ready is low, with both heads
+    // drainable from the release on. The busy thread's older stores then win in
+    // runs of exactly the waiting thread's weight, after those already granted
+    // into the skid buffer before the waiting thread committed.
+    task automatic fairness_window(input int busy, input int waiting, input int busy_count,
+                                   input int waiting_count, input int weight_value);
         logic [45:0] busy_line;
         logic [45:0] waiting_line;
         int          c;
+        int          log_start;
+        int          run;
+        int          served;
+        bit          busy_left;
 
         busy_line    = fresh_line();
         waiting_line = fresh_line();
+        log_start    = reference.l1_log.size();
         l1_low_from  = 0;
         l1_low_until = now() + 200;
         c = now() + 1;
@@ -1070,6 +1079,27 @@ module oatmeal_stb_tb;
         l1_low_until = 0;
         wait_drained(500);
         reference.set_symmetric(1'b0);
+
+        run    = 0;
+        served = 0;
+        for (int i = log_start; i < reference.l1_log.size(); i++) begin
+            if (reference.l1_log[i].thread == busy[0]) begin
+                run++;
+                continue;
+            end
+            busy_left = 1'b0;
+            for (int j = i + 1; j < reference.l1_log.size(); j++) begin
+                busy_left = busy_left || (reference.l1_log[j].thread == busy[0]);
+            end
+            if ((served == 0 && (run < weight_value || run > weight_value + 5))
+                    || (served > 0 && busy_left && run != weight_value)
+                    || (served > 0 && !busy_left && run > weight_value)) begin
+                reference.fail($sformatf("thread %0d store %0d of %0d left after a run of %0d thread %0d stores, weight %0d",
+                                         waiting, served + 1, waiting_count, run, busy, weight_value));
+            end
+            served++;
+            run = 0;
+        end
     endtask
 
     task automatic test_config();
@@ -1149,8 +1179,8 @@ module oatmeal_stb_tb;
             configure(0, 5 - w, -1, c);
             wait_plans(50);
             step(4);
-            fairness_window(0, 1, 12, 5);
-            fairness_window(1, 0, 12, 5);
+            fairness_window(0, 1, 12, 5, w);
+            fairness_window(1, 0, 12, 5, 5 - w);
         end
 
         // Timeout 0 under traffic, then weights and timeouts changed mid-traffic
@@ -1232,7 +1262,7 @@ module oatmeal_stb_tb;
         traffic_off();
         wait_quiet();
 
-        // One free combining entry (review R3)
+        // One free combining entry (design review R3)
         configure(0, -1, 250, now());
         wait_plans(50);
         combine_full_case(15, 0, first[0], second[0]);
@@ -1291,23 +1321,43 @@ module oatmeal_stb_tb;
         for (int w = 1; w <= 4; w++) begin
             configure(0, w, -1, now());
             wait_plans(50);
-            fairness_window(1, 0, 12, 5);
+            fairness_window(1, 0, 12, 5, w);
         end
 
-        // Commit in the cycle of the other thread's last grant (review R2)
+        // Commit in the cycle of the other thread's last grant (design review R2). A
+        // store ahead of the last one and l1_ready low fill the skid buffer, so
+        // that the late commit and the next store of the first thread meet as
+        // heads. No thread is refused more than twice here, so with weight 4 the
+        // stores of each case must leave in age order.
+        c = now() + 1;
+        configure(0, 4, -1, c);
+        configure(1, 4, -1, c);
+        wait_plans(50);
+        step(4);
         reference.set_symmetric(1'b1);
         for (int first_thread = 0; first_thread < 2; first_thread++) begin
             for (int d = 0; d < 8; d++) begin
-                for (int e = 0; e < 6; e += 3) begin
-                    c = now() + 2;
+                for (int f = -2; f <= 4; f += 2) begin
+                    log_start = reference.l1_log.size();
+                    c = now() + 4;
+                    commit_store(first_thread, line_x + 32, 16'h00ff, random_data(), c - 1);
                     commit_store(first_thread, line_x, 16'h00ff, random_data(), c);
                     commit_store(1 - first_thread, line_y, 16'h00ff, random_data(), c + d);
                     commit_store(first_thread, line_x + 16, 16'h00ff, random_data(), c + d + 1);
                     commit_store(1 - first_thread, line_y + 16, 16'h00ff, random_data(), c + d + 2);
-                    l1_low_from  = c + d - 1 + e;
-                    l1_low_until = c + d + 29 + e;
+                    l1_low_from  = c + f;
+                    l1_low_until = c + f + 30;
                     wait_drained(300);
                     step(4);
+                    for (int i = log_start + 1; i < reference.l1_log.size(); i++) begin
+                        if (reference.l1_log[i].commit_cycle < reference.l1_log[i - 1].commit_cycle
+                                || (reference.l1_log[i].commit_cycle == reference.l1_log[i - 1].commit_cycle
+                                    && reference.l1_log[i].thread == 1'b0)) begin
+                            reference.fail($sformatf("thread %0d store of cycle %0d left before the older thread %0d store of cycle %0d (commit offset %0d, l1_ready low from offset %0d)",
+                                                     reference.l1_log[i - 1].thread, reference.l1_log[i - 1].commit_cycle,
+                                                     reference.l1_log[i].thread, reference.l1_log[i].commit_cycle, d, f));
+                        end
+                    end
                 end
             end
         end
@@ -1315,7 +1365,7 @@ module oatmeal_stb_tb;
         l1_low_from  = 0;
         l1_low_until = 0;
 
-        // Full combining buffer: thread 0 holds older stores to new lines (second review, case 5)
+        // Full combining buffer: thread 0 holds older stores to new lines (design review S5)
         for (int w = 4; w >= 1; w -= 3) begin
             wait_quiet();
             configure(1, w, -1, now());
@@ -1382,7 +1432,7 @@ module oatmeal_stb_tb;
         configure(0, -1, 32, now());
         wait_plans(50);
 
-        // A line written in every cycle still times out (second review, case 2)
+        // A line written in every cycle still times out (design review S2)
         line_x = fresh_line();
         line_y = fresh_line();
         c = now() + 1;
@@ -1411,7 +1461,7 @@ module oatmeal_stb_tb;
             reference.fail($sformatf("line %h written for 300 cycles reached the L2 only %0d times", line_x, count));
         end
 
-        // Grant in the timeout cycle (review R4)
+        // Grant in the timeout cycle (design review R4)
         configure(0, -1, 16, now());
         wait_plans(50);
         for (int d = -6; d <= 6; d++) begin
@@ -1636,7 +1686,7 @@ module oatmeal_stb_tb;
             step(80 + random_below(40));
         end
 
-        // Overlapping by about 1 ns, with lines waiting in the FIFO (second review, case 3)
+        // Overlapping by about 1 ns, with lines waiting in the FIFO (design review S3)
         for (int order = 0; order < 4; order++) begin
             credit_hold = 1'b1;
             step(250);
@@ -1684,7 +1734,7 @@ module oatmeal_stb_tb;
         mixed_traffic(100);
         step(100);
 
-        // Pin falls with commit and load valid in that cycle (review R6)
+        // Pin falls with commit and load valid in that cycle (design review R6)
         for (int i = 0; i < 6; i++) begin
             at_core_phase(0.15 + 0.14 * i);
             pulse_core_reset(RESET_MINIMUM);
