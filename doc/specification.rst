@@ -581,13 +581,16 @@ overlap clears both pointers or neither. The handshake runs as follows:
    synchronizer and raises a clear request. While the request is high the core
    stays in reset and, from the next cycle, holds its write pointer at 0.
 2. The L2 side sees the request through two flops, holds itself in reset and
-   sets its read pointer to 0. One cycle later it raises an acknowledge.
+   sets its read pointer to 0. One cycle later, and not before the L2 reset
+   pin has been released, it raises an acknowledge.
 3. The core sees the acknowledge through two flops and drops the request.
 4. The L2 side sees the request low and drops the acknowledge.
 
-The request and acknowledge flops have no reset. From a random start state they
-settle into one complete clear of both pointers. Each domain stays in reset
-until its part of the clear is done.
+The request flop has no reset. From a random start state it settles into one
+complete clear of both pointers. The acknowledge is held low while the L2 reset
+pin is asserted, so a joint clear ends only after the L2 reset does, and an
+unknown start state in a four-state simulation resolves once the L2 reset has
+acted. Each domain stays in reset until its part of the clear is done.
 
 Minimum length
 --------------

@@ -44,7 +44,7 @@ module oatmeal_stb_reset_control (
     );
 
     // Request and its delay have no reset, so any start state runs out into
-    // one complete handshake.
+    // one complete handshake; the acknowledge's reset breaks an unknown loop.
     always_ff @(posedge clk_core) begin
         clear_request_q       <= !clear_ack_seen && (clear_request_q || (core_reset_sync && l2_reset_seen));
         clear_request_delay_q <= clear_request_q;
@@ -73,10 +73,17 @@ module oatmeal_stb_reset_control (
     );
 
     // Acknowledge one cycle after the read pointer is at zero, so the core
-    // sees the cleared pointer before it sees the acknowledge.
+    // sees the cleared pointer before it sees the acknowledge. The
+    // acknowledge is held low while the L2 reset pin is asserted, so a joint
+    // clear ends only after the L2 reset and an unknown start state resolves.
     always_ff @(posedge clk_l2) begin
-        clear_done_q <= clear_request_seen;
-        clear_ack_q  <= clear_request_seen && clear_done_q;
+        if (l2_reset_sync) begin
+            clear_done_q <= 1'b0;
+            clear_ack_q  <= 1'b0;
+        end else begin
+            clear_done_q <= clear_request_seen;
+            clear_ack_q  <= clear_request_seen && clear_done_q;
+        end
     end
 
     assign fifo_clear_l2 = clear_request_seen;
