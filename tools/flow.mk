@@ -36,3 +36,15 @@ LAYOUT_GLOBAL_ROUTE = $(LAYOUT_MAKE) do-grt
 LAYOUT_DETAIL_ROUTE = $(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 LAYOUT_FINISH       = $(LAYOUT_MAKE) do-finish
 LAYOUT_STREAM       = $(LAYOUT_MAKE) do-gds
+
+# ----------------------------------------------------------------------------
+# Own simulations
+# ----------------------------------------------------------------------------
+
+SIM_EXE        := $(shell command -v poppy)
+SIM_RUN         = $(SIM_EXE) sim --threads $(THREADS) --timescale 1ns/1ps
+
+# Arguments: file list, plusargs. Runs are four-state with X at start, and
+# $error or $fatal in the testbench gives exit code 1.
+FOUR_STATE_SIM  = $(SIM_RUN) --top oatmeal_stb_four_state_tb -f
+SCAN_SHIFT_SIM  = $(SIM_RUN) --top oatmeal_stb_scan_shift_tb -f
