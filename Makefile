@@ -20,9 +20,11 @@ STAMPS     := $(BUILD)/stamps
 RUN_TIMES  := $(BUILD)/run_times.txt
 
 include tools/flow.mk
+include tools/checks.mk
 
 .PHONY: all check synth floorplan place cts grt route picture check-floorplan \
-        check-final model bench clean FORCE
+        check-final check-flow equivalence four-state scan-shift check-own model bench \
+        clean FORCE
 
 all: route
 
@@ -173,6 +175,18 @@ check-final:
 	    --chain-table $(SCAN_DIR)/chains_final.txt
 
 # ----------------------------------------------------------------------------
+# Checks of the routed design and equivalence to the RTL
+# ----------------------------------------------------------------------------
+
+check-flow:
+	@LAYOUT_TCL="$(LAYOUT_TCL)" WIRING_CHECK=$(WIRING_CHECK) scripts/check_routed.sh \
+	    $(FINAL_DIR) $(REPORTS) $(RESULTS) $(BUILD)/check_routed
+
+equivalence:
+	@$(call timed,equivalence,$(EQUIVALENCE) $(BUILD) $(FINAL_DIR)/oatmeal_stb.v \
+	    $(CHECK_THREADS) $(EQUIVALENCE_BUDGET))
+
+# ----------------------------------------------------------------------------
 # Models, testbench and housekeeping
 # ----------------------------------------------------------------------------
 
@@ -184,6 +198,14 @@ bench:
 
 check:
 	scripts/check.sh
+
+four-state:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state_check.sh
+
+scan-shift:
+	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift_check.sh
+
+check-own: four-state scan-shift
 
 clean:
 	rm -rf $(BUILD)/*

@@ -51,7 +51,10 @@ full-size flow to placement, the early constraint and tap check on the
 placed design, and the project's floorplan and scan check (also on a bad
 input, which it must reject). `make route` carries the flow on to a routed,
 filled and streamed layout in `build/final/`, and `make model` runs the
-protocol models.
+protocol models. `make check-own` runs the project's own simulations, a
+four-state check that no control output is unknown after reset and a shift
+through every scan chain of the routed netlist, each also on a bad input
+that it must reject.
 
 The project needs the machine's sign-off command `signoff` (its verdict,
 SIGNOFF PASS, is the only sign-off), the ASAP7 platform of the OpenROAD flow
