@@ -41,7 +41,7 @@ The findings are listed below.
      - High
      - Separate grant and release pointers. Forwarding searches from release to
        tail, and refill is counted from release.
-     - ``test=backpressure``, ``model/stb_pipeline.m``
+     - ``test=forward``, ``test=backpressure``, ``model/stb_pipeline.m``
    * - R2
      - A commit in the cycle of the other thread's last grant records a store
        that has already gone. Both heads then read as younger, and the drain
@@ -59,7 +59,7 @@ The findings are listed below.
      - The drainable test sees the same cycle's grant. A match with the line
        being granted counts as open unless that grant closes it, and a new line
        needs two free entries while a grant allocates.
-     - ``test=close``
+     - ``test=backpressure``
    * - R4
      - A store granted in its line's last cycle before timeout, or the store
        that fills a line on beat 0, is not yet written when write-out reads the
@@ -82,7 +82,7 @@ The findings are listed below.
      - Medium
      - ``load{p}_ready`` is added. The synchronizers assert with the pin and
        clear the ready flops asynchronously.
-     - ``test=reset_pin``, ``test=reset_core``, ``test=reset_l2``
+     - ``test=reset_pin``, ``test=reset_core``
    * - R7
      - The outline was sized at 66% of a 67,000-cell estimate. At the required
        85,000 cells, or with a 10% netlist swing, it reaches 72 to 79% and
@@ -145,14 +145,15 @@ The findings are listed below.
      - High
      - Synchronous resets and pointer gating come from a copy of the reset
        passed through two more flops.
-     - ``test=reset_core``, ``test=reset_l2``, sign-off ``clocks``
+     - ``test=reset_core``, ``test=reset_l2``, ``test=reset_pin``, sign-off
+       ``clocks``
    * - S5
      - The refusal count restarts when the combining buffer fills, so a thread
        can be refused in 16 slots while its head is drainable.
      - Medium
      - The count rises only on grants that refuse a drainable head, holds while
        the head is not drainable and clears when the thread is granted.
-     - ``test=order``, ``test=backpressure``
+     - ``test=order``
    * - S6
      - The fixed outline leaves no room for the cell growth of the late kit
        update.

@@ -152,6 +152,9 @@ module oatmeal_stb_reference (
     int unsigned    store_serial = 0;
 
     byte_record     history [logic [45:0]];
+    // Stores of each line that left on the L1 port or were lost to a core reset
+    int             drained_to_line [logic [39:0]];
+    int             l2_lines_of_line [logic [39:0]];
     line_t          l2_pending [$];
     l1_record_t     l1_log [$];
     l2_record_t     l2_log [$];
@@ -350,6 +353,13 @@ module oatmeal_stb_reference (
         return (a.commit_cycle < b.commit_cycle) || (a.commit_cycle == b.commit_cycle && a.thread == 1'b0);
     endfunction
 
+    function automatic void count_drained(input logic [41:0] chunk);
+        if (!drained_to_line.exists(chunk[41:2])) begin
+            drained_to_line[chunk[41:2]] = 0;
+        end
+        drained_to_line[chunk[41:2]]++;
+    endfunction
+
     function automatic byte_record record_of(input logic [45:0] key);
         if (!history.exists(key)) begin
             history[key] = new();
@@ -439,6 +449,7 @@ module oatmeal_stb_reference (
                         entry.dropped.push_back(pending[t][i].data[8*b +: 8]);
                     end
                 end
+                count_drained(pending[t][i].chunk);
             end
             pending[t].delete();
             expected[t].delete();
@@ -580,6 +591,8 @@ module oatmeal_stb_reference (
                 entry.l1_cycles.push_back(cycle);
             end
         end
+
+        count_drained(store.chunk);
 
         record.thread       = store.thread;
         record.chunk        = store.chunk;
@@ -924,6 +937,20 @@ module oatmeal_stb_reference (
         logic [7:0]  value;
         byte_record  entry;
         bit          found;
+
+        // Every line holds at least one store of its own from the L1 port
+        if (!drained_to_line.exists(checked.address)) begin
+            fail($sformatf("L2 line %h (mask %h) arrived, but no store to that line was drained",
+                           {checked.address, 6'h0}, checked.valid));
+        end
+        if (!l2_lines_of_line.exists(checked.address)) begin
+            l2_lines_of_line[checked.address] = 0;
+        end
+        l2_lines_of_line[checked.address]++;
+        if (drained_to_line.exists(checked.address) && l2_lines_of_line[checked.address] > drained_to_line[checked.address]) begin
+            fail($sformatf("L2 line %h arrived %0d times, but only %0d stores to it were drained",
+                           {checked.address, 6'h0}, l2_lines_of_line[checked.address], drained_to_line[checked.address]));
+        end
 
         for (int b = 0; b < 64; b++) begin
             if (!checked.valid[b]) begin

@@ -877,6 +877,57 @@ module oatmeal_stb_tb;
     // Forwarding cases
     // ------------------------------------------------------------------------
 
+    // Loads that pick every queue position of both threads, on both sides of
+    // the tail, with addresses that vary every bit. The stores are held by
+    // l1_ready low, and some reuse a recent chunk so that an older entry covers too.
+    task automatic deep_picks();
+        logic [45:0] chunks [2][$];
+        logic [45:0] address;
+        logic [15:0] mask;
+        int          count;
+        int          c;
+
+        configure(0, -1, 6, now());
+        wait_plans(50);
+        for (int phase = 0; phase < 16; phase++) begin
+            count = 37 + 2 * (phase % 5);
+            c     = now() + 2;
+            l1_low_from  = 0;
+            l1_low_until = c + 3 * count + 10;
+            chunks[0].delete();
+            chunks[1].delete();
+
+            // Each store loaded in the next cycle, by the ports in turn
+            for (int i = 0; i < count; i++) begin
+                for (int t = 0; t < 2; t++) begin
+                    address = 46'(random64());
+                    if (i >= 8 && chance(25)) begin
+                        address = chunks[t][i - 1 - random_below(8)];
+                    end
+                    mask = chance(70) ? 16'(random64()) : 16'hffff;
+                    if (chance(50)) begin
+                        mask &= 16'h7f7f;
+                    end
+                    chunks[t].push_back(address);
+                    commit_store(t, address, mask, random_data(), c + i);
+                end
+                load_request(0, i % 2, chunks[i % 2][i], 16'hffff, c + i + 1);
+                load_request(1, 1 - i % 2, chunks[1 - i % 2][i], 16'hffff, c + i + 1);
+            end
+
+            // Every store again from each port, for each thread
+            for (int i = 0; i < 2 * count; i++) begin
+                load_request(0, i % 2, chunks[i % 2][i / 2], chance(70) ? 16'hffff : 16'(random64()), c + count + 2 + i);
+                load_request(1, 1 - i % 2, chunks[1 - i % 2][i / 2], chance(70) ? 16'hffff : 16'(random64()), c + count + 2 + i);
+            end
+            wait_plans(3 * count + 100);
+            l1_low_until = 0;
+            wait_drained(3000);
+        end
+        configure(0, -1, 64, now());
+        wait_plans(50);
+    endtask
+
     task automatic test_forward();
         logic [45:0] line;
         logic [45:0] chunk_a;
@@ -993,6 +1044,8 @@ module oatmeal_stb_tb;
         l1_low_from  = 0;
         l1_low_until = 0;
 
+        deep_picks();
+
         // Dense random collisions
         pool_base = line;
         for (int phase = 0; phase < 4; phase++) begin
@@ -1106,6 +1159,7 @@ module oatmeal_stb_tb;
         logic [45:0] address;
         int          c;
         int          arrival;
+        int          bit_timeouts [8] = '{2, 3, 9, 17, 33, 65, 129, 48};
 
         power_on();
         ports_friendly();
@@ -1162,6 +1216,13 @@ module oatmeal_stb_tb;
         wait_plans(50);
         probe_timeout(1, address);
 
+        // Timeouts of one or two set bits, each written by the threads in turn
+        foreach (bit_timeouts[i]) begin
+            configure(i % 2, -1, bit_timeouts[i], now());
+            wait_plans(50);
+            probe_timeout(bit_timeouts[i], address);
+        end
+
         // The write-out and crossing latency is the same for every probe, so
         // the timeout must add exactly; the spread allows for the clock phase
         probe_offsets.sort();
@@ -1211,6 +1272,9 @@ module oatmeal_stb_tb;
     // Fill the combining buffer with open lines, then new-line stores back to back
     task automatic combine_full_case(input int open_lines, input int variant, output logic [45:0] first, output logic [45:0] second);
         int c;
+        int log_start;
+        int record;
+        log_start = reference.l1_log.size();
         c = now() + 1;
         for (int i = 0; i < open_lines; i++) begin
             commit_store(0, fresh_line(), 16'h00ff, random_data(), c + i);
@@ -1226,6 +1290,20 @@ module oatmeal_stb_tb;
             commit_store(0, fresh_line(), 16'h00ff, random_data(), c + open_lines + 2);
         end
         wait_quiet();
+
+        // The older new-line head finds a free entry, and with two free so does the next
+        record = l1_record_of(first, log_start, 0);
+        if (reference.l1_log[record].l1_cycle - reference.l1_log[record].commit_cycle > 24) begin
+            reference.fail($sformatf("store to new line %h with %0d lines open committed in cycle %0d left on the L1 port in cycle %0d",
+                                     first, open_lines, reference.l1_log[record].commit_cycle, reference.l1_log[record].l1_cycle));
+        end
+        if (open_lines == 14 || variant == 1) begin
+            record = l1_record_of(second, log_start, 0);
+            if (reference.l1_log[record].l1_cycle - reference.l1_log[record].commit_cycle > 24) begin
+                reference.fail($sformatf("second store to %h with %0d lines open committed in cycle %0d left on the L1 port in cycle %0d",
+                                         second, open_lines, reference.l1_log[record].commit_cycle, reference.l1_log[record].l1_cycle));
+            end
+        end
     endtask
 
     task automatic test_backpressure();
@@ -1365,6 +1443,40 @@ module oatmeal_stb_tb;
         l1_low_from  = 0;
         l1_low_until = 0;
 
+        // The deep thread's store B waits for the other thread's store A, which
+        // is granted while B is still the third store of its queue. The other
+        // thread's younger head C then meets B. Five stores per round put B at
+        // every queue position, and no head is refused more than three times.
+        for (int deep = 0; deep < 2; deep++) begin
+            for (int round = 0; round < 64; round++) begin
+                log_start    = reference.l1_log.size();
+                c            = now() + 4;
+                l1_low_from  = 0;
+                l1_low_until = c + 16;
+                commit_store(deep, line_y, 16'h00ff, random_data(), c);
+                commit_store(deep, line_y + 16, 16'h00ff, random_data(), c + 1);
+                commit_store(1 - deep, line_x, 16'h0f0f, random_data(), c + 3);
+                commit_store(deep, line_y + 32, 16'h00ff, random_data(), c + 4);
+                commit_store(deep, line_y + 48, 16'h00ff, random_data(), c + 5);
+                commit_store(deep, line_y, 16'hff00, random_data(), c + 6);
+                commit_store(1 - deep, line_x + 16, 16'h0f0f, random_data(), c + 7);
+                wait_drained(300);
+                step(2);
+                if (reference.l1_log.size() - log_start != 7) begin
+                    reference.fail($sformatf("deep order round %0d: %0d stores left, expected 7", round, reference.l1_log.size() - log_start));
+                end
+                for (int i = log_start + 1; i < reference.l1_log.size(); i++) begin
+                    if (reference.l1_log[i].commit_cycle <= reference.l1_log[i - 1].commit_cycle) begin
+                        reference.fail($sformatf("deep order round %0d: thread %0d store of cycle %0d left before the older thread %0d store of cycle %0d",
+                                                 round, reference.l1_log[i - 1].thread, reference.l1_log[i - 1].commit_cycle,
+                                                 reference.l1_log[i].thread, reference.l1_log[i].commit_cycle));
+                    end
+                end
+            end
+        end
+        l1_low_from  = 0;
+        l1_low_until = 0;
+
         // Full combining buffer: thread 0 holds older stores to new lines (design review S5)
         for (int w = 4; w >= 1; w -= 3) begin
             wait_quiet();
@@ -1416,6 +1528,142 @@ module oatmeal_stb_tb;
     // ------------------------------------------------------------------------
     // Line closing
     // ------------------------------------------------------------------------
+
+    typedef struct {
+        logic [39:0] address;
+        logic [63:0] mask;
+        int          close_cycle;
+    } line_expectation_t;
+
+    // Log position of the n-th store to a chunk after a log position
+    function automatic int l1_record_of(input logic [45:0] address, input int from_index, input int occurrence);
+        int seen;
+        seen = 0;
+        for (int i = from_index; i < reference.l1_log.size(); i++) begin
+            if (reference.l1_log[i].chunk == address[45:4]) begin
+                if (seen == occurrence) begin
+                    return i;
+                end
+                seen++;
+            end
+        end
+        reference.fail($sformatf("store %0d to %h not found on the L1 port", occurrence, address));
+        return 0;
+    endfunction
+
+    function automatic int record_at(input logic [45:0] line, input int chunk, input int from_index, input int occurrence);
+        return l1_record_of(line + bytes_offset(16 * chunk), from_index, occurrence);
+    endfunction
+
+    // All sixteen combining entries in use. With a long timeout, odd lines are
+    // filled by stores in flight and then opened again, and even lines time
+    // out after a late merge. With l1_ready high the grant is a fixed number of
+    // cycles before the L1 transfer, so the exact close cycles fix the L2 order.
+    // Thread 1 fills from chunk 3 down, so that the last store written is beat 0.
+    task automatic sixteen_lines(input int filler, input int timeout_value);
+        logic [45:0]       lines [16];
+        line_expectation_t expected [$];
+        line_expectation_t item;
+        int                first_chunk;
+        int                fill_chunk;
+        int                log_start;
+        int                l2_start;
+        int                record;
+        int                c;
+        int                k;
+        int                seen;
+        bit                long_case;
+
+        first_chunk = (filler == 0) ? 0 : 3;
+        fill_chunk  = (filler == 0) ? 3 : 0;
+        long_case   = timeout_value >= 80;
+        wait_quiet();
+        configure(0, -1, timeout_value, now());
+        wait_plans(50);
+        step(4);
+        log_start = reference.l1_log.size();
+        l2_start  = reference.l2_log.size();
+        c = now() + 2;
+
+        // One new line per entry
+        for (int i = 0; i < 16; i++) begin
+            lines[i] = fresh_line();
+            commit_store(filler, lines[i] + bytes_offset(16 * first_chunk), 16'hffff, random_data(), c + i);
+        end
+
+        if (long_case) begin
+            // Odd lines filled, then opened again. The gaps leave write-out idle
+            // when each line fills, so that it may start on the line at once.
+            k = c + 20;
+            for (int i = 1; i < 16; i += 2) begin
+                for (int step_index = 1; step_index < 4; step_index++) begin
+                    commit_store(filler, lines[i] + bytes_offset(16 * ((filler == 0) ? step_index : 3 - step_index)),
+                                 16'hffff, random_data(), k);
+                    k++;
+                end
+                k += 8;
+            end
+            for (int i = 1; i < 16; i += 2) begin
+                commit_store(filler, lines[i], 16'h00f0, random_data(), k);
+                k++;
+            end
+
+            // Even lines merged after the odd lines opened again
+            k += 6;
+            for (int i = 0; i < 16; i += 2) begin
+                commit_store(1 - filler, lines[i] + 16, 16'h0ff0, random_data(), k);
+                k++;
+            end
+        end
+        wait_quiet();
+
+        // A head with a free entry drains at once
+        for (int i = 0; i < 16; i++) begin
+            record = l1_record_of(lines[i] + bytes_offset(16 * first_chunk), log_start, 0);
+            if (reference.l1_log[record].l1_cycle - reference.l1_log[record].commit_cycle > 24) begin
+                reference.fail($sformatf("store opening line %0d of 16 (%h) committed in cycle %0d left on the L1 port in cycle %0d",
+                                         i, lines[i], reference.l1_log[record].commit_cycle, reference.l1_log[record].l1_cycle));
+            end
+        end
+
+        // Expected lines in close order
+        for (int i = 0; i < 16; i++) begin
+            item.address = lines[i][45:6];
+            if (!long_case || i % 2 == 0) begin
+                item.mask        = 64'hffff << (16 * first_chunk);
+                item.close_cycle = reference.l1_log[record_at(lines[i], first_chunk, log_start, 0)].l1_cycle + timeout_value;
+                if (long_case) begin
+                    item.mask |= 64'h0ff0 << 16;
+                end
+                expected.push_back(item);
+            end else begin
+                item.mask        = '1;
+                item.close_cycle = reference.l1_log[record_at(lines[i], fill_chunk, log_start, 0)].l1_cycle;
+                expected.push_back(item);
+                item.mask        = 64'h0000_0000_0000_00f0;
+                item.close_cycle = reference.l1_log[record_at(lines[i], 0, log_start, 1)].l1_cycle + timeout_value;
+                expected.push_back(item);
+            end
+        end
+        expected.sort(x) with (x.close_cycle);
+
+        seen = 0;
+        for (int i = l2_start; i < reference.l2_log.size(); i++) begin
+            if (seen >= expected.size()) begin
+                reference.fail($sformatf("sixteen lines: extra L2 line %h mask %h", {reference.l2_log[i].address, 6'h0}, reference.l2_log[i].valid));
+                break;
+            end
+            if (reference.l2_log[i].address != expected[seen].address || reference.l2_log[i].valid != expected[seen].mask) begin
+                reference.fail($sformatf("sixteen lines, timeout %0d: L2 line %0d is %h mask %h, expected %h mask %h closing in cycle %0d",
+                                         timeout_value, seen, {reference.l2_log[i].address, 6'h0}, reference.l2_log[i].valid,
+                                         {expected[seen].address, 6'h0}, expected[seen].mask, expected[seen].close_cycle));
+            end
+            seen++;
+        end
+        if (seen != expected.size()) begin
+            reference.fail($sformatf("sixteen lines: %0d lines on the L2, expected %0d", seen, expected.size()));
+        end
+    endtask
 
     task automatic test_close();
         logic [45:0] line_x;
@@ -1495,6 +1743,11 @@ module oatmeal_stb_tb;
             wait_drained(200);
             step(30);
         end
+
+        sixteen_lines(0, 200);
+        sixteen_lines(1, 180);
+        sixteen_lines(0, 33);
+        sixteen_lines(1, 40);
 
         // Timeout 0 selects 256 cycles: a partial line stays open, then a fill closes it
         configure(1, -1, 0, now());
