@@ -10,11 +10,22 @@ CONFIG=signoff/oatmeal_stb.toml
 PLACED_DEF=build/place/oatmeal_stb.def
 BAD_FLOORPLAN=build/check/floorplan_macro_turned.def
 
-# Sign-off of the sources, testbench and mutants
-signoff run "$CONFIG" --only lock,design,bench,mutants
+# Sign-off of the sources, testbench, coverage and mutants
+signoff run "$CONFIG" --only lock,design,bench,coverage,mutants --out build/signoff_sources
 
-# Full-size flow to placement, with the floorplan and scan check
-make place
+# Full-size flow through detailed routing, with the floorplan and scan check
+make route
+make check-final
+
+# Routed flow: constraints, macros, supplies, wiring, router DRC, slack,
+# SLVT share and port-register clock window
+make check-flow
+
+# Final netlist against the RTL
+make equivalence
+
+# Four-state simulation after reset and scan shift through every chain
+make check-own
 
 # Constraints and taps on the placed design
 signoff run "$CONFIG" --early "$PLACED_DEF"
