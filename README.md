@@ -16,29 +16,41 @@ row, and the clock nets.
 
 ## Status
 
-The design is **not signed off**. The RTL is not frozen yet. The figures
-below come from commit `f0c3cd6` (flow) on the RTL of commit `2591cc9`,
-from the flow's own reports; the sign-off command's figures are in
-`runs/`.
+The design is **not signed off**, and the RTL is not frozen. The figures
+below come from the whole sign-off run 06 (`runs/06_signoff_recorded.rst`)
+on the routed layout built from commit `272d705`, unless another source is
+named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core setup at SS, placed (ideal clocks) | WNS >= -45 ps | -14.9 ps | run 02 follow-up, `make place` |
-| clk_core setup at SS, routed | >= 0 | +17.8 ps | flow final report |
-| Hold at SS / FF, routed | >= 0 | +30.2 / +10.5 ps | flow final report |
-| clk_l2 setup at SS, routed | >= 0 | met | flow final report |
+| clk_core setup at SS, placed (ideal clocks) | WNS >= -45 ps | -14.9 ps | run 04, `make place` |
+| Setup, routed, every mode and corner | >= 0 | +8.3 ps at SS | flow final report; sign-off `slack` passed |
+| Hold, routed, SS and FF | >= 0 | +28.5 / +10.9 ps | flow final report; sign-off `slack` passed |
 | Drained stores per 1,000 core cycles | >= 990 | 1000 | bench `test=workload` |
 | Forwarding latency | <= 6 cycles | 5 | bench `test=workload` |
-| Utilization (cells, taps, macros) | <= 66% | 65.24% routed | flow final report |
+| Utilization (cells, taps, macros) | <= 66% | 65.68% routed | flow final report |
 | Aspect ratio | 1.6:1 | 1.6004 | floorplan check |
-| SLVT share of cells | <= 25% | 3.0% | flow final report |
-| Static IR drop | <= 3% | 2.77% VDD, 2.82% VSS | flow's own analysis, not sign-off |
-| Router DRC | 0 | 0 | flow |
-| Placed cells | about 85,000 | 90,764 (87,549 before the tree and repair) | flow |
+| SLVT share of cells | <= 25% | 2.9% | `make check-flow` |
+| Port registers from the mean clock arrival | <= 30 ps | 31.0 ps at SS (clk_core) | `make check-flow`, listed in `signoff/pending` |
+| Clock-pin slew at TT | <= 60 ps | 31.1 ps | `make check-flow` |
+| Static IR drop | <= 3% | passed | sign-off `ir` |
+| Router DRC | 0 | 0 | flow, `make check-flow` |
+| Mutants caught (all / control) | 85% / 70% | 29 of 30 / 15 of 20 | sign-off `mutants` |
+| Placed cells | about 85,000 | 91,786 (87,549 before the tree and repair) | flow |
 
-Open items are listed, with their figures, in `signoff/pending` and in the
-run records under `runs/`. Mutant coverage of the testbench is below its
-bars. The whole sign-off has not yet passed.
+What is open:
+
+- A buffer at the `rst_l2_n` port was missing in the recorded run
+  (sign-off `electrical`, item `port_buffers`); it is listed in
+  `signoff/pending`.
+- One clk_core port register lies 31.0 ps from the mean clock arrival at the
+  slow corner against 30 ps.
+- The clock root of clk_core sits at the north edge, not at the centre of
+  the entry array as planned.
+- The outline is not frozen. The late kit update has not yet been applied to
+  a trial layout, so the room that the ECO needs inside the outline is not
+  measured, and the routed utilization is already 65.68%.
+- The protocol models in `model/` are not yet complete.
 
 ## Use
 
@@ -46,15 +58,18 @@ The test command is
 
     make check
 
-which runs the sign-off command's source, testbench and mutant checks, the
-full-size flow to placement, the early constraint and tap check on the
-placed design, and the project's floorplan and scan check (also on a bad
-input, which it must reject). `make route` carries the flow on to a routed,
-filled and streamed layout in `build/final/`, and `make model` runs the
-protocol models. `make check-own` runs the project's own simulations, a
-four-state check that no control output is unknown after reset and a shift
-through every scan chain of the routed netlist, each also on a bad input
-that it must reject.
+which runs the sign-off command's source, testbench, coverage and mutant
+checks, the full-size flow through detailed routing (`make route`, about
+two minutes, leaving the layout in `build/final/`), the project's checks of
+the routed flow and layout targets (`make check-flow`), equivalence of the
+final netlist to the RTL (`make equivalence`), the project's own
+simulations (`make check-own`: a four-state run in which no control output
+may be unknown after reset, and a shift through every scan chain of the
+routed netlist), the early constraint and tap check on the placed design,
+and the floorplan and scan check. Each of the project's checks is also run
+on a bad input that it must reject. `make model` runs the protocol models
+and `signoff run signoff/oatmeal_stb.toml` the whole sign-off (about 20
+minutes, up to 36 GB).
 
 The project needs the machine's sign-off command `signoff` (its verdict,
 SIGNOFF PASS, is the only sign-off), the ASAP7 platform of the OpenROAD flow
