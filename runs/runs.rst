@@ -15,7 +15,7 @@ Run  Stage reached               WNS (ps)   TNS (ps)  Hold (ps)   GR overflow  D
 03   sign-off, sources only      none       none      none        none         none      none   none
 04   placement (drain loop)      -14.9      -27.8     not run     not run      not run   79,068 not read
 05   detailed route, sign-off    +29.3      0         +10.2       29 edges     0         78,961 13,357
-06   detailed route, sign-off    see 06     see 06    see 06      see 06       0         see 06 see 06
+06   detailed route, sign-off    +23.7      0         +10.2       not read     0         78,922 13,473
 ===  ==========================  =========  ========  ==========  ===========  ========  =====  ===========
 
 Run 05 is the first whole sign-off (figures from its report: setup_slack_ns
