@@ -1,0 +1,47 @@
+# ============================================================================
+# Makefile    Build and run the protocol models
+# ============================================================================
+
+RUMUR      ?= rumur
+CC         ?= cc
+THREADS    ?= 2
+TIME_LIMIT ?= 300
+BUILD      ?= build
+
+MODELS := stb_messages stb_pipeline
+
+.PHONY: all check clean install
+.SECONDARY:
+
+all: check
+
+check: $(MODELS:%=$(BUILD)/%.log)
+
+# Rumur comes from the distribution
+install:
+	apt-get update
+	apt-get install -y rumur
+
+$(BUILD):
+	mkdir -p $@
+
+# The stimulus budgets end every run in a quiet state, so stuck states are
+# expected and deadlock detection is off; the models check progress themselves.
+$(BUILD)/%.c: %.m | $(BUILD)
+	@command -v $(RUMUR) >/dev/null || { echo "$(RUMUR) not found (make install)"; exit 1; }
+	$(RUMUR) --threads $(THREADS) --deadlock-detection off --colour off --output $@ $<
+
+$(BUILD)/%: $(BUILD)/%.c
+	$(CC) -O2 -mcx16 -o $@ $< -lpthread
+
+$(BUILD)/%.log: $(BUILD)/%
+	@rm -f $@
+	@status=0; timeout $(TIME_LIMIT) ./$< > $@.run 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "$*: time limit of $(TIME_LIMIT) s reached"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $@.run; then \
+		grep -A3 "error trace for" $@.run | head -4; echo "$*: FAILED (see $@.run)"; exit 1; fi; \
+	mv $@.run $@; \
+	echo "$*: $$(grep -A2 'State Space Explored' $@ | tail -1 | sed 's/^[[:space:]]*//')"
+
+clean:
+	rm -rf $(BUILD)
