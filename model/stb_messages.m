@@ -225,6 +225,7 @@ begin
   close_count := 0;
   for t : thread_t do
     for i : index_t do
+      -- a merged store may already sit in a written-out line
       if queue[t][i].state = MERGED
        & watched(queue[t][i].line, queue[t][i].chunk, queue[t][i].mask) then
         image_known := false;
@@ -809,6 +810,8 @@ begin
   end;
 end;
 
+-- The minimum reset length covers the round trip from the L2 reset
+-- synchronizer through the core and back as hold.
 rule "l2 pin release"
   l2_pin & l2_sync & cleared & l2_echoed
 ==>
@@ -840,6 +843,8 @@ begin
   end;
 end;
 
+-- The L2 side stays in reset while it sees hold, so a clear request can
+-- never reach it after it has left reset.
 rule "hold to l2"
   crossing & (hold_seen != (l2_pin_seen | request) | (l2_told & l2_pin_seen & !l2_echoed))
 ==>
@@ -850,6 +855,8 @@ begin
   end;
 end;
 
+-- Raised only while the acknowledge reads low, so that every clear is a
+-- full four-phase handshake, also from a random start.
 rule "clear request raise"
   core_reset & l2_pin_seen & !request & !acknowledge_seen
 ==>
@@ -882,6 +889,9 @@ begin
   end;
   assert write_pointer = 0 "write pointer not held during the clear";
   read_pointer := 0;
+
+  -- the acknowledge rises a cycle late so that the held write pointer has
+  -- settled through its synchronizer
   write_pointer_seen := write_pointer;
   acknowledge := true;
   one_sided := false;
@@ -893,6 +903,8 @@ rule "acknowledge to core"
 ==>
 begin
   acknowledge_seen := acknowledge;
+
+  -- the read pointer was cleared a cycle before the acknowledge rose
   if acknowledge then
     read_pointer_seen := read_pointer;
   end;

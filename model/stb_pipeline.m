@@ -15,6 +15,9 @@ const
   MAX_WEIGHT   : 2;
   REFILL       : 3;
   STORES       : 3;
+  LONG_STORES  : 5;
+  FIRST_RUN    : 0;
+  LAST_RUN     : 1;
   LOADS        : 1;
   PATIENCE     : 4;
 
@@ -109,9 +112,10 @@ var
   write_out    : boolean;
 
   load         : load_t;
-  stores_left  : 0..STORES;
+  stores_left  : 0..LONG_STORES;
   loads_left   : 0..LOADS;
   forwarding   : boolean;
+  fairness     : boolean;
   waiting      : 0..PATIENCE;
 
 -- ----------------------------------------------------------------------------
@@ -185,9 +189,10 @@ end;
 -- Start
 -- ----------------------------------------------------------------------------
 
-ruleset scope : boolean do
+ruleset run : FIRST_RUN..LAST_RUN do
 startstate "reset"
-  forwarding := scope;
+  forwarding := run = 0;
+  fairness := run = 2;
   for t : thread_t do
     for i : index_t do
       undefine queue[t][i];
@@ -222,7 +227,7 @@ startstate "reset"
   write_out := false;
   undefine load;
   load.stage := 0;
-  stores_left := STORES;
+  stores_left := (fairness ? LONG_STORES : STORES);
   loads_left := LOADS;
   waiting := 0;
 endstartstate;
@@ -234,18 +239,22 @@ end;
 
 -- Inputs of the cycle: a commit per thread (0 = none, 1 = line 0 byte 0,
 -- 2 = line 0 both bytes, 3 = line 1 both bytes), a load (0 = none, else
--- thread and line, both bytes, taken only while the thread has a store in
--- its queue), the L1 permission, the expiry of the
--- oldest open line's timer and room in the crossing FIFO for write-out.
--- Runs with loads see a FIFO that always has room, to keep the two halves
--- of the state space apart.
+-- thread and line, both bytes, taken only while the thread has a store),
+-- the L1 permission, the expiry of the oldest open line's timer and room in
+-- the crossing FIFO for write-out.
+--
+-- Run 0 takes loads and sees a FIFO that always has room and timers that
+-- always expire. Run 1 stalls the FIFO and timers freely but takes no load.
+-- Run 2 (built separately) has more stores for the weight bound, with room
+-- in the FIFO and no timeouts.
 
 ruleset commit0 : 0..3; commit1 : 0..3;
         load_in : 0..2*LINES; l1_ready : boolean; expire : boolean; fifo_room : boolean do
 rule "clock"
   (commit0 = 0 | (commit_ready[0] & stores_left > 0))
   & (commit1 = 0 | (commit_ready[1] & stores_left > (commit0 = 0 ? 0 : 1)))
-  & (fifo_room | !forwarding)
+  & ((fifo_room & expire) | !forwarding)
+  & ((fifo_room & !expire) | !fairness)
   & (load_in = 0 | (forwarding & load.stage = 0 & loads_left > 0
                     & (commit_q[(load_in - 1) / LINES].valid
                        | exists i : index_t do queue[(load_in - 1) / LINES][i].live end)))
