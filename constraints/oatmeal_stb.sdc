@@ -203,6 +203,13 @@ set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to $request
 # No hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to $request_sync
 
+# Joint clear hold into the L2 domain
+set hold_sync      [get_cells u_reset_control.u_clear_hold_sync.stage1_q*]
+# Level signal into a two-flop synchronizer
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to $hold_sync
+# No hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_core] -to $hold_sync
+
 # Joint clear acknowledge into the core domain
 set ack_sync       [get_cells u_reset_control.u_clear_ack_sync.stage1_q*]
 # Level signal into a two-flop synchronizer

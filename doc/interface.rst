@@ -318,9 +318,10 @@ as listed below.
        still needs ``l1_ready`` in cycle *k* - 2.
    * - ``l2_valid``, ``l2_last``
      - May continue a line in cycles *n* to *n* + 2 of ``clk_l2`` (to *n* + 3
-       as above), then low until the L2 reset ends and for at least 8 more
-       ``clk_l2`` cycles, the window in which a joint clear can still be
-       requested. The interrupted line is sent again whole after that.
+       as above), then low until the L2 side leaves reset and for at least 8
+       more ``clk_l2`` cycles. The L2 side leaves reset only after the core
+       domain has seen the L2 reset end, about 3 ``clk_l2`` and 4
+       ``clk_core`` cycles after its own synchronizer releases. The interrupted line is sent again whole after that.
    * - ``l2_credit``
      - Ignored in each cycle in which the L2 link is in reset. The credit count
        restarts at ``L2_LINE_CREDITS``.
@@ -329,7 +330,10 @@ as listed below.
 
 A core reset alone discards the stores not yet transferred to the L1, the loads
 without a response, the combining lines and a line whose write-out had not
-finished. Lines already published in the FIFO are still sent. An L2 reset alone
+finished. Lines already published in the FIFO are still sent. A store that
+is merged into a line but still waits for its L1 transfer when the core reset
+falls is discarded at the L1 port, and its bytes can still reach the L2 in
+that line. An L2 reset alone
 keeps all core-side stores and lines. A joint reset also empties the FIFO, so
 its unsent lines are discarded. The first cycle after a reset ends is the first
 cycle in which the ready outputs are high, and a transfer in it is accepted

@@ -578,13 +578,25 @@ both are cleared. The decision is made in the core domain alone, so a brief
 overlap clears both pointers or neither. The handshake runs as follows:
 
 1. The core domain, while in reset, sees the L2 reset state through a two-flop
-   synchronizer and raises a clear request. While the request is high the core
-   stays in reset and, from the next cycle, holds its write pointer at 0.
+   synchronizer and, while it reads the acknowledge low, raises a clear
+   request. While the request is high the core stays in reset and, from the
+   next cycle, holds its write pointer at 0.
 2. The L2 side sees the request through two flops, holds itself in reset and
    sets its read pointer to 0. One cycle later, and not before the L2 reset
    pin has been released, it raises an acknowledge.
 3. The core sees the acknowledge through two flops and drops the request.
 4. The L2 side sees the request low and drops the acknowledge.
+
+A third level, the hold, runs from the core domain to the L2 side through two
+flops. It is a flop that is high while the core sees the L2 reset state or its
+own request. The L2 side stays in reset until its own synchronizer, the request
+and the hold all read low. Without the hold, the L2 side could leave reset while
+a core reset that falls near the end of the L2 reset still raises a request, and
+the write pointer would then jump to 0 under a running reader. Because the
+request is raised only while the core sees the L2 reset state, the hold never
+falls between the two. An L2 reset alone is therefore stretched by the round
+trip through the core domain, about 3 ``clk_l2`` and 4 ``clk_core`` cycles
+after the L2 side's own release.
 
 The request flop has no reset. From a random start state it settles into one
 complete clear of both pointers. The acknowledge is held low while the L2 reset
@@ -647,7 +659,9 @@ Release
 After the pin rises, ``reset_async`` releases at the second edge and
 ``reset_sync`` at the fourth, or one edge later if the first edge falls within
 the synchronizer's resolution window. The ready flops are set at the next edge.
-A joint clear in progress delays the release until its handshake ends.
+A joint clear in progress delays the release until its handshake ends. The
+L2 side also waits for the hold to fall, as described in section `Both
+together`_.
 
 Sizing
 ======
@@ -708,5 +722,47 @@ The ordering, forwarding and crossing protocols are checked in two Murphi
 models at the smallest sizes at which requests collide. The message model
 covers the queues, the combining buffer, the crossing and the resets. The
 pipeline model covers the forwarding and drain pipelines cycle by cycle. Each
-counterexample becomes a testbench case. The results of the models, and what
-they leave out, are added to this section once they have run.
+counterexample becomes a testbench case, named after its finding. Both
+models pass with the rules of this specification. Their findings, and the
+points that they fixed, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Finding
+     - Rule in this specification
+   * - ``joint_clear_late_request``
+     - The hold keeps the L2 side in reset until the core has seen the L2
+       reset end with no request (section `Both together`_).
+   * - ``joint_clear_stale_acknowledge``
+     - The request is raised only while the core reads the acknowledge low,
+       so every clear is a complete four-phase handshake.
+   * - ``drain_prefetch_line_closing``
+     - A line that closes at the grant edge, by its timeout or because that
+       grant fills it, counts as not open in the prefetched test (section
+       `Drain arbitration`_).
+   * - ``core_reset_store_in_skid``
+     - A store whose data is merged into a line can wait in the skid buffer
+       while the line closes and is published. A core reset then discards the
+       store before its L1 transfer, but the line still reaches the L2. This
+       is accepted, because a core reset already discards committed stores,
+       so no program can rely on which of them reach memory. The interface
+       states that such bytes can reach the L2. Extending a line's
+       in-flight count to the L1 transfer would stall write-out behind
+       ``l1_ready`` for no gain in normal operation.
+   * - ``write_out_after_last_merge``
+     - Write-out starts from a count that was zero before the edge, so a row
+       is never read at the edge of its last data write.
+   * - ``refill_at_window_edge``
+     - ``commit{t}_ready`` is high in cycle *n* only if the entry that a store
+       accepted in cycle *n* takes was released at E(*n* - 1) or earlier. The
+       rule has one edge of slack.
+   * - ``l2_reset_beats_before_internal_reset``
+     - ``l2_valid`` has a synchronous reset, so beats may go out for up to
+       two ``clk_l2`` edges after ``rst_l2_n`` falls, as the interface
+       allows.
+
+The models leave out configuration packets, more than one reset of each
+domain after power-on, and sizes beyond the smallest colliding case. The
+pipeline model has no resets and one load port.

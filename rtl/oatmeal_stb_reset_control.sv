@@ -22,6 +22,7 @@ module oatmeal_stb_reset_control (
     logic clear_request_q;
     logic clear_request_delay_q;
     logic clear_ack_q;
+    logic clear_hold_q;
 
     oatmeal_stb_sync #(
         .WIDTH       (1),
@@ -55,11 +56,20 @@ module oatmeal_stb_reset_control (
     assign fifo_clear_core = clear_request_q && clear_request_delay_q;
     assign core_reset      = core_reset_sync || clear_request_q;
 
+    // Hold keeps the L2 side in reset until the core has seen its reset end
+    // with no clear asked for. Without it the L2 side could leave reset while
+    // a core reset arriving late still raises a request and zeroes the write
+    // pointer under a running reader.
+    always_ff @(posedge clk_core) begin
+        clear_hold_q <= l2_reset_seen || clear_request_q;
+    end
+
     // ------------------------------------------------------------------------
     // L2 domain
     // ------------------------------------------------------------------------
 
     logic clear_request_seen;
+    logic clear_hold_seen;
     logic clear_done_q;
 
     oatmeal_stb_sync #(
@@ -70,6 +80,16 @@ module oatmeal_stb_reset_control (
         .reset    (1'b0),
         .data_in  (clear_request_q),
         .data_out (clear_request_seen)
+    );
+
+    oatmeal_stb_sync #(
+        .WIDTH       (1),
+        .RESET_VALUE (1'b0)
+    ) u_clear_hold_sync (
+        .clock    (clk_l2),
+        .reset    (1'b0),
+        .data_in  (clear_hold_q),
+        .data_out (clear_hold_seen)
     );
 
     // Acknowledge one cycle after the read pointer is at zero, so the core
@@ -87,6 +107,6 @@ module oatmeal_stb_reset_control (
     end
 
     assign fifo_clear_l2 = clear_request_seen;
-    assign l2_reset      = l2_reset_sync || clear_request_seen || clear_ack_q;
+    assign l2_reset      = l2_reset_sync || clear_request_seen || clear_ack_q || clear_hold_seen;
 
 endmodule

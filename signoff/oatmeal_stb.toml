@@ -85,8 +85,8 @@ reason = "Gray-coded line pointers of the crossing FIFO, one bit changes per ste
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reset_control.clear_request_q", "u_reset_control.clear_ack_q", "u_l2_reset.delay2_q"]
-reason = "joint-clear request and acknowledge levels, and the L2 reset state seen by the core domain"
+from   = ["u_reset_control.clear_request_q", "u_reset_control.clear_hold_q", "u_reset_control.clear_ack_q", "u_l2_reset.delay2_q"]
+reason = "joint-clear request, hold and acknowledge levels, and the L2 reset state seen by the core domain"
 
 [[crossing]]
 scheme = "qualified"
