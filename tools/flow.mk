@@ -20,8 +20,14 @@ SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 
 # The ORFS make flow, with laypnr in place of openroad. Yosys only copies
 # the netlist named in SYNTH_NETLIST_FILES into the flow's results.
+# laypnr's tree builder would spend skew on timing, so all skew is bounded
+# to the port register window, with the register pin slew. Trunk rules are
+# given by the flow after the tree.
+LAYOUT_CTS_ARGS = -max_skew 25 -max_sink_slew 60 -apply_ndr none
+
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
     WORK_HOME=$(abspath $(FLOW_WORK)) \
     NETLIST=$(abspath $(NETLIST)) \
     LAYOUT_EXE=$(LAYOUT_EXE) \
