@@ -23,7 +23,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: all check synth floorplan place cts grt route picture check-floorplan \
-        check-final check-flow equivalence four-state scan-shift check-own model bench \
+        check-final check-flow equivalence four-state scan-shift check-own model bench reordered \
         clean FORCE
 
 all: route
@@ -52,7 +52,7 @@ SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/flow.mk
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) tools/flow.mk flow/config.mk \
                    flow/die_size.tcl flow/scan_swap.tcl flow/macro_place.tcl \
                    flow/pdn.tcl flow/layer_rc.tcl
-PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/pin_place.tcl flow/place_report.tcl \
+PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/pin_place.tcl flow/place_report.tcl flow/port_buffers.tcl \
                    flow/scan_stitch.tcl
 CTS_INPUTS       = $(STAMPS)/place.hash flow/cts_prepare.tcl flow/cts_finish.tcl \
                    flow/stage_summary.tcl
@@ -185,6 +185,18 @@ check-flow:
 equivalence:
 	@$(call timed,equivalence,$(EQUIVALENCE) $(BUILD) $(FINAL_DIR)/oatmeal_stb.v \
 	    $(CHECK_THREADS) $(EQUIVALENCE_BUDGET))
+
+# ----------------------------------------------------------------------------
+# Neutrally reordered synthesis input
+# ----------------------------------------------------------------------------
+
+# The frozen outline covers the largest placed area over the trial layouts
+# and one layout of a reordered but equivalent RTL text.
+REORDERED := $(BUILD)/reordered
+
+reordered:
+	python3 scripts/reorder_rtl.py $(RTL_DIR) $(REORDERED)/rtl
+	@$(MAKE) --no-print-directory BUILD=$(REORDERED) RTL_FILES="$$(cat $(REORDERED)/rtl/files.txt)" route
 
 # ----------------------------------------------------------------------------
 # Models, testbench and housekeeping

@@ -440,6 +440,43 @@ are applied to the trial layouts before that area is taken, so that the cell
 growth of the update is inside the outline. Every later netlist then lands at
 66% or below.
 
+The placed areas below count standard cells after scan, clock trees and repair,
+taps and macros, as the flow's final report gives them. The reordered input
+reverses the file order and the order of the module-level ``always`` blocks and
+``assign`` statements. Synthesis gave a netlist identical byte for byte to that
+of the original text, so its layout is that of run 07a. The largest area seen
+is that of run 07c, whose clock repair was dropped afterwards.
+
+=============================================  ==============
+Layout (run record)                            Placed area
+=============================================  ==============
+Run 05                                         17,245 um2
+Run 06                                         17,361 um2
+Run 07a                                        17,319 um2
+Run 07c, clock repair later dropped            17,558 um2
+Reordered input (identical netlist)            17,319 um2
+Kit update and its repair on run 06            +0.5 um2
+Frozen placed area, rounded up                 17,560 um2
+=============================================  ==============
+
+The frozen outline follows from that area as below. The core height is a
+whole number of 0.27 um rows and the width a whole number of 0.054 um sites.
+
+=============================================  ==============
+Quantity                                       Value
+=============================================  ==============
+Core area, 17,560 / 0.66                       26,606 um2
+Core, after rounding to rows and sites         207.792 x 128.250 um
+Margin on each side                            2.16 um
+Die                                            212.112 x 132.570 um
+Die area                                       28,119.7 um2
+Die aspect                                     1.600
+=============================================  ==============
+
+The die area of 28,119.7 um2 is the outline goal at RTL freeze, and it never
+grows. The flow sizes the die from the frozen placed area alone, and records
+each netlist's own estimate beside it.
+
 The macros stand in two rows of four pairs, flush with the north and south core
 edges. In a pair the left macro is mirrored (MY) and the right one is not (R0).
 Both pin edges then face a shared channel of at least 14 um. A pair is
@@ -677,6 +714,10 @@ count. ``SQ_DEPTH`` is set after the first synthesis to come nearest 85,000
 placed cells. If the count at 64 is still below 85,000, the planned size in
 this specification is corrected, and no logic is added to reach it.
 
+RTL freeze is declared with the outline above. From then on, an RTL change
+needs a reason from a report, a review or a failing test, and is recorded with
+it.
+
 Placed timing at SS, with scan flops, clock gates, derates and uncertainty,
 must be within 5% of the period at the end of the trial netlist. Otherwise the
 RTL is repipelined while that is cheap, and the spare forwarding cycle is kept
@@ -709,6 +750,27 @@ The ECO follows these rules:
 The frozen design keeps at least 45 ps (5% of the period) of setup slack on
 paths with long M2 to M5 wires. A 12% rise in wire capacitance adds about 34 ps
 to an 850 ps path of which wire load sets a third.
+
+The update and one round of repair were applied to the routed layout of run 06
+before the outline was frozen. The results are listed below.
+
+=============================================  ==============
+Figure                                         Value
+=============================================  ==============
+Banned instances (all INVx1 SLVT)              443, then 0
+Replaced by INVx1 LVT / INVx2 SLVT             412 / 31
+Setup slack at SS, installed kit               +8.5 ps
+Setup slack at SS, updated kit                 -9.6 ps, 11 endpoints
+Setup slack at SS after one repair round       +0.5 ps
+Instances changed beyond the replacements      19 (0.02%)
+Standard cell area growth                      0.5 um2 (0.00%)
+=============================================  ==============
+
+The xp33 cells were already barred in synthesis and in the flow, so the
+update removed none of them. The routed trial kept 8.5 ps, not the 45 ps
+asked for above, on its worst path. The flow does not yet reserve that
+margin, and the trial shows that the update's repair recovers the loss with
+few changes.
 
 Verification
 ============

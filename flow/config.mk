@@ -42,9 +42,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The core is sized from the synthesized cells, the scan swap, taps and
-# macros. Placement repair, the clock tree and hold buffers are expected to
-# add about a tenth to the cell area, which the growth factor reserves.
+# The outline is frozen at RTL freeze. The core holds the frozen placed
+# area (cells, taps and macros) at the target utilization, and the die has
+# the aspect ratio. The growth factor only estimates each netlist's placed
+# area from its synthesized cells, for the record.
+export FROZEN_PLACED_AREA     = 17560
 export FLOORPLAN_UTILIZATION  = 0.66
 export FLOORPLAN_ASPECT       = 1.6
 export FLOORPLAN_MARGIN       = 2.16
@@ -83,6 +85,11 @@ export MAX_ROUTING_LAYER      = M7
 export PLACE_DENSITY_LB_ADDON = 0.20
 export HOLD_SLACK_MARGIN      = 10
 
+# Each reset port gets a buffer of its own after global placement
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/port_buffers.tcl
+export RESET_PORTS            = rst_core_n rst_l2_n
+export RESET_PORT_BUFFER      = BUFx4_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Scan stitch
 # ----------------------------------------------------------------------------
@@ -98,9 +105,10 @@ export SCAN_PORT_BUFFER       = BUFx4_ASAP7_75t_R
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The tree builder would spend skew on timing, so it is bounded to the port
-# register window. Trunk rules are given after the tree, not by the builder.
-export CTS_ARGS               = -max_skew 25 -max_sink_slew 60 -apply_ndr none
+# The tree builder's own bounds on skew and slew are set with the layout
+# tool's commands. Trunk rules are given after the tree, not by the builder.
+export CLOCK_ROOT_ARRAY       = u_queue*.g_entry*
+export CLOCK_ROOT_BUFFER      = BUFx16f_ASAP7_75t_R
 export CTS_TRUNK_LAYERS       = M5 M6
 export CTS_TRUNK_LENGTH       = 20
 

@@ -37,3 +37,35 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 842 "Took [llength $::macro_clock_drivers] macro clock pins off their gates."
+
+# ----------------------------------------------------------------------------
+# clk_core root at the centre of the entry array
+# ----------------------------------------------------------------------------
+
+# The clk_core pin sits on the north edge. One buffer at the centroid of the
+# two queues' entry flops takes the clock there on a single wire, so the
+# tree grows out from the array that holds most of its sinks.
+set dbu   [$block getDbUnitsPerMicron]
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach inst [$block getInsts] {
+    if {![string match $::env(CLOCK_ROOT_ARRAY) [$inst getName]]} {
+        continue
+    }
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+}
+if {$count == 0} {
+    utl::error FLW 845 "No entry flops match $::env(CLOCK_ROOT_ARRAY)."
+}
+set root_location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+set root [insert_buffer -net clk_core -buffer_cell $::env(CLOCK_ROOT_BUFFER) -location $root_location \
+              -buffer_name clk_core_root -net_name clk_core_root]
+set_dont_touch $root
+utl::info FLW 846 "clk_core root [get_name $root] at $root_location um, centroid of $count entry flops."

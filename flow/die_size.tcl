@@ -61,26 +61,27 @@ set site_width  [expr {[$site getWidth] / double($dbu)}]
 set tap         [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area    [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
 
-# Taps come every 25 um of row, with one at each end of every row piece.
-# The die is found twice, the second time with the taps of the first.
-set tap_estimate 0.0
-for {set pass 0} {$pass < 2} {incr pass} {
-    set placed_area [expr {($cell_area + $scan_area) * $growth + $tap_estimate + $macro_area}]
-    set core_area   [expr {$placed_area / $utilization}]
+# The outline is frozen. It is sized from the placed area fixed at RTL
+# freeze, the largest seen over the trial layouts with room for the kit
+# update, and never from the netlist at hand. This netlist's own estimate
+# is recorded beside it.
+set placed_area [expr {double($::env(FROZEN_PLACED_AREA))}]
+set core_area   [expr {$placed_area / $utilization}]
 
-    # The die, not the core, has the aspect ratio, so the core height solves
-    # aspect * h^2 + 2 * margin * (aspect - 1) * h = core area.
-    set b [expr {2.0 * $margin * ($aspect - 1.0)}]
-    set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-    set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-    set die_height  [expr {$core_height + 2.0 * $margin}]
-    set die_width   [expr {$aspect * $die_height}]
-    set core_width  [expr {ceil(($die_width - 2.0 * $margin) / $site_width) * $site_width}]
-    set die_width   [expr {$core_width + 2.0 * $margin}]
+# The die, not the core, has the aspect ratio, so the core height solves
+# aspect * h^2 + 2 * margin * (aspect - 1) * h = core area.
+set b [expr {2.0 * $margin * ($aspect - 1.0)}]
+set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_height  [expr {$core_height + 2.0 * $margin}]
+set die_width   [expr {$aspect * $die_height}]
+set core_width  [expr {ceil(($die_width - 2.0 * $margin) / $site_width) * $site_width}]
+set die_width   [expr {$core_width + 2.0 * $margin}]
 
-    set rows          [expr {round($core_height / $row_height)}]
-    set tap_estimate  [expr {$rows * ($core_width / 25.0 + 6) * $tap_area}]
-}
+# Taps come every 25 um of row, with one at each end of every row piece
+set rows           [expr {round($core_height / $row_height)}]
+set tap_estimate   [expr {$rows * ($core_width / 25.0 + 6) * $tap_area}]
+set estimated_area [expr {($cell_area + $scan_area) * $growth + $tap_estimate + $macro_area}]
 
 # Four mirrored pairs a row, with room for taps between pairs
 set pair_width [expr {2.0 * $macro_width + $channel}]
@@ -109,7 +110,10 @@ puts $record [format "%-28s %12.1f um2" "tap estimate" $tap_estimate]
 puts $record [format "%-28s %12d" "macros" $macro_count]
 puts $record [format "%-28s %12.1f um2" "macro area" $macro_area]
 puts $record [format "%-28s %12.3f" "growth allowance" $growth]
+puts $record [format "%-28s %12.1f um2" "estimated placed area" $estimated_area]
+puts $record [format "%-28s %12.1f um2" "frozen placed area" $placed_area]
 puts $record [format "%-28s %12.3f" "target utilization" $utilization]
+puts $record [format "%-28s %12.3f" "estimated utilization" [expr {$estimated_area / ($core_width * $core_height)}]]
 puts $record [format "%-28s %12.1f um2" "core area" [expr {$core_width * $core_height}]]
 puts $record [format "%-28s %8.3f x %.3f um" "core" $core_width $core_height]
 puts $record [format "%-28s %8.3f x %.3f um" "die" $die_width $die_height]
