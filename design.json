@@ -62,10 +62,8 @@
       "+test=backpressure",
       "+test=order",
       "+test=close",
-      "+test=reset_core",
-      "+test=reset_l2",
-      "+test=reset_both",
-      "+test=reset_pin"
+      "+test=resets",
+      "+test=protocol_findings"
     ],
     "timescale": "1ns/1ps"
   },

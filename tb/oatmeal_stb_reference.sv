@@ -82,6 +82,21 @@ module oatmeal_stb_reference (
     // Both reset pins low together this long (ns) must empty the crossing FIFO
     localparam real JOINT_OVERLAP  = 19.0;
 
+    // The core domain sees the L2 reset state up to 9 ns after the L2 pin
+    // rises, so a core reset that falls within this time (ns) may still be
+    // held by a joint clear
+    localparam real JOINT_REACH    = 15.0;
+
+    // The L2 link stays quiet for this many clk_l2 cycles from the cycle in
+    // which its pin rises: the synchronizer releases at the fourth edge and
+    // no line starts in the next 8 cycles
+    localparam int  L2_QUIET       = 11;
+
+    // A store handshaken in cycle n is written at E(n + 2), and an entry whose
+    // store left on the L1 port in cycle k is not written before E(k + 5)
+    localparam int  QUEUE_DEPTH    = 64;
+    localparam int  REFILL_GAP     = 3;
+
     localparam int  UNKNOWN_COUNT  = 1000;
     localparam int  NEVER          = 32'sh3fff_ffff;
 
@@ -137,6 +152,7 @@ module oatmeal_stb_reference (
         logic [7:0] dropped[$];
         logic [7:0] l2_value;
         bit         l2_written;
+        int         l2_dropped_after = -1;
     endclass
 
     // ------------------------------------------------------------------------
@@ -187,6 +203,14 @@ module oatmeal_stb_reference (
     bit             core_reset_joint = 1'b0;
     realtime        both_low_since = 0;
     bit             both_low = 1'b0;
+    realtime        l2_rise_time = -1000.0;
+
+    // Entry refill: stores committed since the core reset, and the L1
+    // transfer cycles of each thread's stores from store number transfer_base on
+    int             stores_since_reset [2] = '{default: 0};
+    int             transfer_cycles [2][$];
+    int             transfer_base [2] = '{default: 0};
+    int             refill_checks = 0;
 
     // L2 reset tracking
     bit             judging_l2 = 1'b0;
@@ -195,6 +219,7 @@ module oatmeal_stb_reference (
     int             l2_fall_cycle = 0;
     bit             l2_dropped = 1'b0;
     int             credits = 0;
+    int             l2_quiet_until = -1;
 
     // Line being received on the L2 link
     int             beat = 0;
@@ -380,7 +405,7 @@ module oatmeal_stb_reference (
         load_ready_up[0]   = 1'b0;
         load_ready_up[1]   = 1'b0;
         core_reset_count++;
-        core_reset_joint   = !rst_l2_n;
+        core_reset_joint   = !rst_l2_n || $realtime - l2_rise_time < JOINT_REACH;
         if (!rst_l2_n) begin
             flush_valid    = 1'b0;
             both_low       = 1'b1;
@@ -415,6 +440,8 @@ module oatmeal_stb_reference (
     end
 
     always @(posedge rst_l2_n) begin
+        l2_rise_time   = $realtime;
+        l2_quiet_until = l2_cycle + L2_QUIET;
         end_both_low();
     end
 
@@ -453,6 +480,9 @@ module oatmeal_stb_reference (
             end
             pending[t].delete();
             expected[t].delete();
+            transfer_cycles[t].delete();
+            stores_since_reset[t]  = 0;
+            transfer_base[t]       = 0;
             weight[t]              = WEIGHT_RESET;
             weight_before[t]       = WEIGHT_RESET;
             weight_change_cycle[t] = -1000;
@@ -593,6 +623,7 @@ module oatmeal_stb_reference (
         end
 
         count_drained(store.chunk);
+        transfer_cycles[thread].push_back(cycle);
 
         record.thread       = store.thread;
         record.chunk        = store.chunk;
@@ -757,6 +788,9 @@ module oatmeal_stb_reference (
             return;
         end
 
+        check_refill(thread);
+        stores_since_reset[thread]++;
+
         store.serial       = store_serial++;
         store.thread       = thread[0];
         store.chunk        = address[45:4];
@@ -765,6 +799,31 @@ module oatmeal_stb_reference (
         store.commit_cycle = cycle;
         pending[thread].push_back(store);
         commit_count++;
+    endfunction
+
+    // The entry that a store takes held the store committed QUEUE_DEPTH
+    // stores earlier, which must have left on the L1 port REFILL_GAP cycles ago
+    function automatic void check_refill(input int thread);
+        int previous;
+
+        previous = stores_since_reset[thread] - QUEUE_DEPTH;
+        if (previous < 0) begin
+            return;
+        end
+        while (transfer_base[thread] < previous && transfer_cycles[thread].size() > 0) begin
+            void'(transfer_cycles[thread].pop_front());
+            transfer_base[thread]++;
+        end
+        if (transfer_base[thread] != previous || transfer_cycles[thread].size() == 0) begin
+            fail($sformatf("thread %0d store %0d accepted in cycle %0d before store %0d, which held its entry, left on the L1 port",
+                           thread, stores_since_reset[thread], cycle, previous));
+            return;
+        end
+        if (transfer_cycles[thread][0] > cycle - REFILL_GAP) begin
+            fail($sformatf("thread %0d store %0d accepted in cycle %0d into the entry of store %0d, which left on the L1 port in cycle %0d",
+                           thread, stores_since_reset[thread], cycle, previous, transfer_cycles[thread][0]));
+        end
+        refill_checks++;
     endfunction
 
     function automatic void check_ready(input bit pin_low);
@@ -828,6 +887,9 @@ module oatmeal_stb_reference (
         end
         if (!rst_l2_n && l2_dropped && l2_valid) begin
             fail("l2_valid high while the L2 domain is in reset");
+        end
+        if (rst_l2_n && l2_valid && l2_cycle < l2_quiet_until) begin
+            fail($sformatf("l2_valid high %0d clk_l2 cycles after rst_l2_n rose", l2_cycle - (l2_quiet_until - L2_QUIET)));
         end
 
         if (!l2_valid) begin
@@ -966,15 +1028,19 @@ module oatmeal_stb_reference (
             found = 1'b0;
             for (int i = entry.matched + 1; i < entry.values.size(); i++) begin
                 if (entry.values[i] == value) begin
-                    entry.matched = i;
-                    found         = 1'b1;
+                    entry.matched          = i;
+                    entry.l2_dropped_after = -1;
+                    found                  = 1'b1;
                     break;
                 end
             end
+
+            // Bytes of a store discarded by a core reset may reach the L2
             if (!found) begin
                 foreach (entry.dropped[i]) begin
                     if (entry.dropped[i] == value) begin
-                        found = 1'b1;
+                        entry.l2_dropped_after = entry.values.size();
+                        found                  = 1'b1;
                     end
                 end
             end
@@ -1004,8 +1070,11 @@ module oatmeal_stb_reference (
         return last_cycle > core_loss_until || (flush_valid && last_cycle > flush_from && last_cycle <= flush_marker);
     endfunction
 
+    // A value of a discarded store that reached the L2 after the last L1 write
+    // stands in for it
     function automatic bit byte_delivered(input byte_record entry);
-        return entry.l2_written && entry.l2_value === entry.values[entry.values.size() - 1];
+        return entry.l2_written && (entry.l2_value === entry.values[entry.values.size() - 1]
+                                    || entry.l2_dropped_after == entry.values.size());
     endfunction
 
     // Every owed byte holds its last L1 value at the L2
@@ -1054,9 +1123,9 @@ module oatmeal_stb_reference (
             end
         end
 
-        $display("NOTE cycles %0d commits %0d configs %0d loads %0d hits %0d replays %0d l1 %0d l2_lines %0d resent %0d resets %0d/%0d order_checks %0d most_refused %0d bytes_checked %0d bytes_lost_to_reset %0d",
+        $display("NOTE cycles %0d commits %0d configs %0d loads %0d hits %0d replays %0d l1 %0d l2_lines %0d resent %0d resets %0d/%0d order_checks %0d most_refused %0d refill_checks %0d bytes_checked %0d bytes_lost_to_reset %0d",
                  cycle, commit_count, config_count, load_count, hit_count, replay_count, l1_count, l2_line_count,
-                 resend_count, core_reset_count, l2_reset_count, order_checks, most_refused, checked_bytes, skipped_bytes);
+                 resend_count, core_reset_count, l2_reset_count, order_checks, most_refused, refill_checks, checked_bytes, skipped_bytes);
     endfunction
 
 endmodule

@@ -18,6 +18,12 @@ module oatmeal_stb_tb;
     localparam real STEP_DELAY    = 0.05;
     localparam real RESET_MINIMUM = 20.0;
 
+    localparam string RESET_TESTS [4] = '{"reset_core", "reset_l2", "reset_both", "reset_pin"};
+    localparam string FINDING_TESTS [7] = '{
+        "joint_clear_late_request", "joint_clear_stale_acknowledge", "drain_prefetch_line_closing",
+        "core_reset_store_in_skid", "write_out_after_last_merge", "refill_at_window_edge",
+        "l2_reset_beats_before_internal_reset"};
+
     real        core_period = 0.9;
     real        l2_phase    = 0.0;
     real        watchdog_ns = 40000.0;
@@ -265,7 +271,8 @@ module oatmeal_stb_tb;
         TRAFFIC_OFF,
         TRAFFIC_RANDOM,
         TRAFFIC_WORKLOAD,
-        TRAFFIC_FULL_LINES
+        TRAFFIC_FULL_LINES,
+        TRAFFIC_REFILL
     } traffic_t;
 
     commit_item_t   commit_plan [2][$];
@@ -283,6 +290,7 @@ module oatmeal_stb_tb;
     bit             allow_zero_timeout = 1'b0;
     int             load_rate [2] = '{default: 0};
     traffic_t       load_traffic = TRAFFIC_OFF;
+    bit             refill_threads [2] = '{default: 0};
     logic [45:0]    pool_base = 46'h0000_0300_0000;
     int             pool_lines = 4;
 
@@ -402,12 +410,39 @@ module oatmeal_stb_tb;
         return item;
     endfunction
 
-    function automatic load_item_t generate_load();
+    // Chunk of the thread's most recent L1 transfer, whose entry is refilled next
+    function automatic logic [45:0] last_released(input int thread);
+        for (int i = reference.l1_log.size() - 1; i >= 0 && i >= reference.l1_log.size() - 8; i--) begin
+            if (reference.l1_log[i].thread == thread[0]) begin
+                return {reference.l1_log[i].chunk, 4'h0};
+            end
+        end
+        return pool_base;
+    endfunction
+
+    function automatic load_item_t generate_load(input int port);
         load_item_t item;
         int         thread;
 
         thread      = random_below(2);
         item.thread = thread[0];
+
+        // Port 0 loads the oldest pending store of a thread, port 1 the
+        // store just released, so both sides of each release are loaded
+        if (load_traffic == TRAFFIC_REFILL) begin
+            if (!refill_threads[thread]) begin
+                thread = 1 - thread;
+            end
+            item.thread = thread[0];
+            item.mask   = 16'hffff;
+            if (port == 0 && reference.pending_count(thread) > 0) begin
+                item.address = {reference.pending[thread][0].chunk, 4'h0};
+            end else begin
+                item.address = last_released(thread);
+            end
+            return item;
+        end
+
         case (random_below(10))
             0, 1, 2, 3:    item.mask = 16'hffff;
             4, 5:          item.mask = 16'h00ff;
@@ -467,7 +502,7 @@ module oatmeal_stb_tb;
                     load_current[t]    = load_plan[t].pop_front();
                     load_presenting[t] = 1'b1;
                 end else if (load_traffic != TRAFFIC_OFF && chance(load_rate[t])) begin
-                    load_current[t]    = generate_load();
+                    load_current[t]    = generate_load(t);
                     load_presenting[t] = 1'b1;
                 end
             end
@@ -1906,8 +1941,8 @@ module oatmeal_stb_tb;
         finish_traffic();
     endtask
 
-    task automatic test_reset_both();
-        // Arbitrary start: no reset, random pins
+    // Arbitrary start: no reset, random pins
+    task automatic arbitrary_start();
         for (int i = 0; i < 40 + random_below(40); i++) begin
             @(posedge clk_core);
             #(DRIVE_DELAY + 0.05);
@@ -1922,6 +1957,10 @@ module oatmeal_stb_tb;
             load0_addr    = 46'(random64());
             l1_ready      = chance(50);
         end
+    endtask
+
+    task automatic test_reset_both();
+        arbitrary_start();
         at_core_phase(0.37);
         pulse_both_resets(RESET_MINIMUM);
         wait_ready();
@@ -2006,27 +2045,601 @@ module oatmeal_stb_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Protocol-model findings
+    // ------------------------------------------------------------------------
+
+    localparam int LINK_CREDITS = 4;
+
+    // Four full-mask stores, one per chunk, so the line closes at the last grant
+    task automatic full_line(input int thread, input logic [45:0] line, input int at_cycle);
+        for (int i = 0; i < 4; i++) begin
+            commit_store(thread, line + bytes_offset(16 * i), 16'hffff, random_data(), at_cycle + i);
+        end
+    endtask
+
+    // Published lines held unsent in the crossing FIFO. The testbench returns
+    // no credits, so the link's own credits carry the first lines only.
+    task automatic hold_lines(input int held_count, output logic [45:0] held [$]);
+        logic [45:0] sent [$];
+        logic [45:0] line;
+        int          c;
+
+        credit_hold = 1'b1;
+        held.delete();
+        c = now() + 1;
+        for (int i = 0; i < LINK_CREDITS + held_count; i++) begin
+            line = fresh_line();
+            full_line(i % 2, line, c + 4 * i);
+            if (i < LINK_CREDITS) begin
+                sent.push_back(line);
+            end else begin
+                held.push_back(line);
+            end
+        end
+        wait_drained(500);
+        step(60);
+        foreach (sent[i]) begin
+            if (l2_lines_of(sent[i]) != 1) begin
+                reference.fail($sformatf("line %h sent on the link's own credits reached the L2 %0d times", sent[i], l2_lines_of(sent[i])));
+            end
+        end
+        foreach (held[i]) begin
+            if (l2_lines_of(held[i]) != 0) begin
+                reference.fail($sformatf("line %h reached the L2 with every credit spent", held[i]));
+            end
+        end
+    endtask
+
+    // Lines held in the FIFO at a joint reset all arrive or none do, because
+    // both pointers are cleared or neither
+    function automatic int held_arrivals(input logic [45:0] held [$], input string context_text);
+        int arrived;
+        arrived = 0;
+        foreach (held[i]) begin
+            if (l2_lines_of(held[i]) > 1) begin
+                reference.fail($sformatf("%s: held line %h reached the L2 %0d times", context_text, held[i], l2_lines_of(held[i])));
+            end
+            arrived += l2_lines_of(held[i]);
+        end
+        if (arrived != 0 && arrived != held.size()) begin
+            reference.fail($sformatf("%s: %0d of %0d lines held in the FIFO reached the L2", context_text, arrived, held.size()));
+        end
+        return arrived;
+    endfunction
+
+    // rst_core_n falls near the end of an L2 reset (order 0), or rst_l2_n near
+    // the end of a core reset (order 1), with lines held in the FIFO. The
+    // offset runs in whole core cycles, and in quarters where a late clear
+    // request can meet a line already on the link. The bounds follow from
+    // the synchronizer timing of the specification: the core sees the L2
+    // reset state from 0.9 to 2.7 ns after the L2 reset copy changes, which
+    // releases 3.75 to 6.25 ns after its pin rises, and the core reset copy
+    // asserts 0.9 to 2.7 ns after its pin falls.
+    task automatic test_joint_clear_late_request();
+        logic [45:0] held [$];
+        int          arrived;
+        int          first_quarter;
+        int          last_quarter;
+        real         offset;
+        bit          cleared_required;
+        bit          kept_required;
+        string       outcomes [2];
+        string       context_text;
+
+        power_on();
+        ports_friendly();
+        for (int order = 0; order < 2; order++) begin
+            first_quarter   = (order == 0) ? -24 : -32;
+            last_quarter    = (order == 0) ? 48 : 24;
+            outcomes[order] = "";
+            for (int quarter = first_quarter; quarter <= last_quarter; quarter++) begin
+                if (quarter % 4 != 0 && (order == 1 || quarter < 4 || quarter >= 24)) begin
+                    continue;
+                end
+                offset = quarter / 4.0;
+                wait_quiet();
+                hold_lines(3, held);
+
+                at_core_phase(0.3);
+                if (order == 0) begin
+                    fork
+                        pulse_l2_reset(RESET_MINIMUM);
+                        begin
+                            #(RESET_MINIMUM + offset * core_period);
+                            pulse_core_reset(RESET_MINIMUM);
+                        end
+                    join
+                end else begin
+                    fork
+                        pulse_core_reset(RESET_MINIMUM);
+                        begin
+                            #(RESET_MINIMUM + offset * core_period);
+                            pulse_l2_reset(RESET_MINIMUM);
+                        end
+                    join
+                end
+                wait_ready();
+                credit_hold = 1'b0;
+                step(150);
+
+                context_text     = $sformatf("late reset, order %0d, offset %0.2f cycles", order, offset);
+                arrived          = held_arrivals(held, context_text);
+                cleared_required = (order == 0) ? (offset <= 0) : (offset <= -6);
+                kept_required    = (order == 0) ? (offset >= 10) : (offset >= 4);
+                if (cleared_required && arrived != 0) begin
+                    reference.fail($sformatf("%s: both domains in reset together, but the held lines reached the L2", context_text));
+                end
+                if (kept_required && arrived == 0) begin
+                    reference.fail($sformatf("%s: the resets never overlapped, but the held lines were discarded", context_text));
+                end
+                outcomes[order] = {outcomes[order], (arrived == 0) ? "c" : "k"};
+            end
+        end
+        $display("NOTE held lines cleared (c) or kept (k) per offset: order 0 from -6: %s, order 1 from -8: %s",
+                 outcomes[0], outcomes[1]);
+
+        // Normal operation afterwards
+        pool_base = fresh_line();
+        fresh_count += 8;
+        mixed_traffic(60);
+        step(400);
+        finish_traffic();
+    endtask
+
+    // The acknowledge of a finished clear is still high, and the request low,
+    // when the core again sees the L2 reset while in reset: rst_l2_n falls a
+    // second time at each offset after its first release, with rst_core_n
+    // held low throughout. No port can set that state at power-on, and the
+    // testbench does not reach inside the design, so the state is made by the
+    // pins; the random starts of the gate-level runs cover the power-on case.
+    task automatic test_joint_clear_stale_acknowledge();
+        logic [45:0] held [$];
+        real         offset;
+        string       context_text;
+
+        arbitrary_start();
+        at_core_phase(0.37);
+        pulse_both_resets(RESET_MINIMUM);
+        wait_ready();
+        ports_friendly();
+
+        for (int step_index = 0; step_index <= 40; step_index++) begin
+            offset = 0.5 * step_index;
+            wait_quiet();
+            hold_lines(3, held);
+
+            at_core_phase(0.15);
+            fork
+                pulse_core_reset(2.0 * RESET_MINIMUM + offset + 1.0);
+                begin
+                    pulse_l2_reset(RESET_MINIMUM);
+                    #(offset);
+                    pulse_l2_reset(RESET_MINIMUM);
+                end
+            join
+            wait_ready();
+            credit_hold = 1'b0;
+            step(150);
+
+            context_text = $sformatf("second L2 reset %0.1f ns after the first", offset);
+            if (held_arrivals(held, context_text) != 0) begin
+                reference.fail($sformatf("%s: lines held in the FIFO reached the L2 after a joint reset", context_text));
+            end
+        end
+
+        pool_base = fresh_line();
+        fresh_count += 8;
+        mixed_traffic(60);
+        step(400);
+        finish_traffic();
+    endtask
+
+    // Crossing FIFO full and the combining buffer full of closed lines that
+    // cannot leave, but for `free_entries` entries. Needs a short timeout.
+    task automatic stall_crossing(input int free_entries);
+        int count;
+
+        credit_hold = 1'b1;
+        count       = LINK_CREDITS + 16 + 16 - free_entries;
+        for (int i = 0; i < count; i++) begin
+            commit_store(i % 2, fresh_line(), 16'h00ff, random_data(), now() + 1 + i);
+        end
+        wait_drained(500);
+
+        // Write-out moves a line every five cycles until the FIFO is full
+        step(reference.current_timeout() + 5 * (LINK_CREDITS + 16) + 60);
+    endtask
+
+    typedef enum int {
+        CLOSE_BY_FILL,
+        CLOSE_BY_TIMEOUT,
+        CLOSE_WHILE_OTHER_GRANTED
+    } closing_case_t;
+
+    // One closing line with no free entry behind it. `first` opens line X and
+    // sends the store H that closes it at its grant; the next store of
+    // `first` and a store of the other thread, `lag` cycles after H, also
+    // go to X and must wait for an entry. In the third case X times out
+    // while `first` is granted a store to another open line Y, and the other
+    // thread's store to X is committed right behind it.
+    task automatic closing_case(input closing_case_t kind, input int first, input int offset, input int lag);
+        logic [45:0] line_x;
+        logic [45:0] line_y;
+        int          other;
+        int          c;
+
+        other = 1 - first;
+        wait_quiet();
+        stall_crossing((kind == CLOSE_WHILE_OTHER_GRANTED) ? 2 : 1);
+        line_x = fresh_line();
+        line_y = fresh_line();
+        c      = now() + 2;
+
+        case (kind)
+            CLOSE_BY_FILL: begin
+                commit_store(first, line_x + 16, 16'hffff, random_data(), c);
+                commit_store(first, line_x + 32, 16'hffff, random_data(), c + 1);
+                commit_store(first, line_x + 48, 16'hffff, random_data(), c + 2);
+                commit_store(first, line_x, 16'hffff, random_data(), c + 3 + offset);
+                commit_store(first, line_x, 16'h000f, random_data(), c + 4 + offset);
+                commit_store(other, line_x, 16'h00f0, random_data(), c + 3 + offset + lag);
+            end
+            CLOSE_BY_TIMEOUT: begin
+                commit_store(first, line_x + 16, 16'hffff, random_data(), c);
+                commit_store(first, line_x, 16'h00ff, random_data(), c + offset);
+                commit_store(first, line_x, 16'h0f00, random_data(), c + offset + 1);
+                commit_store(other, line_x + 32, 16'h00ff, random_data(), c + offset + lag);
+            end
+            default: begin
+                commit_store(first, line_x + 16, 16'hffff, random_data(), c);
+                commit_store(first, line_y, 16'hffff, random_data(), c + 1);
+                commit_store(first, line_y + 16, 16'hffff, random_data(), c + offset);
+                commit_store(other, line_x + 32, 16'h00ff, random_data(), c + offset + lag);
+            end
+        endcase
+        wait_plans(200);
+        step(40);
+        credit_hold = 1'b0;
+    endtask
+
+    task automatic test_drain_prefetch_line_closing();
+        watchdog_ns = 150000.0;
+        power_on();
+        ports_friendly();
+        configure(0, -1, 6, now());
+        wait_plans(50);
+
+        // Offsets span the timeout of 6 cycles
+        for (int first = 0; first < 2; first++) begin
+            for (int lag = 0; lag <= 2; lag++) begin
+                for (int offset = 0; offset <= 5; offset++) begin
+                    closing_case(CLOSE_BY_FILL, first, offset, lag);
+                end
+                for (int offset = 4; offset <= 8; offset++) begin
+                    closing_case(CLOSE_BY_TIMEOUT, first, offset, lag);
+                end
+                for (int offset = 4; offset <= 7; offset++) begin
+                    closing_case(CLOSE_WHILE_OTHER_GRANTED, first, offset, lag);
+                end
+            end
+        end
+        wait_quiet();
+    endtask
+
+    function automatic int dropped_bytes_at_l2(input logic [45:0] line);
+        logic [45:0] key;
+        int          count;
+        count = 0;
+        for (int b = 0; b < 64; b++) begin
+            key = {line[45:6], 6'(b)};
+            if (reference.history.exists(key) && reference.history[key].l2_dropped_after >= 0) begin
+                count++;
+            end
+        end
+        return count;
+    endfunction
+
+    // Stores merged into a line wait in the skid buffer with l1_ready low
+    // while the line times out and is published, then rst_core_n falls. Bytes
+    // that reached the L1 port must reach the L2 exactly; those of the
+    // discarded stores may or may not.
+    task automatic test_core_reset_store_in_skid();
+        logic [45:0] line;
+        int          first;
+        int          c;
+        int          log_start;
+        int          start;
+        int          carried;
+
+        power_on();
+        ports_friendly();
+        carried = 0;
+        for (int variant = 0; variant < 8; variant++) begin
+            first = variant % 2;
+            configure(0, -1, 8, now());
+            wait_plans(50);
+
+            // Stores that reach the L1 port
+            line = fresh_line();
+            c    = now() + 2;
+            commit_store(first, line, 16'hffff, random_data(), c);
+            commit_store(1 - first, line + 16, 16'h0ff0, random_data(), c + 1);
+            wait_drained(100);
+
+            // Stores granted after the last permission, merged, then held
+            l1_low_from  = now() + 1;
+            l1_low_until = now() + 100000;
+            step(4);
+            log_start = reference.l1_log.size();
+            c = now() + 1;
+            commit_store(first, line, (variant < 4) ? 16'h0ff0 : 16'hff00, random_data(), c);
+            if (variant >= 2) begin
+                commit_store(1 - first, line + 32, 16'hffff, random_data(), c + ((variant < 6) ? 0 : 1));
+            end
+            wait_plans(50);
+            step(reference.current_timeout() + 40);
+            reference.mark_flushed();
+
+            at_core_phase(0.4);
+            pulse_core_reset(RESET_MINIMUM);
+            wait_ready();
+            step(10);
+            l1_low_until = 0;
+            step(40);
+            if (reference.l1_log.size() != log_start) begin
+                reference.fail($sformatf("store held in the skid buffer at a core reset left on the L1 port (line %h)", line));
+            end
+            if (l2_lines_of(line) == 0) begin
+                reference.fail($sformatf("line %h published before the core reset never reached the L2", line));
+            end
+            start = now();
+            while (!reference.all_delivered()) begin
+                if (now() - start > 500) begin
+                    reference.final_check();
+                    reference.fail($sformatf("bytes transferred before the core reset missing at the L2 (line %h)", line));
+                end
+                step(8);
+            end
+            if (dropped_bytes_at_l2(line) > 0) begin
+                carried++;
+            end
+        end
+        $display("NOTE lines carrying bytes of a discarded skid store: %0d of 8", carried);
+
+        pool_base = fresh_line();
+        fresh_count += 8;
+        mixed_traffic(60);
+        l1_ready_rate = 70;
+        step(400);
+        finish_traffic();
+    endtask
+
+    // A store to beat 0 granted around the timeout cycle of its line. Merged,
+    // it leaves in the one line with the opening store; otherwise it opens a
+    // second line. Both outcomes must occur for each pair of threads.
+    task automatic test_write_out_after_last_merge();
+        logic [45:0] line;
+        logic [63:0] opening_bytes;
+        logic [63:0] last_bytes;
+        logic [15:0] last_mask;
+        int          opening_thread;
+        int          last_thread;
+        int          l2_start;
+        int          found [$];
+        int          c;
+        bit          merged_seen;
+        bit          split_seen;
+
+        power_on();
+        ports_friendly();
+        configure(0, -1, 16, now());
+        wait_plans(50);
+
+        for (int variant = 0; variant < 6; variant++) begin
+            opening_thread = variant % 2;
+            last_thread    = (variant / 2 == 1) ? 1 - opening_thread : opening_thread;
+            merged_seen    = 1'b0;
+            split_seen     = 1'b0;
+            for (int offset = -6; offset <= 6; offset++) begin
+                line      = fresh_line();
+                last_mask = (variant < 4) ? 16'h0ff0 : 16'hffff;
+                l2_start  = reference.l2_log.size();
+                c         = now() + 2;
+                commit_store(opening_thread, line + bytes_offset(16 * (1 + variant % 3)), 16'hffff, random_data(), c);
+                commit_store(last_thread, line, last_mask, random_data(), c + 16 + offset);
+
+                // With l1_ready low the last store waits in the skid buffer,
+                // which must not delay the combining write
+                if (variant >= 4) begin
+                    l1_low_from  = c + 16 + offset + 2;
+                    l1_low_until = c + 16 + offset + 12;
+                end
+                wait_drained(200);
+                step(40);
+
+                opening_bytes = 64'hffff << (16 * (1 + variant % 3));
+                last_bytes    = 64'(last_mask);
+                found.delete();
+                for (int i = l2_start; i < reference.l2_log.size(); i++) begin
+                    if (reference.l2_log[i].address == line[45:6]) begin
+                        found.push_back(i);
+                    end
+                end
+                if (found.size() == 1 && reference.l2_log[found[0]].valid == (opening_bytes | last_bytes)) begin
+                    merged_seen = 1'b1;
+                end else if (found.size() == 2 && reference.l2_log[found[0]].valid == opening_bytes
+                             && reference.l2_log[found[1]].valid == last_bytes) begin
+                    split_seen = 1'b1;
+                end else begin
+                    reference.fail($sformatf("line %h, beat 0 store at offset %0d from the timeout: %0d L2 lines, first mask %h",
+                                             line, offset, found.size(),
+                                             (found.size() > 0) ? reference.l2_log[found[0]].valid : 64'h0));
+                end
+            end
+            if (!merged_seen || !split_seen) begin
+                reference.fail($sformatf("threads %0d and %0d: the offsets did not reach both sides of the timeout cycle",
+                                         opening_thread, last_thread));
+            end
+        end
+        wait_quiet();
+    endtask
+
+    // Each queue is filled with l1_ready low, then refilled in every cycle
+    // while lines of full stores leave at the pace of the L2 link. Store j+64
+    // goes to the chunk of store j, in the same entry, and the loads follow
+    // the oldest store and the one just released.
+    task automatic test_refill_at_window_edge();
+        logic [45:0] base [2];
+        int          c;
+
+        power_on();
+        ports_friendly();
+        for (int mode = 0; mode < 3; mode++) begin
+            refill_threads[0] = (mode != 1);
+            refill_threads[1] = (mode != 0);
+            for (int t = 0; t < 2; t++) begin
+                base[t] = fresh_line();
+                fresh_count += 16;
+            end
+            l1_low_from  = 0;
+            l1_low_until = now() + 100;
+            c = now() + 1;
+            for (int i = 0; i < 256; i++) begin
+                for (int t = 0; t < 2; t++) begin
+                    if (refill_threads[t]) begin
+                        commit_store(t, base[t] + bytes_offset(16 * (i % 64)), 16'hffff, random_data(), c);
+                    end
+                end
+            end
+            load_traffic = TRAFFIC_REFILL;
+            load_rate[0] = 100;
+            load_rate[1] = 100;
+            while (commit_plan[0].size() + commit_plan[1].size() > 0 || commit_presenting[0] || commit_presenting[1]) begin
+                if (now() - c > 3000) begin
+                    reference.fail("refill stores not accepted within 3000 cycles");
+                end
+                step();
+            end
+            load_traffic = TRAFFIC_OFF;
+            wait_drained(500);
+        end
+        $display("NOTE refill checks %0d", reference.refill_checks);
+        wait_quiet();
+    endtask
+
+    // rst_l2_n falls with beat `wanted` of a line on the pins, at four phases
+    // of clk_l2. Beats may go on for up to three cycles, and a line that did
+    // not finish is sent again whole, before any later line.
+    int beats_in_reset = 0;
+
+    always @(posedge clk_l2) begin
+        if (!rst_l2_n && l2_valid) begin
+            beats_in_reset++;
+        end
+    end
+
+    task automatic test_l2_reset_beats_before_internal_reset();
+        logic [39:0] in_flight;
+        int          l2_start;
+        int          first_new;
+        int          released;
+        int          resent_whole;
+        int          c;
+
+        power_on();
+        resent_whole = 0;
+        ports_friendly();
+        for (int wanted = 0; wanted < 4; wanted++) begin
+            for (int phase = 0; phase < 4; phase++) begin
+                wait_quiet();
+                c = now() + 1;
+                for (int i = 0; i < 3; i++) begin
+                    full_line(i % 2, fresh_line(), c + 4 * i);
+                end
+                wait_l2_beat(wanted);
+                #(L2_PERIOD * (0.1 + 0.2 * phase));
+                in_flight = l2_addr;
+                l2_start  = reference.l2_log.size();
+                pulse_l2_reset(RESET_MINIMUM);
+                released = now();
+                step(120);
+
+                first_new = -1;
+                for (int i = l2_start; i < reference.l2_log.size(); i++) begin
+                    if (reference.l2_log[i].address == in_flight) begin
+                        if (first_new >= 0) begin
+                            reference.fail($sformatf("line %h reached the L2 twice after an L2 reset at beat %0d", {in_flight, 6'h0}, wanted));
+                        end
+                        first_new = i;
+                    end
+                end
+                if (first_new < 0 && l2_lines_of({in_flight, 6'h0}) == 0) begin
+                    reference.fail($sformatf("line %h on the link at an L2 reset (beat %0d) never arrived whole", {in_flight, 6'h0}, wanted));
+                end
+                if (first_new > l2_start) begin
+                    reference.fail($sformatf("line %h on the link at an L2 reset (beat %0d) arrived after %0d later lines",
+                                             {in_flight, 6'h0}, wanted, first_new - l2_start));
+                end
+                if (first_new >= 0 && reference.l2_log[first_new].valid != '1) begin
+                    reference.fail($sformatf("line %h sent again after an L2 reset with mask %h", {in_flight, 6'h0}, reference.l2_log[first_new].valid));
+                end
+                if (first_new >= 0 && reference.l2_log[first_new].arrival_cycle > released) begin
+                    resent_whole++;
+                end
+            end
+        end
+        $display("NOTE beats after rst_l2_n fell %0d, cut lines sent again whole %0d of 16, finished lines sent again %0d",
+                 beats_in_reset, resent_whole, reference.resend_count);
+        wait_quiet();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
 
-    initial begin
-        #0.01;
-        case (test_name)
-            "workload":     test_workload();
-            "random":       test_random();
-            "forward":      test_forward();
-            "config":       test_config();
-            "backpressure": test_backpressure();
-            "order":        test_order();
-            "close":        test_close();
-            "reset_core":   test_reset_core();
-            "reset_l2":     test_reset_l2();
-            "reset_both":   test_reset_both();
-            "reset_pin":    test_reset_pin();
+    // Groups run their tests one after another in one run, since sign-off
+    // takes at most twelve runs
+    task automatic run_test(string name);
+        case (name)
+            "workload":                             test_workload();
+            "random":                               test_random();
+            "forward":                              test_forward();
+            "config":                               test_config();
+            "backpressure":                         test_backpressure();
+            "order":                                test_order();
+            "close":                                test_close();
+            "reset_core":                           test_reset_core();
+            "reset_l2":                             test_reset_l2();
+            "reset_both":                           test_reset_both();
+            "reset_pin":                            test_reset_pin();
+            "joint_clear_late_request":             test_joint_clear_late_request();
+            "joint_clear_stale_acknowledge":        test_joint_clear_stale_acknowledge();
+            "drain_prefetch_line_closing":          test_drain_prefetch_line_closing();
+            "core_reset_store_in_skid":             test_core_reset_store_in_skid();
+            "write_out_after_last_merge":           test_write_out_after_last_merge();
+            "refill_at_window_edge":                test_refill_at_window_edge();
+            "l2_reset_beats_before_internal_reset": test_l2_reset_beats_before_internal_reset();
             default: begin
-                reference.fail($sformatf("unknown test '%s'", test_name));
+                reference.fail($sformatf("unknown test '%s'", name));
             end
         endcase
+    endtask
+
+    initial begin
+        string names [$];
+
+        #0.01;
+        case (test_name)
+            "resets":            foreach (RESET_TESTS[index]) names.push_back(RESET_TESTS[index]);
+            "protocol_findings": foreach (FINDING_TESTS[index]) names.push_back(FINDING_TESTS[index]);
+            default:             names.push_back(test_name);
+        endcase
+
+        // One call site, so that the simulator builds every test once
+        foreach (names[index]) begin
+            $display("NOTE test %s", names[index]);
+            run_test(names[index]);
+        end
         pass_run();
     end
 
