@@ -131,6 +131,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_summary.tcl
+export FINAL_SLEW_MARGIN      = 10
 export M6_ROUTING_ADJUSTMENT  = 0.15
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
