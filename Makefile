@@ -23,7 +23,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: all check synth floorplan place cts grt route picture check-floorplan \
-        check-final check-flow equivalence four-state scan-shift check-own model bench reordered \
+        check-final check-flow equivalence four-state scan-shift check-own model bench reordered signoff kit-update kit-trial \
         clean FORCE
 
 all: route
@@ -187,6 +187,21 @@ equivalence:
 	    $(CHECK_THREADS) $(EQUIVALENCE_BUDGET))
 
 # ----------------------------------------------------------------------------
+# Late kit update, tried on the routed layout
+# ----------------------------------------------------------------------------
+
+KIT_DIR       := $(BUILD)/kit_update
+KIT_TRIAL_DIR := $(BUILD)/kit_trial
+
+kit-update:
+	python3 eco/kit_update.py $(KIT_DIR)
+
+kit-trial: kit-update $(STAMPS)/final.done
+	@$(LAYOUT_KIT_TRIAL)$(CURDIR)/eco/kit_trial.tcl KIT_DIR=$(abspath $(KIT_DIR)) \
+	    LAYOUT_FILE=$(abspath $(FINAL_DIR)/oatmeal_stb.odb) ECO_DIR=$(abspath $(KIT_TRIAL_DIR))
+	@sed -n '/^stage/,/^router/p' $(KIT_TRIAL_DIR)/kit_trial.rpt
+
+# ----------------------------------------------------------------------------
 # Neutrally reordered synthesis input
 # ----------------------------------------------------------------------------
 
@@ -210,6 +225,14 @@ bench:
 
 check:
 	scripts/check.sh
+
+# Whole sign-off from the sources: the routed layout, the project's own
+# checks, then every check of the sign-off command (about 20 minutes)
+signoff: route
+	@$(MAKE) --no-print-directory check-flow
+	@$(MAKE) --no-print-directory equivalence
+	@$(MAKE) --no-print-directory check-own
+	signoff run signoff/oatmeal_stb.toml
 
 four-state:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state_check.sh
