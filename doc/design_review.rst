@@ -137,8 +137,11 @@ The findings are listed below.
        other, so the L2 link sends stale lines.
      - High
      - Joint-clear handshake decided in the core domain only, which clears both
-       pointers or neither.
-     - ``test=reset_both``, ``model/stb_messages.m``
+       pointers or neither. The message model then found that the L2 side could
+       leave reset before a late request, so a hold level from the core keeps
+       it in reset until the core has seen the L2 reset end.
+     - ``test=reset_both``, ``test=joint_clear_late_request``,
+       ``model/stb_messages.m``
    * - S4
      - An asynchronously asserted reset that reaches D-pin logic near a clock
        edge can tear a Gray pointer that the reset must keep.
@@ -160,4 +163,5 @@ The findings are listed below.
      - High
      - The outline is sized from the largest placed area after the kit update
        and its repair are applied to the trial layouts.
-     - Rule for RTL freeze (not built yet), ``runs/`` records
+     - ``make kit-trial`` on run 06 (0.5 um2 of growth), outline derivation
+       in the specification, section Floorplan

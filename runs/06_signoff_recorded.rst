@@ -1,6 +1,6 @@
-=======================================
+========================================
 Run 06: whole sign-off, figures recorded
-=======================================
+========================================
 
 1. Set-up
 =========

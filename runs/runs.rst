@@ -7,20 +7,30 @@ worst slack at the slow corner (hold also at the fast corner where routed);
 placement figures are with ideal clocks. Area is the synthesized cell area
 including the macros.
 
-===  ==========================  =========  ========  ==========  ===========  ========  =====  ===========
-Run  Stage reached               WNS (ps)   TNS (ps)  Hold (ps)   GR overflow  DRC       Cells  Area (um2)
-===  ==========================  =========  ========  ==========  ===========  ========  =====  ===========
-01   placement                   -183.9     -11,746   not run     not run      not run   80,866 14,829
-02   placement                   -74.6      -672      not run     not run      not run   80,707 14,860
-03   sign-off, sources only      none       none      none        none         none      none   none
-04   placement (drain loop)      -14.9      -27.8     not run     not run      not run   79,068 not read
-05   detailed route, sign-off    +29.3      0         +10.2       29 edges     0         78,961 13,357
-06   detailed route, sign-off    +23.7      0         +10.2       not read     0         78,922 13,473
-===  ==========================  =========  ========  ==========  ===========  ========  =====  ===========
+===  ========================  ========  ========  =========  ===========  =======  ======  ==========
+Run  Stage reached             WNS (ps)  TNS (ps)  Hold (ps)  GR overflow  DRC      Cells   Area (um2)
+===  ========================  ========  ========  =========  ===========  =======  ======  ==========
+01   placement                 -183.9    -11,746   not run    not run      not run  80,866  14,829
+02   placement                 -74.6     -672      not run    not run      not run  80,707  14,860
+03   sign-off, sources only    none      none      none       none         none     none    none
+04   placement (drain loop)    -14.9     -27.8     not run    not run      not run  79,068  not read
+05   detailed route, sign-off  +29.3     0         +10.2      29 edges     0        78,961  13,357
+06   detailed route, sign-off  +23.7     0         +10.2      not read     0        78,922  13,473
+07a  detailed route            +9.5      0         +7.3       not read     0        79,111  14,659
+07c  detailed route (dropped)  +11.3     0         +11.3      not read     0        79,111  14,659
+08   detailed route, sign-off  +24.8     0         +10.2      not read     0        79,111  14,659
+09   detailed route, sign-off  +24.6     0         +10.2      not read     0        79,111  14,659
+===  ========================  ========  ========  =========  ===========  =======  ======  ==========
 
 Run 05 is the first whole sign-off (figures from its report: setup_slack_ns
 0.02928, hold_slack_ns 0.010214, cell_area_um2 13,357 placed). Its global
 route left 29 gcell edges one track over, which the detailed router
 resolved with no violation. Records: ``01_first_placement.rst``,
 ``02_drain_loop.rst``, ``03_first_signoff_function.rst``,
-``05_first_whole_signoff.rst``, ``06_signoff_recorded.rst``.
+``05_first_whole_signoff.rst``, ``06_signoff_recorded.rst``,
+``07_clock_root_and_port_window.rst``, ``08_frozen_outline_signoff.rst``,
+``09_signoff_frozen.rst``. Runs 07a and 07c are read from the flow's final
+report, runs 08 and 09 from sign-off. From run 07 on, area is the synthesized
+area of the RTL with the joint-clear hold. Run 09 is the first that passes the
+whole sign-off. The area of runs 05 and 06 is sign-off's placed cell area
+without macros, not the synthesized area.

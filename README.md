@@ -10,47 +10,62 @@ It is one flat ASAP7 block with 16 register-file macros, closed at 1.11 GHz
 
 ![Routed layout](doc/figures/layout.png)
 
-The picture shows the routed block (212.6 x 132.8 um): the forwarding
+The picture shows the routed block (212.1 x 132.6 um): the forwarding
 macros in the north row, the drain, combining and FIFO macros in the south
 row, and the clock nets.
 
 ## Status
 
-The design is **not signed off**, and the RTL is not frozen. The figures
-below come from the whole sign-off run 06 (`runs/06_signoff_recorded.rst`)
-on the routed layout built from commit `272d705`, unless another source is
-named.
+RTL freeze is declared, with the frozen outline of 212.112 x 132.570 um
+(28,119.7 um2), derived in `doc/specification.rst`, section Floorplan. From
+here on an RTL change needs a reason from a report, a review or a failing
+test. The figures below come from the whole sign-off run 09
+(`runs/09_signoff_frozen.rst`) on the routed layout built from commit
+`dcd64c9`, unless another source is named.
+
+The whole sign-off gives **SIGNOFF PASS** on this layout (run 09, 28
+checks passed, none pending). The release is not signed off: the ECO of the
+late kit update, which the release is, is not built yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core setup at SS, placed (ideal clocks) | WNS >= -45 ps | -14.9 ps | run 04, `make place` |
-| Setup, routed, every mode and corner | >= 0 | +8.3 ps at SS | flow final report; sign-off `slack` passed |
-| Hold, routed, SS and FF | >= 0 | +28.5 / +10.9 ps | flow final report; sign-off `slack` passed |
+| Setup, routed, every mode and corner | >= 0 | +24.6 ps at SS (scan shift +338.8 ps) | sign-off `slack` |
+| Hold, routed, SS and FF | >= 0 | +30.2 ps at SS, +10.2 ps at FF | sign-off `slack` |
 | Drained stores per 1,000 core cycles | >= 990 | 1000 | bench `test=workload` |
 | Forwarding latency | <= 6 cycles | 5 | bench `test=workload` |
-| Utilization (cells, taps, macros) | <= 66% | 65.68% routed | flow final report |
-| Aspect ratio | 1.6:1 | 1.6004 | floorplan check |
-| SLVT share of cells | <= 25% | 2.9% | `make check-flow` |
-| Port registers from the mean clock arrival | <= 30 ps | 31.0 ps at SS (clk_core) | `make check-flow`, listed in `signoff/pending` |
-| Clock-pin slew at TT | <= 60 ps | 31.1 ps | `make check-flow` |
-| Static IR drop | <= 3% | passed | sign-off `ir` |
+| Utilization (cells, taps, macros) | <= 66% | 65.11% routed | flow final report |
+| Die (frozen outline) | 1.6:1, never grows | 212.112 x 132.570 um, 1.600 | floorplan check, sign-off `size` |
+| SLVT share of cells | <= 25% | 1.9% | `make check-flow` |
+| Port registers from the mean clock arrival, SS | <= 30 ps | 18.8 ps (sign-off), 20.4 ps (own check) | sign-off `clocks`; `make check-flow` |
+| Clock-pin slew at TT | <= 60 ps | 29.6 ps | `make check-flow` |
+| Static IR drop | <= 3% | 2.76% | sign-off `ir` |
 | Router DRC | 0 | 0 | flow, `make check-flow` |
+| Coverage (lines / branches) | >= 90% | 100% / 100% | sign-off `coverage` |
 | Mutants caught (all / control) | 85% / 70% | 29 of 30 / 15 of 20 | sign-off `mutants` |
-| Placed cells | about 85,000 | 91,786 (87,549 before the tree and repair) | flow |
+| Late kit update on the trial layout | no banned cell, <= 8% changed | 0 left, 0.02% changed, +0.5 ps setup | `make kit-trial` on run 06 |
+| Placed cells | about 85,000 | 92,001 (with taps, tree and repair) | flow |
 
 What is open:
 
-- A buffer at the `rst_l2_n` port was missing in the recorded run
-  (sign-off `electrical`, item `port_buffers`); it is listed in
-  `signoff/pending`.
-- One clk_core port register lies 31.0 ps from the mean clock arrival at the
-  slow corner against 30 ps.
-- The clock root of clk_core sits at the north edge, not at the centre of
-  the entry array as planned.
-- The outline is not frozen. The late kit update has not yet been applied to
-  a trial layout, so the room that the ECO needs inside the outline is not
-  measured, and the routed utilization is already 65.68%.
-- The protocol models in `model/` are not yet complete.
+- The ECO of the late kit update on the frozen database, with its own
+  sign-off configuration, is not built. The trial of the update on the run
+  06 layout (`make kit-trial`) shows 443 banned inverters replaced, 19 more
+  changed instances and setup back at +0.5 ps.
+- The specification asks the frozen design for 45 ps of setup margin on
+  long M2 to M5 paths. The flow does not reserve it; the routed design has
+  about 11 to 25 ps at SS.
+- The hand-off views (LEF, Liberty, SPEF) are not yet made by `make`.
+- The port register window met 30 ps only on the frozen outline (18.7 ps
+  in sign-off). On the smaller trial outline it read 30.4 ps, and three
+  clock-tree repairs did not mend it (`runs/07_clock_root_and_port_window.rst`),
+  so a later layout may miss it again.
+- Six mutants survived (one of 30 in the full draw, five of 20 in the
+  control draw, listed in `runs/09_signoff_frozen.rst`'s report). The bars
+  are met, but each still needs a better test.
+- Two testbench cases could not be shown to fail on any mutant:
+  `joint_clear_stale_acknowledge` and `write_out_after_last_merge`. Removing
+  the joint-clear hold alone is caught by no test, because the L2 link's own
+  8-cycle start wait covers the same window.
 
 ## Use
 
@@ -67,9 +82,10 @@ simulations (`make check-own`: a four-state run in which no control output
 may be unknown after reset, and a shift through every scan chain of the
 routed netlist), the early constraint and tap check on the placed design,
 and the floorplan and scan check. Each of the project's checks is also run
-on a bad input that it must reject. `make model` runs the protocol models
-and `signoff run signoff/oatmeal_stb.toml` the whole sign-off (about 20
-minutes, up to 36 GB).
+on a bad input that it must reject. `make model` runs the protocol models,
+`make kit-trial` applies the late kit update to the routed layout, and
+`make signoff` rebuilds the layout and runs the project's checks and the
+whole sign-off (about 30 minutes, up to 36 GB).
 
 The project needs the machine's sign-off command `signoff` (its verdict,
 SIGNOFF PASS, is the only sign-off), the ASAP7 platform of the OpenROAD flow
@@ -89,6 +105,7 @@ tool runs each step. `build/` holds every generated file.
 | `flow/` | floorplan, pin, power-grid, scan, clock-tree and routing scripts |
 | `tools/` | tool commands, tool versions and notes |
 | `signoff/` | sign-off configuration, locked limits and pending items |
+| `eco/` | late kit update and its trial on the routed layout |
 | `scripts/` | the project's own checks and helpers |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
