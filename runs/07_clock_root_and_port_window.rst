@@ -75,12 +75,9 @@ buffers.
 A fourth run bounded the skew that the builder may spend on data paths to
 zero. It built the same tree (latency 338.4 to 358.3 ps, 20.0 ps of skew
 by its own figure), because it had spent none. The builder's log gives the
-cause::
-
-    [WARNING CTS-0912] The tree of clk_core has a skew of 20.0 ps, and
-        routing may add 28.3 ps. That passes -max_skew.
-    [WARNING CTS-0928] By the timer the registers of clk_core lie 73.6 ps
-        apart, over all ways and edges, derates included.
+cause: by its own estimate the tree has 20 ps of skew, with about 28 ps more
+expected from routing, while the derated timer puts the clk_core registers
+up to 74 ps apart. The log lines are quoted in the tool notes.
 
 The flow keeps the root at the array centre and the reset port buffers,
 with the bound at 25 ps and neither repair. The port register window at
