@@ -42,15 +42,16 @@ late kit update, which the release is, is not built yet.
 | Router DRC | 0 | 0 | flow, `make check-flow` |
 | Coverage (lines / branches) | >= 90% | 100% / 100% | sign-off `coverage` |
 | Mutants caught (all / control) | 85% / 70% | 29 of 30 / 15 of 20 | sign-off `mutants` |
-| Late kit update on the trial layout | no banned cell, <= 8% changed | 0 left, 0.02% changed, +0.5 ps setup | `make kit-trial` on run 06 |
+| Late kit update, trial on the layout of run 09 | no banned cell, <= 8% changed | 186 replaced, 0 left, 1 more changed (0.00%), setup +0.2 ps | `make kit-trial` |
 | Placed cells | about 85,000 | 92,001 (with taps, tree and repair) | flow |
 
 What is open:
 
 - The ECO of the late kit update on the frozen database, with its own
-  sign-off configuration, is not built. The trial of the update on the run
-  06 layout (`make kit-trial`) shows 443 banned inverters replaced, 19 more
-  changed instances and setup back at +0.5 ps.
+  sign-off configuration, is not built. The trial of the update on the
+  layout of run 09 (`make kit-trial`, the router's own extraction) replaced
+  186 banned inverters, changed one more instance and left setup at +0.2 ps
+  at SS. No sign-off has judged it.
 - The specification asks the frozen design for 45 ps of setup margin on
   long M2 to M5 paths. The flow does not reserve it; the routed design has
   about 11 to 25 ps at SS.
