@@ -23,7 +23,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: all check synth floorplan place cts grt route picture check-floorplan \
-        check-final check-flow equivalence four-state scan-shift check-own model bench reordered signoff kit-update kit-trial \
+        check-final check-flow equivalence four-state scan-shift check-own model bench reordered signoff kit-update kit-trial handoff \
         clean FORCE
 
 all: route
@@ -185,6 +185,24 @@ check-flow:
 equivalence:
 	@$(call timed,equivalence,$(EQUIVALENCE) $(BUILD) $(FINAL_DIR)/oatmeal_stb.v \
 	    $(CHECK_THREADS) $(EQUIVALENCE_BUDGET))
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: $(STAMPS)/final.done
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in slow fast; do \
+	    $(LAYOUT_HANDOFF)$(CURDIR)/flow/handoff_views.tcl HANDOFF_CORNER=$$corner \
+	        HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/oatmeal_stb.gds $(FINAL_DIR)/oatmeal_stb.v $(HANDOFF_DIR)/
+	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/oatmeal_stb.spef
+	cp $(SDC_FILE) $(HANDOFF_DIR)/oatmeal_stb.sdc
+	@ls $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
 # Late kit update, tried on the routed layout

@@ -55,7 +55,11 @@ What is open:
 - The specification asks the frozen design for 45 ps of setup margin on
   long M2 to M5 paths. The flow does not reserve it; the routed design has
   about 11 to 25 ps at SS.
-- The hand-off views (LEF, Liberty, SPEF) are not yet made by `make`.
+- The hand-off views of `make handoff` (GDS, netlist, SPEF, SDC, abstract
+  LEF and a Liberty model at SS and at FF, each corner in a session of its
+  own) were written, but no top level has read them yet. Paths that touch
+  the register-file macros are estimates, since the macros have a typical
+  view only.
 - The port register window met 30 ps only on the frozen outline (18.7 ps
   in sign-off). On the smaller trial outline it read 30.4 ps, and three
   clock-tree repairs did not mend it (`runs/07_clock_root_and_port_window.rst`),
@@ -84,7 +88,8 @@ may be unknown after reset, and a shift through every scan chain of the
 routed netlist), the early constraint and tap check on the placed design,
 and the floorplan and scan check. Each of the project's checks is also run
 on a bad input that it must reject. `make model` runs the protocol models,
-`make kit-trial` applies the late kit update to the routed layout, and
+`make kit-trial` applies the late kit update to the routed layout,
+`make handoff` writes the hand-off views into `build/handoff/`, and
 `make signoff` rebuilds the layout and runs the project's checks and the
 whole sign-off (about 30 minutes, up to 36 GB).
 
