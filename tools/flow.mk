@@ -38,6 +38,7 @@ LAYOUT_FLOORPLAN = $(LAYOUT_MAKE) do-yosys do-1_synth do-floorplan
 LAYOUT_PLACE     = $(LAYOUT_MAKE) do-place
 LAYOUT_SCRIPT    = $(LAYOUT_MAKE) run RUN_LOG_NAME_STEM=3_report RUN_SCRIPT=
 LAYOUT_KIT_TRIAL = $(LAYOUT_MAKE) run RUN_LOG_NAME_STEM=kit_trial RUN_SCRIPT=
+LAYOUT_HANDOFF   = $(LAYOUT_MAKE) run RUN_LOG_NAME_STEM=handoff RUN_SCRIPT=
 LAYOUT_CTS          = $(LAYOUT_MAKE) do-cts
 LAYOUT_GLOBAL_ROUTE = $(LAYOUT_MAKE) do-grt
 LAYOUT_DETAIL_ROUTE = $(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
