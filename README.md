@@ -21,7 +21,8 @@ RTL freeze is declared, with the frozen outline of 212.112 x 132.570 um
 here on an RTL change needs a reason from a report, a review or a failing
 test. The figures below come from the whole sign-off run 09
 (`runs/09_signoff_frozen.rst`) on the routed layout built from commit
-`dcd64c9`, unless another source is named.
+`dcd64c9`, unless another source is named. The layout rebuilt at later
+commits is the same (identical DEF and netlist).
 
 The whole sign-off gives **SIGNOFF PASS** on this layout (run 09, 28
 checks passed, none pending). The release is not signed off: the ECO of the
