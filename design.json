@@ -63,7 +63,8 @@
       "+test=order",
       "+test=close",
       "+test=resets",
-      "+test=protocol_findings"
+      "+test=protocol_findings",
+      "+test=mutant_cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -23,6 +23,7 @@ module oatmeal_stb_tb;
         "joint_clear_late_request", "joint_clear_stale_acknowledge", "drain_prefetch_line_closing",
         "core_reset_store_in_skid", "write_out_after_last_merge", "refill_at_window_edge",
         "l2_reset_beats_before_internal_reset"};
+    localparam string MUTANT_TESTS [1] = '{"entry_freed_at_allocation"};
 
     real        core_period = 0.9;
     real        l2_phase    = 0.0;
@@ -2594,6 +2595,77 @@ module oatmeal_stb_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Combining entry freed at an allocating grant
+    // ------------------------------------------------------------------------
+
+    // Fourteen open lines and one filled line leave one free entry. Store A
+    // takes it, and store B to another new line must wait for the filled line
+    // to be freed. The filled line's last store leaves on the L1 port in cycle
+    // k, so the line's count is zero in cycle k, write-out registers it at
+    // E(k + 1) and frees it with its fourth read at E(k + 5). B is then
+    // drainable in cycle k + 5 and leaves by cycle k + 8, or in the cycle
+    // after A. The offsets must reach the case in which A takes the last
+    // entry at E(k + 5), as B's test in that cycle has to count the entry freed
+    // at the same edge.
+    task automatic test_entry_freed_at_allocation();
+        logic [45:0] filled;
+        logic [45:0] first;
+        logic [45:0] second;
+        int          opener_thread;
+        int          second_thread;
+        int          second_lag;
+        int          c;
+        int          log_start;
+        int          fill_l1;
+        int          first_l1;
+        int          second_l1;
+        int          bound;
+        bit          edge_seen;
+
+        power_on();
+        ports_friendly();
+        configure(0, -1, 40, now());
+        wait_plans(50);
+
+        for (int variant = 0; variant < 4; variant++) begin
+            opener_thread = variant % 2;
+            second_thread = (variant < 2) ? opener_thread : 1 - opener_thread;
+            second_lag    = (variant == 2) ? 0 : 1;
+            edge_seen     = 1'b0;
+            for (int offset = 3; offset <= 8; offset++) begin
+                wait_quiet();
+                log_start = reference.l1_log.size();
+                c = now() + 2;
+                for (int i = 0; i < 14; i++) begin
+                    commit_store(opener_thread, fresh_line(), 16'h00ff, random_data(), c + i);
+                end
+                filled = fresh_line();
+                full_line(opener_thread, filled, c + 14);
+                first  = fresh_line();
+                second = fresh_line();
+                commit_store(opener_thread, first, 16'h0ff0, random_data(), c + 18 + offset);
+                commit_store(second_thread, second, 16'h0ff0, random_data(), c + 18 + offset + second_lag);
+                wait_drained(300);
+
+                fill_l1   = reference.l1_log[record_at(filled, 3, log_start, 0)].l1_cycle;
+                first_l1  = reference.l1_log[l1_record_of(first, log_start, 0)].l1_cycle;
+                second_l1 = reference.l1_log[l1_record_of(second, log_start, 0)].l1_cycle;
+                bound     = (first_l1 + 1 > fill_l1 + 8) ? first_l1 + 1 : fill_l1 + 8;
+                if (second_l1 > bound) begin
+                    reference.fail($sformatf("thread %0d store to new line %h left on the L1 port in cycle %0d, after cycle %0d (filled line out in cycle %0d, thread %0d store to the last free entry in cycle %0d)",
+                                             second_thread, second, second_l1, bound, fill_l1, opener_thread, first_l1));
+                end
+                edge_seen = edge_seen || (first_l1 == fill_l1 + 7);
+            end
+            if (!edge_seen) begin
+                reference.fail($sformatf("entry freed at allocation, threads %0d and %0d: no offset took the last free entry as the filled line was freed",
+                                         opener_thread, second_thread));
+            end
+        end
+        wait_quiet();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
 
@@ -2619,6 +2691,7 @@ module oatmeal_stb_tb;
             "write_out_after_last_merge":           test_write_out_after_last_merge();
             "refill_at_window_edge":                test_refill_at_window_edge();
             "l2_reset_beats_before_internal_reset": test_l2_reset_beats_before_internal_reset();
+            "entry_freed_at_allocation":            test_entry_freed_at_allocation();
             default: begin
                 reference.fail($sformatf("unknown test '%s'", name));
             end
@@ -2632,6 +2705,7 @@ module oatmeal_stb_tb;
         case (test_name)
             "resets":            foreach (RESET_TESTS[index]) names.push_back(RESET_TESTS[index]);
             "protocol_findings": foreach (FINDING_TESTS[index]) names.push_back(FINDING_TESTS[index]);
+            "mutant_cases":      foreach (MUTANT_TESTS[index]) names.push_back(MUTANT_TESTS[index]);
             default:             names.push_back(test_name);
         endcase
 
