@@ -42,7 +42,7 @@ late kit update, which the release is, is not built yet.
 | Static IR drop | <= 3% | 2.76% | sign-off `ir` |
 | Router DRC | 0 | 0 | flow, `make check-flow` |
 | Coverage (lines / branches) | >= 90% | 100% / 100% | sign-off `coverage` |
-| Mutants caught (all / control) | 85% / 70% | 29 of 30 / 15 of 20 | sign-off `mutants` |
+| Mutants caught (all / control) | 85% / 70% | 29 of 30 / 15 of 20 (16 of 20 with the later case) | sign-off `mutants` |
 | Late kit update, trial on the layout of run 09 | no banned cell, <= 8% changed | 186 replaced, 0 left, 1 more changed (0.00%), setup +0.2 ps | `make kit-trial` |
 | Placed cells | about 85,000 | 92,001 (with taps, tree and repair) | flow |
 
@@ -65,9 +65,16 @@ What is open:
   in sign-off). On the smaller trial outline it read 30.4 ps, and three
   clock-tree repairs did not mend it (`runs/07_clock_root_and_port_window.rst`),
   so a later layout may miss it again.
-- Six mutants survived (one of 30 in the full draw, five of 20 in the
-  control draw, listed in `runs/09_signoff_frozen.rst`'s report). The bars
-  are met, but each still needs a better test.
+- Six mutants survived run 09 (one of 30 in the full draw, five of 20 in
+  the control draw). A later case, `test=entry_freed_at_allocation`, kills
+  one of them (`signoff run --only bench,coverage,mutants` after it: 29 of
+  30 and 16 of 20, with the same draw). The other five were read as
+  equivalent: the combining age never passes 257, so the saturation
+  constant is never compared; two head flags are never set together, which
+  the arbiter's tie terms assume; the next-head registers written without a
+  store are reloaded before use; and a line's in-flight count is at most 1
+  when it reaches the head of the write-out order. No test can tell them
+  apart at the ports, and the frozen RTL keeps the logic.
 - Two testbench cases could not be shown to fail on any mutant:
   `joint_clear_stale_acknowledge` and `write_out_after_last_merge`. Removing
   the joint-clear hold alone is caught by no test, because the L2 link's own
