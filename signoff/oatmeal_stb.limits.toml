@@ -121,3 +121,11 @@ min    = 990
 [[goal]]
 figure = "bench_fwd_latency_cycles"
 max    = 6
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 212.112 x 132.570 um, 66% utilization
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 28119.7
