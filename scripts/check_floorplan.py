@@ -154,7 +154,7 @@ def overlaps(first, second):
 # Cells that pass a scan bit on, and the clock cells traced back from a flop
 # to its clock port, with their input pins. Timing repair may put inverter
 # pairs on a shift path, so inverters count towards the chain's polarity.
-PASS_CELLS = ("BUF", "HB", "INV")
+PASS_CELLS = ("BUF", "HB", "INV", "CKINVDC")
 CLOCK_CELLS = {"ICG": "CLK", "BUF": "A", "INV": "A", "HB": "A"}
 
 
