@@ -83,7 +83,14 @@ export MAX_ROUTING_LAYER      = M7
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY_LB_ADDON = 0.20
-export HOLD_SLACK_MARGIN      = 10
+
+# Repair keeps setup slack in hand for the late kit update, whose 12% more
+# M2 to M5 capacitance costs the long forwarding and drain paths. The
+# router's own extraction reads about 13 ps below sign-off, so 40 ps here
+# leaves well over the 45 ps that the specification asks for. Routing took
+# about 6 ps of fast-corner hold after repair, hence the hold margin.
+export SETUP_SLACK_MARGIN     = 40
+export HOLD_SLACK_MARGIN      = 16
 
 # Each reset port gets a buffer of its own after global placement
 export PRE_RESIZE_TCL         = $(FLOW_DIR)/port_buffers.tcl
