@@ -125,7 +125,7 @@ def main():
     parser.add_argument("--slvt-limit", type=float, default=25.0, help="share of cells in percent")
     parser.add_argument("--slew-limit", type=float, default=60.0, help="clock pin slew at TT in ps")
     parser.add_argument("--window-share", type=float, default=5.0, help="percent of the period")
-    parser.add_argument("--window-ps", type=float, default=30.0)
+    parser.add_argument("--window-ps", type=float, default=45.0, help="window of the port budgets, 5%% of the core period")
     arguments = parser.parse_args()
 
     ledger = Ledger(arguments.pending, prefixes=("layout:",))
