@@ -39,6 +39,13 @@ LAYOUT_PLACE     = $(LAYOUT_MAKE) do-place
 LAYOUT_SCRIPT    = $(LAYOUT_MAKE) run RUN_LOG_NAME_STEM=3_report RUN_SCRIPT=
 LAYOUT_KIT_TRIAL = $(LAYOUT_MAKE) run RUN_LOG_NAME_STEM=kit_trial RUN_SCRIPT=
 LAYOUT_HANDOFF   = $(LAYOUT_MAKE) run RUN_LOG_NAME_STEM=handoff RUN_SCRIPT=
+
+# The kit-update ECO runs in a flow work folder of its own, so that the
+# frozen flow's results and logs stay as built
+LAYOUT_ECO_MAKE   = $(LAYOUT_MAKE) WORK_HOME=$(abspath $(ECO_DIR))/flow
+LAYOUT_ECO        = $(LAYOUT_ECO_MAKE) run RUN_LOG_NAME_STEM=eco RUN_SCRIPT=
+LAYOUT_ECO_STREAM = $(LAYOUT_ECO_MAKE) do-gds
+LAYOUT_PATH_REPORT = $(LAYOUT_MAKE) run RUN_LOG_NAME_STEM=path_report RUN_SCRIPT=
 LAYOUT_CTS          = $(LAYOUT_MAKE) do-cts
 LAYOUT_GLOBAL_ROUTE = $(LAYOUT_MAKE) do-grt
 LAYOUT_DETAIL_ROUTE = $(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
