@@ -12,3 +12,14 @@ are listed below.
   and the outcome of requests that meet.
 * `Oatmeal-STB design review <design_review.html>`_ lists the review findings,
   their fixes and the tests that cover them.
+* `Oatmeal-STB integration notes <integration.html>`_ give the pins, clocks,
+  resets, scan, supply and hand-off views for a chip team.
+
+.. toctree::
+   :hidden:
+   :maxdepth: 1
+
+   specification
+   interface
+   design_review
+   integration

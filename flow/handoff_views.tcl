@@ -1,24 +1,55 @@
 # ============================================================================
-# handoff_views.tcl    Timing view and abstract of the routed block
+# handoff_views.tcl    Timing views, abstract and mode constraints
 # ============================================================================
 
-# One corner a session, because with several corners loaded the fast view
-# takes the slow corner's clock-to-output and hides hold at the top.
-set corner  $::env(HANDOFF_CORNER)
+# A session writes either the timing model of one corner (and, at the slow
+# corner, the abstract) or the constraints of one mode.
+set session $::env(HANDOFF_SESSION)
 set out_dir $::env(HANDOFF_DIR)
 file mkdir $out_dir
 
+# ----------------------------------------------------------------------------
+# Libraries, layout and parasitics
+# ----------------------------------------------------------------------------
+
+# A kit folder holds updated copies of the installed libraries under their
+# own file names
+set corner [expr {$session in {slow fast} ? $session : "slow"}]
 set lib_files [dict get [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
 foreach file $lib_files {
+    if {$::env(HANDOFF_KIT) ne ""} {
+        set file [file join $::env(HANDOFF_KIT) [file tail $file]]
+    }
     read_liberty $file
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(HANDOFF_LAYOUT)
 
-set ::env(HANDOFF_VIEWS) 1
+source $::env(HANDOFF_RC)
+read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# Constraints of one mode
+# ----------------------------------------------------------------------------
+
+# Written as the sign-off run reads them, port driver included, with every
+# object and the port budgets' reference register spelled out
+if {$session in {func scan_shift}} {
+    set ::env(SIGNOFF_MODE) $session
+    read_sdc $::env(FLOW_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $out_dir/oatmeal_stb_$session.sdc
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing model of one corner
+# ----------------------------------------------------------------------------
+
+# One corner a session, because with several corners loaded the fast view
+# takes the slow corner's clock-to-output and hides hold at the top
+set ::env(HANDOFF_VIEWS) 1
 read_sdc $::env(FLOW_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
 # The model holds the tree's own latency, not a source latency
