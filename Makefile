@@ -14,6 +14,7 @@ PLACE_DIR  := $(BUILD)/place
 PLACED_DEF := $(PLACE_DIR)/oatmeal_stb.def
 SCAN_DIR   := $(BUILD)/scan
 FINAL_DIR  := $(BUILD)/final
+ECO_DIR    := $(BUILD)/eco
 RESULTS    := $(FLOW_WORK)/results/asap7/oatmeal_stb/base
 REPORTS    := $(FLOW_WORK)/reports/asap7/oatmeal_stb/base
 STAMPS     := $(BUILD)/stamps
@@ -23,8 +24,8 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: all check synth floorplan place cts grt route picture check-floorplan \
-        check-final check-flow equivalence four-state scan-shift check-own model bench reordered signoff kit-update kit-trial handoff \
-        clean FORCE
+        check-final check-flow path-report equivalence four-state scan-shift check-own model bench reordered signoff kit-update kit-trial eco check-eco handoff \
+        handoff-frozen handoff-eco check-views clean FORCE
 
 all: route
 
@@ -182,6 +183,31 @@ check-flow:
 	@LAYOUT_TCL="$(LAYOUT_TCL)" WIRING_CHECK=$(WIRING_CHECK) scripts/check_routed.sh \
 	    $(FINAL_DIR) $(REPORTS) $(RESULTS) $(BUILD)/check_routed
 
+# Worst setup paths at the slow corner and hold paths at the fast one, by
+# class. PATH_REPORT_SIGNOFF names a sign-off run whose extraction is read
+# in place of the flow's. PATH_REPORT_ODB, PATH_REPORT_LIB_DIR and the
+# SPEF files can be given for another layout or kit.
+PATH_REPORT_DIR        := $(BUILD)/path_report
+PATH_REPORT_ODB        ?= $(FINAL_DIR)/oatmeal_stb.odb
+PATH_REPORT_LIB_DIR    ?=
+PATH_REPORT_SIGNOFF    ?=
+PATH_REPORT_SPEF_SLOW  ?= $(if $(PATH_REPORT_SIGNOFF),$(PATH_REPORT_SIGNOFF)/parasitics/SS.spef,$(RESULTS)/6_final.spef)
+PATH_REPORT_SPEF_FAST  ?= $(if $(PATH_REPORT_SIGNOFF),$(PATH_REPORT_SIGNOFF)/parasitics/FF.spef,$(RESULTS)/6_final.spef)
+
+path-report:
+	@mkdir -p $(PATH_REPORT_DIR)
+	@$(LAYOUT_PATH_REPORT)$(CURDIR)/flow/path_report.tcl \
+	    PATH_REPORT_DIR=$(abspath $(PATH_REPORT_DIR)) \
+	    PATH_REPORT_ODB=$(abspath $(PATH_REPORT_ODB)) \
+	    PATH_REPORT_LIB_DIR=$(if $(PATH_REPORT_LIB_DIR),$(abspath $(PATH_REPORT_LIB_DIR))) \
+	    PATH_REPORT_SPEF_SLOW=$(abspath $(PATH_REPORT_SPEF_SLOW)) \
+	    PATH_REPORT_SPEF_FAST=$(abspath $(PATH_REPORT_SPEF_FAST)) \
+	    PATH_REPORT_SETUP_COUNT=100 PATH_REPORT_HOLD_COUNT=50 PATH_REPORT_FULL_COUNT=5 \
+	    > $(PATH_REPORT_DIR)/path_report.log 2>&1 \
+	    || { tail -n 20 $(PATH_REPORT_DIR)/path_report.log; exit 1; }
+	python3 scripts/path_classes.py --dir $(PATH_REPORT_DIR) --setup-count 100 --hold-count 50
+	@cat $(PATH_REPORT_DIR)/summary.txt
+
 equivalence:
 	@$(call timed,equivalence,$(EQUIVALENCE) $(BUILD) $(FINAL_DIR)/oatmeal_stb.v \
 	    $(CHECK_THREADS) $(EQUIVALENCE_BUDGET))
@@ -192,17 +218,74 @@ equivalence:
 
 HANDOFF_DIR := $(BUILD)/handoff
 
-handoff: $(STAMPS)/final.done
-	@mkdir -p $(HANDOFF_DIR)
-	@for corner in slow fast; do \
-	    $(LAYOUT_HANDOFF)$(CURDIR)/flow/handoff_views.tcl HANDOFF_CORNER=$$corner \
-	        HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
-	        || { tail -n 20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+# The frozen database, then the ECO database as the release
+HANDOFF_SOURCE ?= frozen eco
+HANDOFF_SESSIONS := slow fast func scan_shift
+
+# Layout folder, parasitics, kit library folder and layer RC of each source
+handoff_layout_frozen = $(FINAL_DIR)
+handoff_spef_frozen   = $(RESULTS)/6_final.spef
+handoff_kit_frozen    =
+handoff_rc_frozen     = $(CURDIR)/flow/layer_rc.tcl
+
+handoff_layout_eco    = $(ECO_DIR)
+handoff_spef_eco      = $(ECO_DIR)/oatmeal_stb.spef
+handoff_kit_eco       = $(abspath $(KIT_DIR))/lib
+handoff_rc_eco        = $(abspath $(KIT_DIR))/layer_rc.tcl
+
+handoff: $(addprefix handoff-,$(HANDOFF_SOURCE))
+
+handoff-frozen: $(STAMPS)/final.done
+
+handoff-eco: $(ECO_DIR)/oatmeal_stb.gds
+
+# The flow's own log folder stays untouched, so each session logs beside
+# the views
+handoff-frozen handoff-eco: handoff-%:
+	@for file in $(handoff_layout_$*)/oatmeal_stb.odb $(handoff_layout_$*)/oatmeal_stb.gds \
+	        $(handoff_layout_$*)/oatmeal_stb.v $(handoff_spef_$*) $(handoff_rc_$*); do \
+	    test -f $$file || { echo "handoff-$*: missing $$file"; exit 1; }; \
 	done
-	cp $(FINAL_DIR)/oatmeal_stb.gds $(FINAL_DIR)/oatmeal_stb.v $(HANDOFF_DIR)/
-	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/oatmeal_stb.spef
-	cp $(SDC_FILE) $(HANDOFF_DIR)/oatmeal_stb.sdc
-	@ls $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/$*/logs
+	@for session in $(HANDOFF_SESSIONS); do \
+	    $(LAYOUT_HANDOFF)$(CURDIR)/flow/handoff_views.tcl HANDOFF_SESSION=$$session \
+	        HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$*) \
+	        HANDOFF_LAYOUT=$(abspath $(handoff_layout_$*)/oatmeal_stb.odb) \
+	        HANDOFF_SPEF=$(abspath $(handoff_spef_$*)) \
+	        HANDOFF_KIT=$(handoff_kit_$*) HANDOFF_RC=$(handoff_rc_$*) \
+	        LOG_DIR=$(abspath $(HANDOFF_DIR)/$*/logs) > $(HANDOFF_DIR)/$*/logs/views_$$session.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_DIR)/$*/logs/views_$$session.log; exit 1; }; \
+	done
+	cp $(handoff_layout_$*)/oatmeal_stb.gds $(handoff_layout_$*)/oatmeal_stb.v $(HANDOFF_DIR)/$*/
+	cp $(handoff_spef_$*) $(HANDOFF_DIR)/$*/oatmeal_stb.spef
+	@ls $(HANDOFF_DIR)/$*
+
+# The views are judged against a sign-off slack run of the same layout
+# (SIGNOFF_TIMING, its output folder) or else against an own timing run of
+# their netlist and parasitics
+VIEWS_SOURCE   ?= frozen
+SIGNOFF_TIMING ?=
+
+VIEWS_WORK     = $(BUILD)/check_views/$(VIEWS_SOURCE)
+VIEWS_CHECK    = python3 scripts/check_views.py --views $(HANDOFF_DIR)/$(VIEWS_SOURCE) \
+    $(if $(SIGNOFF_TIMING),--signoff $(SIGNOFF_TIMING),--layout-tool "$(LAYOUT_TCL)") \
+    $(if $(filter eco,$(VIEWS_SOURCE)),--kit-lib $(abspath $(KIT_DIR))/lib) --work $(VIEWS_WORK)
+
+# The bad case, an abstract with one pin renamed, must be rejected by the
+# pin comparison
+check-views:
+	@mkdir -p $(VIEWS_WORK)/cases
+	@status=0; $(VIEWS_CHECK) || status=1; \
+	python3 tests/cases/rename_lef_pin.py $(HANDOFF_DIR)/$(VIEWS_SOURCE)/oatmeal_stb.lef \
+	    $(VIEWS_WORK)/cases/renamed_pin.lef > /dev/null || exit 1; \
+	if $(VIEWS_CHECK) --lef $(VIEWS_WORK)/cases/renamed_pin.lef > $(VIEWS_WORK)/cases/renamed_pin.log 2>&1; then \
+	    echo "FAIL  bad case renamed_pin passed, see $(VIEWS_WORK)/cases/renamed_pin.log"; status=1; \
+	elif ! grep -q "^FAIL  pins:names:LEF" $(VIEWS_WORK)/cases/renamed_pin.log; then \
+	    echo "FAIL  bad case renamed_pin not rejected by pins:names:LEF"; status=1; \
+	else \
+	    echo "pass  bad case renamed_pin rejected: $$(grep -m1 '^FAIL  pins:names:LEF' $(VIEWS_WORK)/cases/renamed_pin.log | cut -c7-)"; \
+	fi; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Late kit update, tried on the routed layout
@@ -213,11 +296,83 @@ KIT_TRIAL_DIR := $(BUILD)/kit_trial
 
 kit-update:
 	python3 eco/kit_update.py $(KIT_DIR)
+	@python3 scripts/check_kit_update.py --kit $(KIT_DIR)
 
 kit-trial: kit-update $(STAMPS)/final.done
 	@$(LAYOUT_KIT_TRIAL)$(CURDIR)/eco/kit_trial.tcl KIT_DIR=$(abspath $(KIT_DIR)) \
 	    LAYOUT_FILE=$(abspath $(FINAL_DIR)/oatmeal_stb.odb) ECO_DIR=$(abspath $(KIT_TRIAL_DIR))
 	@sed -n '/^stage/,/^router/p' $(KIT_TRIAL_DIR)/kit_trial.rpt
+
+# ----------------------------------------------------------------------------
+# Kit-update ECO
+# ----------------------------------------------------------------------------
+
+# The ECO starts from the frozen routed database and writes its own results
+# in build/eco. Each stage saves a database, and a rerun goes on from the
+# first stage whose input changed.
+ECO_STAGES   := $(ECO_DIR)/stages
+ECO_FROZEN   := $(FINAL_DIR)/oatmeal_stb.odb
+ECO_RESULTS  := $(ECO_DIR)/flow/results/asap7/oatmeal_stb/base
+
+# Margins of the repair, in ps and percent of the Liberty limits
+ECO_SETUP_MARGIN := 10
+ECO_HOLD_MARGIN  := 10
+ECO_SLEW_MARGIN  := 10
+ECO_CAP_MARGIN   := 10
+
+eco_stage = $(LAYOUT_ECO)$(CURDIR)/eco/eco.tcl ECO_STAGE=$(1) \
+    KIT_DIR=$(abspath $(KIT_DIR)) LAYOUT_FILE=$(abspath $(ECO_FROZEN)) ECO_DIR=$(abspath $(ECO_DIR)) \
+    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+    > $(ECO_DIR)/eco_$(1).log 2>&1 || { tail -n 30 $(ECO_DIR)/eco_$(1).log; exit 1; }
+
+$(ECO_STAGES)/kit.hash: kit-update
+	@$(call update_hash,$(KIT_DIR)/banned_cells.txt $(KIT_DIR)/*.tcl $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/lib/*)
+
+$(ECO_STAGES)/oatmeal_stb_placed.odb: $(STAMPS)/final.done $(ECO_STAGES)/kit.hash eco/eco.tcl
+	@mkdir -p $(ECO_STAGES)
+	@$(call timed,eco_repair,$(call eco_stage,repair))
+
+$(ECO_STAGES)/oatmeal_stb_routed.odb: $(ECO_STAGES)/oatmeal_stb_placed.odb
+	@$(call timed,eco_route,$(call eco_stage,route))
+
+$(ECO_DIR)/oatmeal_stb.odb: $(ECO_STAGES)/oatmeal_stb_routed.odb
+	@$(call timed,eco_final,$(call eco_stage,final))
+
+# The stream is the flow's own step, run on a copy of the ECO's DEF in a
+# results folder of its own
+$(ECO_DIR)/oatmeal_stb.gds: $(ECO_DIR)/oatmeal_stb.odb
+	@mkdir -p $(ECO_RESULTS)
+	cp $(ECO_DIR)/oatmeal_stb.def $(ECO_RESULTS)/6_final.def
+	@$(call timed,eco_stream,$(LAYOUT_ECO_STREAM) > $(ECO_DIR)/eco_stream.log 2>&1)
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+eco: $(ECO_DIR)/oatmeal_stb.gds
+	@sed -n '/^stage/,/^router/p' $(ECO_DIR)/eco.rpt
+
+ECO_CHECK_DIR := $(BUILD)/check/eco
+ECO_CHANGES    = python3 scripts/check_eco_changes.py --report $(ECO_DIR)/eco.rpt \
+                 --banned $(KIT_DIR)/banned_cells.txt --frozen $(FINAL_DIR)/oatmeal_stb.def
+
+# Each check must also reject its bad input: a kit with one M3 table left
+# unscaled, a netlist with one banned inverter, a DEF with every tenth cell
+# moved. A rejection is exit code 1 with the check's FAIL line, so that a
+# crash does not count as one.
+rejects = $(2) > $(ECO_CHECK_DIR)/$(3).log; test $$? -eq 1 && grep -q '^$(1): FAIL' $(ECO_CHECK_DIR)/$(3).log \
+    && echo "$(1) rejects $(3): $$(grep '^$(1): FAIL' $(ECO_CHECK_DIR)/$(3).log)"
+
+check-eco: $(ECO_DIR)/oatmeal_stb.gds
+	python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt --netlist $(ECO_DIR)/oatmeal_stb.v
+	$(ECO_CHANGES) --eco $(ECO_DIR)/oatmeal_stb.def
+	@mkdir -p $(ECO_CHECK_DIR)
+	python3 tests/cases/spoil_kit_update.py $(KIT_DIR) $(ECO_CHECK_DIR)/kit --fault rules
+	@$(call rejects,check_kit_update,python3 scripts/check_kit_update.py --kit $(ECO_CHECK_DIR)/kit,kit)
+	python3 tests/cases/banned_netlist.py $(ECO_DIR)/oatmeal_stb.v $(ECO_CHECK_DIR)/banned.v
+	@$(call rejects,check_banned,python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt \
+	    --netlist $(ECO_CHECK_DIR)/banned.v,banned)
+	python3 tests/cases/shift_cells.py $(ECO_DIR)/oatmeal_stb.def $(ECO_CHECK_DIR)/shifted.def
+	@$(call rejects,check_eco_changes,$(ECO_CHANGES) --eco $(ECO_CHECK_DIR)/shifted.def,shifted)
+	@echo "check-eco: the ECO passes, and each bad input is rejected"
 
 # ----------------------------------------------------------------------------
 # Neutrally reordered synthesis input
