@@ -152,9 +152,8 @@ def read_checks(path):
 
 def path_figures(check, nets, lower_layers, upper_layers):
     points = check.get("source_path", [])
-    if len(points) < 2 or len(points) % 2:
-        raise ReportError(f"path to {check.get('endpoint')}: {len(points)} points, "
-                          "not driver and load in turn")
+    if len(points) < 2:
+        raise ReportError(f"path to {check.get('endpoint')}: {len(points)} points")
     first = points[0]
     clock_path = check.get("source_clock_path", [])
 
@@ -165,9 +164,14 @@ def path_figures(check, nets, lower_layers, upper_layers):
     else:
         launch = first["arrival"]
 
+    # Steps within one instance are cell arcs, output to output ones too
+    # (a full adder's CON to SN). Every other step is a net arc from a
+    # driver to a load on its net.
     wire = 0.0
     path_nets = []
-    for driver, load in zip(points[0::2], points[1::2]):
+    for driver, load in zip(points, points[1:]):
+        if driver["instance"] and driver["instance"] == load["instance"]:
+            continue
         net = driver.get("net") or driver["pin"]
         if "net" in load and load["net"] != net:
             raise ReportError(f"path to {check['endpoint']}: {load['pin']} is on {load['net']}, "

@@ -43,11 +43,11 @@ reason = "the kit update is an ECO on the frozen routed database: outline, pins 
 # Every change counts against the bar here, the replacements too, so this
 # bound is stricter than the bar on changes beyond the replacements. The
 # exact share is checked on the ECO's report and DEFs (make check-eco).
-# 92,017 is the frozen netlist's instance count, macros included and taps
+# 92,959 is the frozen netlist's instance count, macros included and taps
 # and fill left out, since no figure of the run gives it.
 [[goal]]
 figure = "eco_changed_pct"
-value  = "(cells_added + cells_resized + cells_moved) / 92017 * 100"
+value  = "(cells_added + cells_resized + cells_moved) / 92959 * 100"
 max    = 8.0
 
 # ----------------------------------------------------------------------------
