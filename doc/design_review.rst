@@ -17,8 +17,9 @@ and none of them rests on a simulation or a run.
 The last column names the testbench run, protocol model or flow run that covers
 each case. Testbench runs are given as ``test=NAME``, the protocol models are
 ``model/stb_messages.m`` and ``model/stb_pipeline.m``, and flow runs are
-recorded in ``runs/``. The table names the coverage only, and results are kept
-with the runs.
+recorded in ``runs/``. A fault is a patch in ``tests/faults/`` that takes the
+fix out of the RTL. The sign-off configuration plants each one and requires
+the testbench to fail with it (section `Planted faults`_).
 
 Findings
 ========
@@ -41,7 +42,8 @@ The findings are listed below.
      - High
      - Separate grant and release pointers. Forwarding searches from release to
        tail, and refill is counted from release.
-     - ``test=forward``, ``test=backpressure``, ``model/stb_pipeline.m``
+     - ``test=forward``; fault ``r1_release_pointer``, ``test=backpressure``,
+       ``model/stb_pipeline.m``
    * - R2
      - A commit in the cycle of the other thread's last grant records a store
        that has already gone. Both heads then read as younger, and the drain
@@ -50,7 +52,7 @@ The findings are listed below.
      - The age record is taken after the same cycle's grant, with the same
        bypass into the prefetch registers. If neither head reads as older,
        thread 0 is granted and the testbench reports it.
-     - ``test=order``, ``model/stb_pipeline.m``
+     - ``test=order``; fault ``r2_order_record``, ``model/stb_pipeline.m``
    * - R3
      - With one combining entry free, two back-to-back heads to new lines both
        pass a test made a cycle early, and the second store is lost. Two stores
@@ -59,7 +61,7 @@ The findings are listed below.
      - The drainable test sees the same cycle's grant. A match with the line
        being granted counts as open unless that grant closes it, and a new line
        needs two free entries while a grant allocates.
-     - ``test=backpressure``
+     - ``test=backpressure``; fault ``r3_second_free_entry``
    * - R4
      - A store granted in its line's last cycle before timeout, or the store
        that fills a line on beat 0, is not yet written when write-out reads the
@@ -67,22 +69,22 @@ The findings are listed below.
      - High
      - A grant reserves at once and wins over a timeout. Each line counts
        stores in the drain path and starts write-out only at count zero.
-     - ``test=close``, ``model/stb_pipeline.m``
+     - ``test=close``; fault ``r4_inflight_count``, ``model/stb_pipeline.m``
    * - R5
      - A core reset in mid-line clears the headers and the write pointer while
        beats are still being sent. A pointer jump flips two Gray bits.
      - High
      - One domain's reset leaves the pointers, synchronizers and headers alone.
        They are cleared only by both resets together.
-     - ``test=reset_core``, ``test=reset_l2``, ``test=reset_both``,
-       ``model/stb_messages.m``
+     - ``test=reset_core``; fault ``r5_core_reset_pointer``, ``test=reset_l2``,
+       ``test=reset_both``, ``model/stb_messages.m``
    * - R6
      - A load presented just after reset has no ready to refuse it. A commit in
        the cycle the pin falls is accepted into logic being reset.
      - Medium
      - ``load{p}_ready`` is added. The synchronizers assert with the pin and
        clear the ready flops asynchronously.
-     - ``test=reset_pin``, ``test=reset_core``
+     - ``test=reset_pin``, ``test=reset_core``; fault ``r6_ready_clear``
    * - R7
      - The outline was sized at 66% of a 67,000-cell estimate. At the required
        85,000 cells, or with a 10% netlist swing, it reaches 72 to 79% and
@@ -104,7 +106,8 @@ The findings are listed below.
        forwarding take six cycles, with no spare.
      - Medium
      - The pins feed the eight replicas directly, giving five edges.
-     - ``test=forward`` (asserts 5), ``test=workload``
+     - ``test=forward`` (asserts 5); fault ``r9_forward_edges``,
+       ``test=workload``
    * - R10
      - The macro Liberty charges every clock edge, so ungated macro clocks put
        about 128 mW of SRAM power into the IR analysis instead of 32 mW.
@@ -124,14 +127,15 @@ The findings are listed below.
      - High
      - Early permission. ``l1_ready`` in cycle *n* permits a store in cycle *n*
        + 2, backed by a two-entry skid buffer.
-     - ``test=workload``, ``test=backpressure``
+     - ``test=workload``, ``test=backpressure``; fault ``s1_skid_budget``,
+       ``test=entry_freed_at_allocation``
    * - S2
      - A line written every cycle never reaches count zero, so it keeps taking
        stores and never leaves.
      - High
      - A line becomes closing at once on fill or timeout and takes no further
        store.
-     - ``test=close``, ``model/stb_pipeline.m``
+     - ``test=close``; fault ``s2_close_at_once``, ``model/stb_pipeline.m``
    * - S3
      - Briefly overlapping resets can clear one crossing pointer but not the
        other, so the L2 link sends stale lines.
@@ -140,15 +144,17 @@ The findings are listed below.
        pointers or neither. The message model then found that the L2 side could
        leave reset before a late request, so a hold level from the core keeps
        it in reset until the core has seen the L2 reset end.
-     - ``test=reset_both``, ``test=joint_clear_late_request``,
-       ``model/stb_messages.m``
+     - ``test=reset_both``, ``test=joint_clear_late_request``; fault
+       ``s3_joint_clear``, ``test=joint_clear_slow_core``; fault
+       ``s3_clear_hold``, ``model/stb_messages.m``
    * - S4
      - An asynchronously asserted reset that reaches D-pin logic near a clock
        edge can tear a Gray pointer that the reset must keep.
      - High
      - Synchronous resets and pointer gating come from a copy of the reset
        passed through two more flops.
-     - ``test=reset_core``, ``test=reset_l2``, ``test=reset_pin``, sign-off
+     - ``test=reset_core``, ``test=reset_l2``, ``test=reset_pin``,
+       ``test=reset_release_cycle``; fault ``s4_reset_copy``, sign-off
        ``clocks``
    * - S5
      - The refusal count restarts when the combining buffer fills, so a thread
@@ -156,7 +162,7 @@ The findings are listed below.
      - Medium
      - The count rises only on grants that refuse a drainable head, holds while
        the head is not drainable and clears when the thread is granted.
-     - ``test=order``
+     - ``test=order``; fault ``s5_refusal_count``
    * - S6
      - The fixed outline leaves no room for the cell growth of the late kit
        update.
@@ -165,3 +171,41 @@ The findings are listed below.
        and its repair are applied to the trial layouts.
      - ``make kit-trial`` on run 06 (0.5 um2 of growth), outline derivation
        in the specification, section Floorplan
+
+Planted faults
+==============
+
+Each fault below was planted by ``signoff run signoff/oatmeal_stb.toml
+--only faults``, and the testbench failed on all 13. A group run stops at its
+first failing case, so the table gives the case that failed first, not every
+case that would.
+
+=========================  =======  ====================================
+Fault                      Finding  First failing case
+=========================  =======  ====================================
+``r1_release_pointer``     R1       ``test=workload`` (wrong forwarding)
+``r2_order_record``        R2       ``test=order``
+``r3_second_free_entry``   R3       ``test=random +seed=1`` (stall)
+``r4_inflight_count``      R4       ``test=random +seed=1`` (L2 bytes)
+``r5_core_reset_pointer``  R5       ``test=reset_core``
+``r6_ready_clear``         R6       ``test=reset_core``
+``r9_forward_edges``       R9       ``test=workload`` (latency 6)
+``s1_skid_budget``         S1       ``test=backpressure``
+``s2_close_at_once``       S2       ``test=close``
+``s3_joint_clear``         S3       ``test=joint_clear_slow_core``
+``s3_clear_hold``          S3       ``test=joint_clear_slow_core``
+``s4_reset_copy``          S4       ``test=reset_release_cycle``
+``s5_refusal_count``       S5       ``test=order``
+=========================  =======  ====================================
+
+Removing the in-flight count of R4 alone changes no output, because the
+cycle between a line's close and its entry into the write-out order already
+keeps every read behind the line's last write. The ``r4_inflight_count``
+patch therefore also lets a line enter the order at the edge it closes, as its
+header says. With ``s1_skid_budget`` the workload run still passes its own
+checks at 500 stores per 1,000 cycles, so the backpressure case is what
+fails. The sign-off goal on the drain rate (at least 990) would fail too, but
+no fault run judged it. The findings R7, R8, R10, R11 and S6 are
+fixed in the floorplan, clock tree, power grid or constraints, and have no
+fault.
+

@@ -92,3 +92,60 @@ reason = "joint-clear request, hold and acknowledge levels, and the L2 reset sta
 scheme = "qualified"
 from   = ["u_fifo.header_address_q", "u_fifo.header_mask_q"]
 reason = "slot headers are written before the write pointer publishes the slot and are read only behind the synchronized pointer"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Each patch takes one fix of the design review out of the RTL
+[[fault]]
+patch = "tests/faults/r1_release_pointer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r2_order_record.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r3_second_free_entry.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r4_inflight_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r5_core_reset_pointer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r6_ready_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r9_forward_edges.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s1_skid_budget.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s2_close_at_once.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s3_joint_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s3_clear_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s4_reset_copy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s5_refusal_count.patch"
+fails = "bench"

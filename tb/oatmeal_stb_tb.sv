@@ -17,8 +17,10 @@ module oatmeal_stb_tb;
     localparam real DRIVE_DELAY   = 0.1;
     localparam real STEP_DELAY    = 0.05;
     localparam real RESET_MINIMUM = 20.0;
+    localparam real SCAN_PERIOD   = 10.0;
 
-    localparam string RESET_TESTS [4] = '{"reset_core", "reset_l2", "reset_both", "reset_pin"};
+    localparam string RESET_TESTS [6] = '{"reset_core", "reset_l2", "reset_both", "reset_pin", "reset_release_cycle",
+                                          "joint_clear_slow_core"};
     localparam string FINDING_TESTS [7] = '{
         "joint_clear_late_request", "joint_clear_stale_acknowledge", "drain_prefetch_line_closing",
         "core_reset_store_in_skid", "write_out_after_last_merge", "refill_at_window_edge",
@@ -2045,6 +2047,44 @@ module oatmeal_stb_tb;
         finish_traffic();
     endtask
 
+    // rst_core_n alone rises at eight phases of clk_core, with traffic
+    // waiting at the pins. The ready outputs must be low up to cycle r + 4
+    // and all high from cycle r + 5, or r + 6 past a resolution window, where
+    // r is the cycle in which the pin rose.
+    task automatic test_reset_release_cycle();
+        int rise_cycle;
+        int first_high;
+
+        power_on();
+        pool_base = fresh_line();
+        fresh_count += 8;
+        mixed_traffic(100);
+        for (int phase = 0; phase < 8; phase++) begin
+            step(40);
+            at_core_phase(0.05 + 0.12 * phase);
+            pulse_core_reset(RESET_MINIMUM);
+            rise_cycle = now();
+            first_high = -1;
+            while (first_high < 0) begin
+                step();
+                if (commit0_ready || commit1_ready || load0_ready || load1_ready) begin
+                    if (!(commit0_ready && commit1_ready && load0_ready && load1_ready)) begin
+                        reference.fail($sformatf("ready outputs %b%b%b%b not raised together after a core reset",
+                                                 commit0_ready, commit1_ready, load0_ready, load1_ready));
+                    end
+                    first_high = now();
+                end else if (now() - rise_cycle > 6) begin
+                    reference.fail($sformatf("ready outputs still low in cycle r + %0d after rst_core_n rose", now() - rise_cycle));
+                end
+            end
+            if (first_high - rise_cycle < 5) begin
+                reference.fail($sformatf("ready outputs high in cycle r + %0d after rst_core_n rose, before the reset copy released",
+                                         first_high - rise_cycle));
+            end
+        end
+        finish_traffic();
+    endtask
+
     // ------------------------------------------------------------------------
     // Protocol-model findings
     // ------------------------------------------------------------------------
@@ -2227,6 +2267,60 @@ module oatmeal_stb_tb;
                 reference.fail($sformatf("%s: lines held in the FIFO reached the L2 after a joint reset", context_text));
             end
         end
+
+        pool_base = fresh_line();
+        fresh_count += 8;
+        mixed_traffic(60);
+        step(400);
+        finish_traffic();
+    endtask
+
+    // rst_core_n falls near the end of an L2 reset while clk_core runs at the
+    // scan rate, with lines held in the FIFO. The core then sees the L2 reset
+    // end up to two of its cycles (20 ns) late, longer than the L2 link's own
+    // start wait, so only the hold keeps the L2 side in reset until the core
+    // has decided on a clear. Both pulses last 16 cycles of the slower clock.
+    // The offsets run from a core fall 20 ns before the L2 pin rises to 8 ns
+    // after it, across the last cycle in which the core can raise a request.
+    task automatic test_joint_clear_slow_core();
+        logic [45:0] held [$];
+        real         functional_period;
+        real         length;
+        string       outcomes;
+        string       context_text;
+
+        watchdog_ns = $realtime + 80000.0;
+        functional_period = core_period;
+        length            = 16.0 * SCAN_PERIOD;
+        outcomes          = "";
+        power_on();
+        ports_friendly();
+        for (int offset = -20; offset <= 8; offset++) begin
+            wait_quiet();
+            hold_lines(3, held);
+
+            // A phase of 0.33 keeps both pins off the clk_core edges at every whole offset
+            core_period = SCAN_PERIOD;
+            at_core_phase(0.33);
+            fork
+                pulse_l2_reset(length);
+                begin
+                    #(length + offset);
+                    pulse_core_reset(length);
+                end
+            join
+            wait_ready();
+            core_period = functional_period;
+            credit_hold = 1'b0;
+            step(150);
+
+            context_text = $sformatf("core at the scan rate, core reset %0d ns after the L2 reset", offset);
+            outcomes     = {outcomes, (held_arrivals(held, context_text) == 0) ? "c" : "k"};
+        end
+        if (outcomes[0] != "c" || outcomes[outcomes.len() - 1] != "k") begin
+            reference.fail($sformatf("core at the scan rate: the offsets did not reach both sides of the clear decision (%s)", outcomes));
+        end
+        $display("NOTE held lines cleared (c) or kept (k) with the core at the scan rate, from -20 ns: %s", outcomes);
 
         pool_base = fresh_line();
         fresh_count += 8;
@@ -2684,8 +2778,10 @@ module oatmeal_stb_tb;
             "reset_l2":                             test_reset_l2();
             "reset_both":                           test_reset_both();
             "reset_pin":                            test_reset_pin();
+            "reset_release_cycle":                  test_reset_release_cycle();
             "joint_clear_late_request":             test_joint_clear_late_request();
             "joint_clear_stale_acknowledge":        test_joint_clear_stale_acknowledge();
+            "joint_clear_slow_core":                test_joint_clear_slow_core();
             "drain_prefetch_line_closing":          test_drain_prefetch_line_closing();
             "core_reset_store_in_skid":             test_core_reset_store_in_skid();
             "write_out_after_last_merge":           test_write_out_after_last_merge();
