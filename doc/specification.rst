@@ -635,6 +635,12 @@ falls between the two. An L2 reset alone is therefore stretched by the round
 trip through the core domain, about 3 ``clk_l2`` and 4 ``clk_core`` cycles
 after the L2 side's own release.
 
+The L2 link also waits 8 ``clk_l2`` cycles after its reset before it starts a
+line. At the functional clocks that wait spans the same
+window as the hold, so a missing hold shows only when ``clk_core`` is slower
+than about 5.6 ns, as in the scan shift mode. The testbench case
+``joint_clear_slow_core`` runs the core at that rate to test the hold alone.
+
 The request flop has no reset. From a random start state it settles into one
 complete clear of both pointers. The acknowledge is held low while the L2 reset
 pin is asserted, so a joint clear ends only after the L2 reset does, and an
@@ -768,9 +774,16 @@ Standard cell area growth                      0.5 um2 (0.00%)
 
 The xp33 cells were already barred in synthesis and in the flow, so the
 update removed none of them. The routed trial kept 8.5 ps, not the 45 ps
-asked for above, on its worst path. The flow does not yet reserve that
-margin, and the trial shows that the update's repair recovers the loss with
-few changes.
+asked for above, on its worst path.
+
+The flow now reserves the margin. Timing repair after the clock tree and after
+global routing aims at 40 ps of setup slack, which the router's own
+extraction reads about 13 ps below sign-off, and at 16 ps of hold slack,
+because detailed routing takes about 6 ps of fast-corner hold. The long
+paths are the load address compare of the forwarding units (up to 174 um on
+M2 to M5) and the next-head read of the drain (up to 178 um), and repair
+reaches the margin on them mostly by threshold swaps. The figures of the
+frozen database are given in the README.
 
 Verification
 ============
