@@ -1,16 +1,16 @@
 name,figure,value
 oatmeal_stb,bench_drain_per_kcycle,1000
 oatmeal_stb,bench_fwd_latency_cycles,5
-oatmeal_stb,cell_area_um2,13462.9
+oatmeal_stb,cell_area_um2,13531
 oatmeal_stb,core_area_um2,26649.3
 oatmeal_stb,die_area_um2,28119.7
 oatmeal_stb,excepted_endpoints,296
 oatmeal_stb,exceptions,17
-oatmeal_stb,hold_slack_ns,0.010169
+oatmeal_stb,hold_slack_ns,0.007991
 oatmeal_stb,max_delays_ns,0.9
 oatmeal_stb,period_ns,0.9
-oatmeal_stb,power_mw,103.497
-oatmeal_stb,setup_slack_ns,0.024591
+oatmeal_stb,power_mw,103.719
+oatmeal_stb,setup_slack_ns,0.069609
 oatmeal_stb,synth_cells,79111
 oatmeal_stb,timed_endpoints,71506
-oatmeal_stb,wire_length_um,859695
+oatmeal_stb,wire_length_um,859927
