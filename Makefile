@@ -399,13 +399,22 @@ bench:
 check:
 	scripts/check.sh
 
-# Whole sign-off from the sources: the routed layout, the project's own
-# checks, then every check of the sign-off command (about 20 minutes)
+# Release sign-off from the sources: the frozen database and the project's
+# checks on it, its whole sign-off, then the kit-update ECO, its checks and
+# its whole sign-off, and last the hand-off views of both, judged against
+# each sign-off's timing (about 90 minutes, up to 36 GB)
+SIGNOFF_OUT := $(BUILD)/signoff
+
 signoff: route
 	@$(MAKE) --no-print-directory check-flow
 	@$(MAKE) --no-print-directory equivalence
 	@$(MAKE) --no-print-directory check-own
-	signoff run signoff/oatmeal_stb.toml
+	signoff run signoff/oatmeal_stb.toml --release --out $(SIGNOFF_OUT)/oatmeal_stb
+	@$(MAKE) --no-print-directory check-eco
+	signoff run signoff/oatmeal_stb_eco.toml --release --out $(SIGNOFF_OUT)/oatmeal_stb_eco
+	@$(MAKE) --no-print-directory handoff
+	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=frozen SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb
+	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=eco SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb_eco
 
 four-state:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state_check.sh
