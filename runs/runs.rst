@@ -20,6 +20,11 @@ Run  Stage reached             WNS (ps)  TNS (ps)  Hold (ps)  GR overflow  DRC  
 07c  detailed route (dropped)  +11.3     0         +11.3      not read     0        79,111  14,659
 08   detailed route, sign-off  +24.8     0         +10.2      not read     0        79,111  14,659
 09   detailed route, sign-off  +24.6     0         +10.2      not read     0        79,111  14,659
+10   sampled DRC, seeds        none      none      none       none         0        79,111  14,659
+11A  detailed route, timing    +66.7     0         +5.1       not read     0        79,111  14,659
+11B  detailed route, timing    +69.6     0         +8.0       not read     0        79,111  14,659
+12   detailed route, sign-off  +69.6     0         +8.0       not read     0        79,111  14,659
+13   ECO, sign-off             +44.3     0         +10.6      not read     0        79,111  14,659
 ===  ========================  ========  ========  =========  ===========  =======  ======  ==========
 
 Run 05 is the first whole sign-off (figures from its report: setup_slack_ns
@@ -33,4 +38,9 @@ resolved with no violation. Records: ``01_first_placement.rst``,
 report, runs 08 and 09 from sign-off. From run 07 on, area is the synthesized
 area of the RTL with the joint-clear hold. Run 09 is the first that passes the
 whole sign-off. The area of runs 05 and 06 is sign-off's placed cell area
-without macros, not the synthesized area.
+without macros, not the synthesized area. Runs 11A and 11B are trials of the repair
+margins, read from ``signoff run --only slack,electrical``. Run 12 is the
+frozen database, and run 13 the kit-update ECO on it, judged with the
+updated kit. Hold is the worst of SS and FF. Records from run 10 on:
+``10_drc_whole_die.rst``, ``11_setup_margin.rst``,
+``12_frozen_database.rst``, ``13_kit_update_eco.rst``.

@@ -14,3 +14,19 @@ oatmeal_stb,setup_slack_ns,0.069609
 oatmeal_stb,synth_cells,79111
 oatmeal_stb,timed_endpoints,71506
 oatmeal_stb,wire_length_um,859927
+oatmeal_stb_eco,bench_drain_per_kcycle,1000
+oatmeal_stb_eco,bench_fwd_latency_cycles,5
+oatmeal_stb_eco,cell_area_um2,13531.1
+oatmeal_stb_eco,core_area_um2,26649.3
+oatmeal_stb_eco,die_area_um2,28119.7
+oatmeal_stb_eco,eco_changed_pct,1.1263
+oatmeal_stb_eco,excepted_endpoints,296
+oatmeal_stb_eco,exceptions,17
+oatmeal_stb_eco,hold_slack_ns,0.010564
+oatmeal_stb_eco,max_delays_ns,0.9
+oatmeal_stb_eco,period_ns,0.9
+oatmeal_stb_eco,power_mw,104.12
+oatmeal_stb_eco,setup_slack_ns,0.044288
+oatmeal_stb_eco,synth_cells,79111
+oatmeal_stb_eco,timed_endpoints,71506
+oatmeal_stb_eco,wire_length_um,859962
