@@ -27,6 +27,9 @@ make equivalence
 # Four-state simulation after reset and scan shift through every chain
 make check-own
 
+# Kit-update ECO on the routed layout: no banned cell, changes within the bar
+make check-eco
+
 # Constraints and taps on the placed design
 signoff run "$CONFIG" --early "$PLACED_DEF"
 
