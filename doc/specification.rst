@@ -785,6 +785,25 @@ M2 to M5) and the next-head read of the drain (up to 178 um), and repair
 reaches the margin on them mostly by threshold swaps. The figures of the
 frozen database are given in the README.
 
+The ECO is a script on the frozen routed database, in three stages that each
+save a database. The first reads the updated Liberty and layer RC, extracts
+the routed layout with the updated rules, replaces every banned instance by
+the smallest allowed cell of the same function that leaves its output slack
+at zero or above (an ``INVx1`` of another threshold keeps the footprint), and
+repairs slew, capacitance, setup and hold with 10 ps margins
+while unchanged cells stay locked. The second routes the changed nets
+incrementally and fills. The third extracts again and writes the views. The
+ECO has its own sign-off configuration, with the updated kit's Liberty and
+extraction rules at every corner and the frozen database as the start of
+its frozen check (outline, pins, pin order, ports and logic).
+
+Sign-off has no check for banned cells, and its frozen figures count a
+replacement as a resized cell. Two project checks (``make check-eco``)
+therefore judge that no banned instance is left and that at most 8% of
+instances change beyond the replacements, the outline, pins and macros
+included. The sign-off goal on the changed share counts the replacements
+too, so it is the stricter of the two.
+
 Verification
 ============
 
