@@ -190,7 +190,7 @@ def check_chains(design, report, core_chains, excluded):
                 elif pin == "SI" and master(inst).startswith("SDFH"):
                     found.append((inst, pin, inversions))
                 elif pin == "A" and master(inst).startswith(PASS_CELLS) and (inst, "Y") in pin_net:
-                    pending.append((pin_net[(inst, "Y")], inversions + master(inst).startswith("INV")))
+                    pending.append((pin_net[(inst, "Y")], inversions + master(inst).startswith(("INV", "CKINV"))))
         return found
 
     domains = {}
