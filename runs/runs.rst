@@ -25,6 +25,7 @@ Run  Stage reached             WNS (ps)  TNS (ps)  Hold (ps)  GR overflow  DRC  
 11B  detailed route, timing    +69.6     0         +8.0       not read     0        79,111  14,659
 12   detailed route, sign-off  +69.6     0         +8.0       not read     0        79,111  14,659
 13   ECO, sign-off             +44.3     0         +10.6      not read     0        79,111  14,659
+14   release, both sign-offs   +44.3     0         +10.6      not read     0        79,111  14,659
 ===  ========================  ========  ========  =========  ===========  =======  ======  ==========
 
 Run 05 is the first whole sign-off (figures from its report: setup_slack_ns
@@ -41,6 +42,9 @@ whole sign-off. The area of runs 05 and 06 is sign-off's placed cell area
 without macros, not the synthesized area. Runs 11A and 11B are trials of the repair
 margins, read from ``signoff run --only slack,electrical``. Run 12 is the
 frozen database, and run 13 the kit-update ECO on it, judged with the
-updated kit. Hold is the worst of SS and FF. Records from run 10 on:
+updated kit. Run 14 is ``make signoff`` from a clean checkout, whose
+release runs of both configurations pass (figures of the ECO database).
+Hold is the worst of SS and FF. Records from run 10 on:
 ``10_drc_whole_die.rst``, ``11_setup_margin.rst``,
-``12_frozen_database.rst``, ``13_kit_update_eco.rst``.
+``12_frozen_database.rst``, ``13_kit_update_eco.rst``,
+``14_release.rst``.

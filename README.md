@@ -18,20 +18,25 @@ row, and the clock nets.
 
 Release 1.0 is the kit-update ECO database (run 13,
 `runs/13_kit_update_eco.rst`), built by `make eco` on the frozen database
-of run 12 (`runs/12_frozen_database.rst`). The frozen database was first
-built at commit `9b0d2de` and again, with the ECO, at `047ce3e`, with the
-same checksums. It is the routed layout of `make route`:
+of run 12 (`runs/12_frozen_database.rst`). The frozen database is the
+routed layout of `make route`, first built at commit `9b0d2de`. `make
+signoff` from a clean checkout of commit `4f92862` rebuilt both databases
+with the checksums below and signed both off with `--release` (run 14,
+`runs/14_release.rst`).
 
 | File | MD5 |
 |---|---|
-| `build/final/oatmeal_stb.def` | `b30bd988fa1466559876c5d89724a0dc` |
-| `build/final/oatmeal_stb.v` | `cea4867067b094af3f0f0f865cd63fab` |
+| `build/final/oatmeal_stb.def` (frozen) | `b30bd988fa1466559876c5d89724a0dc` |
+| `build/final/oatmeal_stb.v` (frozen) | `cea4867067b094af3f0f0f865cd63fab` |
+| `build/eco/oatmeal_stb.def` (release) | `9b0e447caec3c1c9bf63d7c3ddf77c42` |
+| `build/eco/oatmeal_stb.v` (release) | `3af19854f5e3dc8a874de6a4279cf804` |
 
 The whole sign-off gives **SIGNOFF PASS** on the frozen database with the
 installed kit (`signoff/oatmeal_stb.toml`, run 12, 28 checks) and on the ECO
 database with the updated kit (`signoff/oatmeal_stb_eco.toml`, run 13, 29
 checks, with the frozen outline, pins, ports and logic). Nothing is pending.
-The release runs (`--release`) of both configurations are recorded in run 14.
+The release runs of both configurations (run 14) pass too, with 30 checks
+each, the 13 review faults caught in the frozen one.
 
 The outline is the frozen 212.112 x 132.570 um (28,119.7 um2), derived in
 `doc/specification.rst`, section Floorplan, and locked as a sign-off goal.
@@ -56,8 +61,8 @@ is named.
 | Router DRC | 0 | 0 | 0 | flow; ECO route report |
 | Sampled DRC | no violation | 0 in 62 windows | 0 in 62 windows | sign-off `drc` (run 10 for more seeds) |
 | Coverage (lines / branches) | >= 90% | 100% / 100% | 100% / 100% | sign-off `coverage` |
-| Mutants caught (all / control) | 85% / 70% | 29 of 30 / 15 of 20 | 29 of 30 / 15 of 20 | sign-off `mutants` |
-| Review faults caught | all | 13 of 13 | | sign-off `faults` (`--only faults`) |
+| Mutants caught (all / control) | 85% / 70% | 29 of 30 / 16 of 20 | 29 of 30 / 16 of 20 | sign-off `mutants` (run 14) |
+| Review faults caught | all | 13 of 13 | | sign-off `faults` (run 14) |
 | Power at the workload | none | 103.7 mW | 104.1 mW | sign-off `power` |
 | Placed cells | about 85,000 | 92,943 | 92,944 | flow; ECO netlist |
 
