@@ -184,10 +184,13 @@ check-flow:
 	    $(FINAL_DIR) $(REPORTS) $(RESULTS) $(BUILD)/check_routed
 
 # Worst setup paths at the slow corner and hold paths at the fast one, by
-# class. PATH_REPORT_SIGNOFF names a sign-off run whose extraction is read
-# in place of the flow's. PATH_REPORT_ODB, PATH_REPORT_LIB_DIR and the
-# SPEF files can be given for another layout or kit.
+# class, and the setup margin of paths with long M2 to M5 wires, which must
+# also reject a report with every setup slack 50 ps lower.
+# PATH_REPORT_SIGNOFF names a sign-off run whose extraction is read in place
+# of the flow's. PATH_REPORT_ODB, PATH_REPORT_LIB_DIR and the SPEF files can
+# be given for another layout or kit.
 PATH_REPORT_DIR        := $(BUILD)/path_report
+PATH_REPORT_MARGIN     ?= 45
 PATH_REPORT_ODB        ?= $(FINAL_DIR)/oatmeal_stb.odb
 PATH_REPORT_LIB_DIR    ?=
 PATH_REPORT_SIGNOFF    ?=
@@ -205,8 +208,14 @@ path-report:
 	    PATH_REPORT_SETUP_COUNT=100 PATH_REPORT_HOLD_COUNT=50 PATH_REPORT_FULL_COUNT=5 \
 	    > $(PATH_REPORT_DIR)/path_report.log 2>&1 \
 	    || { tail -n 20 $(PATH_REPORT_DIR)/path_report.log; exit 1; }
-	python3 scripts/path_classes.py --dir $(PATH_REPORT_DIR) --setup-count 100 --hold-count 50
+	python3 scripts/path_classes.py --dir $(PATH_REPORT_DIR) --setup-count 100 --hold-count 50 \
+	    --margin $(PATH_REPORT_MARGIN)
 	@cat $(PATH_REPORT_DIR)/summary.txt
+	@python3 tests/cases/late_paths.py $(PATH_REPORT_DIR) $(PATH_REPORT_DIR)/cases/late --ps 50
+	@if python3 scripts/path_classes.py --dir $(PATH_REPORT_DIR)/cases/late --margin $(PATH_REPORT_MARGIN) \
+	        > $(PATH_REPORT_DIR)/cases/late.log 2>&1; then \
+	    echo "FAIL  bad case late passed the setup margin"; exit 1; \
+	fi; echo "pass  bad case late rejected: $$(grep -m1 '^FAIL' $(PATH_REPORT_DIR)/cases/late.log | cut -c7-)"
 
 equivalence:
 	@$(call timed,equivalence,$(EQUIVALENCE) $(BUILD) $(FINAL_DIR)/oatmeal_stb.v \
@@ -410,6 +419,7 @@ signoff: route
 	@$(MAKE) --no-print-directory equivalence
 	@$(MAKE) --no-print-directory check-own
 	signoff run signoff/oatmeal_stb.toml --release --out $(SIGNOFF_OUT)/oatmeal_stb
+	@$(MAKE) --no-print-directory path-report PATH_REPORT_SIGNOFF=$(SIGNOFF_OUT)/oatmeal_stb
 	@$(MAKE) --no-print-directory check-eco
 	signoff run signoff/oatmeal_stb_eco.toml --release --out $(SIGNOFF_OUT)/oatmeal_stb_eco
 	@$(MAKE) --no-print-directory handoff

@@ -363,6 +363,7 @@ def main():
     parser.add_argument("--long-wire", type=float, default=100.0, help="path length on the lower layers, um")
     parser.add_argument("--lower-layers", default="M2,M3,M4,M5")
     parser.add_argument("--upper-layers", default="M6,M7")
+    parser.add_argument("--margin", type=float, help="least setup slack in ps of paths with long wires")
     args = parser.parse_args()
 
     lower_layers = args.lower_layers.split(",")
@@ -399,6 +400,29 @@ def main():
     write_paths(args.dir / "paths_setup.tsv", setup)
     write_paths(args.dir / "paths_hold.tsv", hold)
     (args.dir / "summary.txt").write_text("\n".join(lines).rstrip() + "\n")
+    if args.margin is None:
+        return 0
+
+    # Setup margin on long wires. Ends beyond the report are not seen, so the
+    # report's best slack must reach the margin too.
+    long_paths = [path for path in setup if path["lower"] > args.long_wire]
+    short_of = [path for path in long_paths if path["slack"] < args.margin]
+    best = max(path["slack"] for path in setup)
+    if short_of:
+        worst = min(short_of, key=lambda path: path["slack"])
+        print(f"FAIL  setup margin: {len(short_of)} of {len(long_paths)} paths with over {args.long_wire:g} um "
+              f"on {lower_name} below {args.margin:g} ps, worst {worst['slack']:.1f} ps to {worst['endpoint']}")
+        return 1
+    if best < args.margin:
+        print(f"FAIL  setup margin: the report ends at {best:.1f} ps, below {args.margin:g} ps, "
+              f"so ends beyond it are not judged")
+        return 1
+    if not long_paths:
+        worst = "no such path among them"
+    else:
+        worst = f"worst {min(path['slack'] for path in long_paths):.1f} ps"
+    print(f"pass  setup margin: {len(long_paths)} paths with over {args.long_wire:g} um on {lower_name} "
+          f"reach {args.margin:g} ps ({worst}), and the report's {len(setup)} ends reach up to {best:.1f} ps")
     return 0
 
 
