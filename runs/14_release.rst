@@ -61,6 +61,12 @@ Both release runs found the main figures within 2% of those recorded in runs
 12 and 13. The mutant draw caught 29 of 30 and 16 of 20 in both. The
 surviving mutants are 24, 90, 95, 96 and 107, which the README lists.
 
+After this run, ``make signoff`` also runs ``make path-report`` on the
+frozen sign-off's extraction, which now checks the 45 ps setup margin of
+paths with over 100 um on M2 to M5. That step was run alone on this run's
+output folder (30 such paths, worst +71.2 ps, and the bad case of every
+slack 50 ps lower rejected), not as part of a whole ``make signoff``.
+
 4. Not checked or estimated
 ===========================
 
