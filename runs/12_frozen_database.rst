@@ -85,6 +85,20 @@ Drain grant loop              5     +77.5       681.3       29.3        123.9
 Port paths                    6     +72.9       260.0       54.4        81.1
 ============================  ====  ==========  ==========  ==========  ==========
 
+The five worst setup paths of the report all start at
+``u_combine.closed_q[3]`` and end at the write-out order registers, with
+under 50 um of wire on M2 to M5 each, as listed below.
+
+========  =============================  ===========  ==========  ============
+Slack     Endpoint                       Delay (ps)   Wire (ps)   M2-M5 (um)
+========  =============================  ===========  ==========  ============
++64.2     ``u_combine.order_q[45]``      770.9        5.7         44.1
++64.3     ``u_combine.order_q[51]``      780.9        4.5         39.6
++65.4     ``u_combine.order_q[4]``       781.9        4.9         36.1
++66.5     ``u_combine.order_q[42]``      780.9        4.9         37.3
++68.2     ``u_combine.order_q[43]``      767.9        2.8         46.1
+========  =============================  ===========  ==========  ============
+
 Every setup path with over 100 um on M2 to M5 keeps at least +71.2 ps
 (26 forwarding paths up to 164 um, 3 drain paths, 1 port path), so the 45 ps
 margin of the specification holds with 26 ps to spare. The 50 worst hold
@@ -97,6 +111,7 @@ own timer reads the worst setup 5 ps below sign-off on the same parasitics.
 
 The register-file macros have a typical view only, so paths that touch them,
 their power and the IR drop are estimates. The kit has no antenna rules and
-no LVS deck. This run's DRC deck drew 62 of 308 windows. The other windows
-are covered by the seeded runs of run 10. The configuration held no
-``[[fault]]`` yet, so the faults check was not applicable here.
+no LVS deck. This run's DRC deck drew 62 of 308 windows. Run 10 lists the
+seeded runs on this database and on the layout of run 09. The configuration held no
+``[[fault]]`` yet, so the faults check was not applicable here. The release
+run of run 14 planted them.
