@@ -24,7 +24,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 .PHONY: all check synth floorplan place cts grt route picture check-floorplan \
-        check-final check-flow path-report equivalence four-state scan-shift check-own model bench reordered signoff kit-update kit-trial eco check-eco handoff \
+        check-final check-flow path-report equivalence four-state scan-shift scan-shift-eco check-own model bench reordered signoff kit-update kit-trial eco check-eco handoff \
         handoff-frozen handoff-eco check-views clean FORCE
 
 all: route
@@ -381,6 +381,7 @@ check-eco: $(ECO_DIR)/oatmeal_stb.gds
 	    --netlist $(ECO_CHECK_DIR)/banned.v,banned)
 	python3 tests/cases/shift_cells.py $(ECO_DIR)/oatmeal_stb.def $(ECO_CHECK_DIR)/shifted.def
 	@$(call rejects,check_eco_changes,$(ECO_CHANGES) --eco $(ECO_CHECK_DIR)/shifted.def,shifted)
+	@$(MAKE) --no-print-directory scan-shift-eco
 	@echo "check-eco: the ECO passes, and each bad input is rejected"
 
 # ----------------------------------------------------------------------------
@@ -431,6 +432,11 @@ four-state:
 
 scan-shift:
 	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift_check.sh
+
+# The ECO keeps every chain, so its netlist shifts by the frozen chain table
+scan-shift-eco: $(ECO_DIR)/oatmeal_stb.gds
+	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" SCAN_SHIFT_NETLIST=$$(realpath $(ECO_DIR))/oatmeal_stb.v \
+	    SCAN_SHIFT_DIR=$$(realpath $(BUILD))/scan_shift_eco scripts/scan_shift_check.sh
 
 check-own: four-state scan-shift
 

@@ -9,8 +9,8 @@ cd "$(dirname "$0")/.."
 ROOT=$(pwd -P)
 
 # Paths in the file list are absolute, because build/ is a symbolic link
-CHECK_DIR=$ROOT/build/scan_shift
-NETLIST=$ROOT/build/final/oatmeal_stb.v
+CHECK_DIR=${SCAN_SHIFT_DIR:-$ROOT/build/scan_shift}
+NETLIST=${SCAN_SHIFT_NETLIST:-$ROOT/build/final/oatmeal_stb.v}
 CHAIN_TABLE=$ROOT/build/scan/chains_final.txt
 BAD_TABLE=$CHECK_DIR/chains_length_off.txt
 BAD_CHAIN=5

@@ -95,8 +95,10 @@ What is open:
   changes no output (`doc/design_review.rst`, section Planted faults). With
   the S1 fault the workload run still passes its own checks at 500 stores
   per 1,000 cycles, and the backpressure case catches it.
-- The project's clock and scan-shift scripts read the installed kit only, so
-  the clock figures of the ECO database come from sign-off alone.
+- The project's clock script reads the installed kit only, so the clock
+  figures of the ECO database come from sign-off alone. The scan shift of
+  the ECO netlist (`make scan-shift-eco`, part of `make check-eco`) uses the
+  installed kit's cell functions, which the update leaves unchanged.
 
 ## Use
 
