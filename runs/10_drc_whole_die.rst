@@ -209,13 +209,127 @@ V6.M7.AUX.2   21217
 V7.M8.AUX.2   27314
 ============  ================
 
-6. Not checked
+6. Frozen database
+==================
+
+The same check then ran on the frozen database of run 12 (DEF MD5
+``b30bd988fa1466559876c5d89724a0dc``), with seeds 1 to 23, seven runs at a
+time. The draw follows the layout's content, so a seed draws nearly but not
+exactly the same windows on both layouts (seed 1 differs in a few windows).
+No run found a violation. The table below was written by
+``scripts/drc_windows.py`` from the 23 output folders.
+
+====  =====  ===  =====  ==========  =============
+Seed  Drawn  New  Union  Violations  Stock markers
+====  =====  ===  =====  ==========  =============
+1     62     62   62     0           48587
+2     62     43   105    0           48479
+3     62     33   138    0           52916
+4     62     24   162    0           49378
+5     62     22   184    0           49225
+6     62     11   195    0           48366
+7     62     11   206    0           49234
+8     62     5    211    0           49541
+9     62     10   221    0           47790
+10    62     5    226    0           51275
+11    62     6    232    0           53164
+12    62     7    239    0           50436
+13    62     2    241    0           51278
+14    62     3    244    0           47795
+15    62     4    248    0           49786
+16    62     3    251    0           50569
+17    62     0    251    0           50149
+18    62     2    253    0           47505
+19    62     2    255    0           48941
+20    62     1    256    0           50617
+21    62     1    257    0           49890
+22    62     2    259    0           51632
+23    62     1    260    0           51755
+====  =====  ===  =====  ==========  =============
+
+The map shows the drawn windows (x) by column and row, row 13 at the top.
+
+::
+
+    row  0123456789012345678901
+     13  ....xxx.xxxxxx.xxx.x.x
+     12  .xxxxxx.xxxxxx.xxxx...
+     11  .xxxxxxx.xxxxxxxxxx...
+     10  .xxxxxxxxxxxxxxxxxxxx.
+      9  xxxxxxxxxxxxxxxxxxxxxx
+      8  xxxxxxxxxxxxxxxxxxxxxx
+      7  xxxxxxxxxxxxxxxxxxxxxx
+      6  xxxxxxxxxxxxxxxxxxxxxx
+      5  .xxxxxxxxxxxxx.xxxxxxx
+      4  xxxxxxxxxxxxxxxxxxxxxx
+      3  .xxxxxxxxxxxxxxxxxxxxx
+      2  .xxxxx.xxxxx.x..xxx...
+      1  ..x.xxxx.xxxxxx.xxx.x.
+      0  ..xxxxx..xxxx...xxx.x.
+
+The last eight seeds added one or two windows each. The 48 windows that no
+seed drew on the frozen database lie along the die's edges, most of them in
+the macro rows and the corner columns: ``c00r00``, ``c01r00``, ``c07r00``, ``c08r00``, ``c13r00``, ``c14r00``, ``c15r00``, ``c19r00``, ``c21r00``, ``c00r01``, ``c01r01``, ``c03r01``, ``c08r01``, ``c15r01``, ``c19r01``, ``c21r01``, ``c00r02``, ``c06r02``, ``c12r02``, ``c14r02``, ``c15r02``, ``c19r02``, ``c20r02``, ``c21r02``, ``c00r03``, ``c00r05``, ``c14r05``, ``c00r10``, ``c21r10``, ``c00r11``, ``c08r11``, ``c19r11``, ``c20r11``, ``c21r11``, ``c00r12``, ``c07r12``, ``c14r12``, ``c19r12``, ``c20r12``, ``c21r12``, ``c00r13``, ``c01r13``, ``c02r13``, ``c03r13``, ``c07r13``, ``c14r13``, ``c18r13``, ``c20r13``. Their coordinates
+follow from the grid of section 2 (column times 9.6415 um, row times
+9.4693 um).
+
+7. ECO database
+===============
+
+The ECO database of run 13 (DEF MD5 ``9b0e447caec3c1c9bf63d7c3ddf77c42``),
+the release, was checked with its own configuration
+(``signoff run signoff/oatmeal_stb_eco.toml --only drc --seed N``), seeds 1
+to 16. No run found a violation.
+
+====  =====  ===  =====  ==========  =============
+Seed  Drawn  New  Union  Violations  Stock markers
+====  =====  ===  =====  ==========  =============
+1     62     62   62     0           48603
+2     62     43   105    0           48501
+3     62     33   138    0           52904
+4     62     24   162    0           49352
+5     62     22   184    0           49219
+6     62     11   195    0           48379
+7     62     11   206    0           49207
+8     62     5    211    0           49539
+9     62     10   221    0           47794
+10    62     5    226    0           51217
+11    62     6    232    0           53162
+12    62     7    239    0           50367
+13    62     2    241    0           51223
+14    62     3    244    0           47799
+15    62     4    248    0           49761
+16    62     3    251    0           50545
+====  =====  ===  =====  ==========  =============
+
+::
+
+    row  0123456789012345678901
+     13  ....xxx.xxxxxx.xxx.x.x
+     12  .xx.xxx.xxxxxx.xxxx...
+     11  .xxxxxxx..xxxxxxxxx...
+     10  .xxxxxxxxxxxxxxxxxxxx.
+      9  .xxxxxxxxxxxxxxxxxxxx.
+      8  xxxxxxxxxxxxxxxxxxx.xx
+      7  xxxxxxxxxxxxxxxxxxxxxx
+      6  xxxxxxxxxxxxxxxxxxxxxx
+      5  .xxxxxxxxxxxxx.xxxxxxx
+      4  xxxxxxxxxxxxxxxxxxxxxx
+      3  .xxxxx.xxxxxxxxxxxxxxx
+      2  .xxxxx..x.xx.x..xxx...
+      1  ..x.xxxx.xxxxxx.xxx.x.
+      0  ..xxxxx...xxx...xxx.x.
+
+The 57 windows that no seed drew on the ECO database are ``c00r00``, ``c01r00``, ``c07r00``, ``c08r00``, ``c09r00``, ``c13r00``, ``c14r00``, ``c15r00``, ``c19r00``, ``c21r00``, ``c00r01``, ``c01r01``, ``c03r01``, ``c08r01``, ``c15r01``, ``c19r01``, ``c21r01``, ``c00r02``, ``c06r02``, ``c07r02``, ``c09r02``, ``c12r02``, ``c14r02``, ``c15r02``, ``c19r02``, ``c20r02``, ``c21r02``, ``c00r03``, ``c06r03``, ``c00r05``, ``c14r05``, ``c19r08``, ``c00r09``, ``c21r09``, ``c00r10``, ``c21r10``, ``c00r11``, ``c08r11``, ``c09r11``, ``c19r11``, ``c20r11``, ``c21r11``, ``c00r12``, ``c03r12``, ``c07r12``, ``c14r12``, ``c19r12``, ``c20r12``, ``c21r12``, ``c00r13``, ``c01r13``, ``c02r13``, ``c03r13``, ``c07r13``, ``c14r13``, ``c18r13``, ``c20r13``.
+
+8. Not checked
 ==============
 
-The 61 windows of section 4, 19.8% of the die, were drawn by none of the
-twelve seeds, so the deck has not run on them. Seeds 13 to 25 were not run:
-at about 20 minutes a run and the recent gain of six to eight windows a seed,
-they would take over two hours and still leave windows of the macro rows
-undrawn. The register-file macros have no layout, so nothing inside them was
+The 61 windows of section 4 on the layout of run 09, the 48 windows of
+section 6 on the frozen database and the 57 windows of section 7 on the ECO
+database were drawn by no seed, so the deck has not run on them there. On
+the layout of run 09 seeds 13 and up were not run. On the frozen database the
+last eight seeds added one or two windows each, so further seeds were not
+run. The register-file macros have no layout, so nothing inside them was
 checked beyond their LEF pins. The 16 rules that stock blocks break too are
 not judged by sign-off and were not judged here.

@@ -59,7 +59,7 @@ is named.
 | Clock-pin slew at TT | <= 60 ps | 28.8 ps | 29.1 ps | sign-off `clocks` |
 | Static IR drop | <= 3% | 2.74% | 2.75% | sign-off `ir` |
 | Router DRC | 0 | 0 | 0 | flow; ECO route report |
-| Sampled DRC | no violation | 0 in 62 windows | 0 in 62 windows | sign-off `drc` (run 10 for more seeds) |
+| Sampled DRC | no violation | 0 in 260 of 308 windows | 0 in 251 of 308 windows | sign-off `drc`, seeded runs (run 10) |
 | Coverage (lines / branches) | >= 90% | 100% / 100% | 100% / 100% | sign-off `coverage` |
 | Mutants caught (all / control) | 85% / 70% | 29 of 30 / 16 of 20 | 29 of 30 / 16 of 20 | sign-off `mutants` (run 14) |
 | Review faults caught | all | 13 of 13 | | sign-off `faults` (run 14) |
@@ -68,9 +68,12 @@ is named.
 
 What is open:
 
-- The sampled DRC deck draws 62 of the die's 308 windows a run. Run 10
-  (`runs/10_drc_whole_die.rst`) lists the windows that the seeded runs drew
-  and those that no run drew.
+- The sampled DRC deck draws 62 of the die's 308 windows a run, weighted
+  by the layout's content. Seeds 1 to 23 drew 260 windows of the frozen
+  database and seeds 1 to 16 drew 251 of the ECO database, with no
+  violation. 48 and 57 windows, along the die's edges and mostly in the
+  macro rows, were never drawn, and the deck has not run on them. Run 10
+  (`runs/10_drc_whole_die.rst`) lists them.
 - The register-file macros have a typical view only, so paths through them,
   their power and the IR drop are estimates. The hand-off views have not been
   read by a top level. Against the layout tool's own timer, the Liberty
