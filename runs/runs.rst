@@ -15,18 +15,28 @@ Run  Stage reached             WNS (ps)  TNS (ps)  Hold (ps)  GR overflow  DRC  
 03   sign-off, sources only    none      none      none       none         none     none    none
 04   placement (drain loop)    -14.9     -27.8     not run    not run      not run  79,068  not read
 05   detailed route, sign-off  +29.3     0         +10.2      29 edges     0        78,961  13,357
-06   detailed route, sign-off  +23.7     0         +10.2      not read     0        78,922  13,473
-07a  detailed route            +9.5      0         +7.3       not read     0        79,111  14,659
+06   detailed route, sign-off  +23.7     0         +10.2      92 edges     0        78,922  13,473
+07a  detailed route            +9.5      0         +7.3       30 edges     0        79,111  14,659
 07c  detailed route (dropped)  +11.3     0         +11.3      not read     0        79,111  14,659
-08   detailed route, sign-off  +24.8     0         +10.2      not read     0        79,111  14,659
-09   detailed route, sign-off  +24.6     0         +10.2      not read     0        79,111  14,659
+08   detailed route, sign-off  +24.8     0         +10.2      45 edges     0        79,111  14,659
+09   detailed route, sign-off  +24.6     0         +10.2      45 edges     0        79,111  14,659
 10   sampled DRC, seeds        none      none      none       none         0        79,111  14,659
-11A  detailed route, timing    +66.7     0         +5.1       not read     0        79,111  14,659
-11B  detailed route, timing    +69.6     0         +8.0       not read     0        79,111  14,659
-12   detailed route, sign-off  +69.6     0         +8.0       not read     0        79,111  14,659
-13   ECO, sign-off             +44.3     0         +10.6      not read     0        79,111  14,659
-14   release, both sign-offs   +44.3     0         +10.6      not read     0        79,111  14,659
+11A  detailed route, timing    +66.7     0         +5.1       149 edges    0        79,111  14,659
+11B  detailed route, timing    +69.6     0         +8.0       81 edges     0        79,111  14,659
+12   detailed route, sign-off  +69.6     0         +8.0       81 edges     0        79,111  14,659
+13   ECO, sign-off             +44.3     0         +10.6      0            0        79,111  14,659
+14   release, both sign-offs   +44.3     0         +10.6      0            0        79,111  14,659
 ===  ========================  ========  ========  =========  ===========  =======  ======  ==========
+
+From run 06 on, the overflow is the router's last count of gcell edges over
+capacity before detailed routing, read from the global-route log of a
+rebuild of the run's commit at 4 threads (commit ``f0c3cd6`` rebuilt this
+way gives the 29 edges of run 05). Run 07a was rebuilt from commit
+``eb8f92d`` with the outline sizing of its parent and an 18 ps skew bound,
+which gives its recorded final figures again, and run 07c can't be rebuilt
+because its clock buffer upsizing was never committed. Runs 13 and 14 give
+the ECO's incremental global route, which reports an overflow of 76 before
+its reroute passes and none after them.
 
 Run 05 is the first whole sign-off (figures from its report: setup_slack_ns
 0.02928, hold_slack_ns 0.010214, cell_area_um2 13,357 placed). Its global
