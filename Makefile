@@ -231,16 +231,19 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_SOURCE ?= frozen eco
 HANDOFF_SESSIONS := slow fast func scan_shift
 
-# Layout folder, parasitics, kit library folder and layer RC of each source
-handoff_layout_frozen = $(FINAL_DIR)
-handoff_spef_frozen   = $(RESULTS)/6_final.spef
-handoff_kit_frozen    =
-handoff_rc_frozen     = $(CURDIR)/flow/layer_rc.tcl
+# Layout folder, parasitics, kit library folder, layer RC and sign-off run of
+# each source
+handoff_layout_frozen  = $(FINAL_DIR)
+handoff_spef_frozen    = $(RESULTS)/6_final.spef
+handoff_kit_frozen     =
+handoff_rc_frozen      = $(CURDIR)/flow/layer_rc.tcl
+handoff_signoff_frozen = $(SIGNOFF_OUT)/oatmeal_stb
 
-handoff_layout_eco    = $(ECO_DIR)
-handoff_spef_eco      = $(ECO_DIR)/oatmeal_stb.spef
-handoff_kit_eco       = $(abspath $(KIT_DIR))/lib
-handoff_rc_eco        = $(abspath $(KIT_DIR))/layer_rc.tcl
+handoff_layout_eco     = $(ECO_DIR)
+handoff_spef_eco       = $(ECO_DIR)/oatmeal_stb.spef
+handoff_kit_eco        = $(abspath $(KIT_DIR))/lib
+handoff_rc_eco         = $(abspath $(KIT_DIR))/layer_rc.tcl
+handoff_signoff_eco    = $(SIGNOFF_OUT)/oatmeal_stb_eco
 
 handoff: $(addprefix handoff-,$(HANDOFF_SOURCE))
 
@@ -248,20 +251,32 @@ handoff-frozen: $(STAMPS)/final.done
 
 handoff-eco: $(ECO_DIR)/oatmeal_stb.gds
 
+# The timing models are written on the sign-off run's own extraction, but
+# only where its report records the DEF of this very layout. The stream is
+# no proof, since it carries the time it was written.
+same_layout = python3 -c 'import hashlib, json, sys; \
+    sys.exit(hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() \
+    not in json.load(open(sys.argv[1]))["inputs"].values())'
+
 # The flow's own log folder stays untouched, so each session logs beside
 # the views
 handoff-frozen handoff-eco: handoff-%:
 	@for file in $(handoff_layout_$*)/oatmeal_stb.odb $(handoff_layout_$*)/oatmeal_stb.gds \
-	        $(handoff_layout_$*)/oatmeal_stb.v $(handoff_spef_$*) $(handoff_rc_$*); do \
+	        $(handoff_layout_$*)/oatmeal_stb.def $(handoff_layout_$*)/oatmeal_stb.v $(handoff_spef_$*) \
+	        $(handoff_rc_$*); do \
 	    test -f $$file || { echo "handoff-$*: missing $$file"; exit 1; }; \
 	done
 	@mkdir -p $(HANDOFF_DIR)/$*/logs
-	@for session in $(HANDOFF_SESSIONS); do \
+	@signoff=$(abspath $(handoff_signoff_$*)); \
+	$(same_layout) $$signoff/report.json $(handoff_layout_$*)/oatmeal_stb.def 2> /dev/null || signoff=; \
+	echo "handoff-$*: timing models on the extraction of $${signoff:-the layout flow}"; \
+	for session in $(HANDOFF_SESSIONS); do \
 	    $(LAYOUT_HANDOFF)$(CURDIR)/flow/handoff_views.tcl HANDOFF_SESSION=$$session \
 	        HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$*) \
 	        HANDOFF_LAYOUT=$(abspath $(handoff_layout_$*)/oatmeal_stb.odb) \
 	        HANDOFF_SPEF=$(abspath $(handoff_spef_$*)) \
 	        HANDOFF_KIT=$(handoff_kit_$*) HANDOFF_RC=$(handoff_rc_$*) \
+	        HANDOFF_SIGNOFF=$$signoff \
 	        LOG_DIR=$(abspath $(HANDOFF_DIR)/$*/logs) > $(HANDOFF_DIR)/$*/logs/views_$$session.log 2>&1 \
 	        || { tail -n 20 $(HANDOFF_DIR)/$*/logs/views_$$session.log; exit 1; }; \
 	done
@@ -270,30 +285,40 @@ handoff-frozen handoff-eco: handoff-%:
 	@ls $(HANDOFF_DIR)/$*
 
 # The views are judged against a sign-off slack run of the same layout
-# (SIGNOFF_TIMING, its output folder) or else against an own timing run of
-# their netlist and parasitics
+# (SIGNOFF_TIMING, its output folder), whose reference registers the layout
+# tool times again on the sign-off's extraction, or else against the layout
+# tool's own timing of their netlist and parasitics
 VIEWS_SOURCE   ?= frozen
 SIGNOFF_TIMING ?=
 
 VIEWS_WORK     = $(BUILD)/check_views/$(VIEWS_SOURCE)
 VIEWS_CHECK    = python3 scripts/check_views.py --views $(HANDOFF_DIR)/$(VIEWS_SOURCE) \
-    $(if $(SIGNOFF_TIMING),--signoff $(SIGNOFF_TIMING),--layout-tool "$(LAYOUT_TCL)") \
+    $(if $(SIGNOFF_TIMING),--signoff $(SIGNOFF_TIMING)) --layout-tool "$(LAYOUT_TCL)" \
     $(if $(filter eco,$(VIEWS_SOURCE)),--kit-lib $(abspath $(KIT_DIR))/lib) --work $(VIEWS_WORK)
 
-# The bad case, an abstract with one pin renamed, must be rejected by the
-# pin comparison
+# Each bad case must be rejected by the comparison named, with a run folder
+# of its own: an abstract with one pin renamed, and a slow model whose early
+# clock-to-output arc at l2_data[34] reads 10 ps late, twice the optimism
+# allowed
+VIEWS_CASES = $(VIEWS_WORK)/cases
+
+views_rejects = if $(VIEWS_CHECK) $(2) --work $(VIEWS_CASES)/$(1) > $(VIEWS_CASES)/$(1).log 2>&1; then \
+        echo "FAIL  bad case $(1) passed, see $(VIEWS_CASES)/$(1).log"; status=1; \
+    elif ! grep -q "^FAIL  $(3)" $(VIEWS_CASES)/$(1).log; then \
+        echo "FAIL  bad case $(1) not rejected by $(3), see $(VIEWS_CASES)/$(1).log"; status=1; \
+    else \
+        echo "pass  bad case $(1) rejected: $$(grep -m1 '^FAIL  $(3)' $(VIEWS_CASES)/$(1).log | cut -c7-)"; \
+    fi
+
 check-views:
-	@mkdir -p $(VIEWS_WORK)/cases
+	@mkdir -p $(VIEWS_CASES)
 	@status=0; $(VIEWS_CHECK) || status=1; \
 	python3 tests/cases/rename_lef_pin.py $(HANDOFF_DIR)/$(VIEWS_SOURCE)/oatmeal_stb.lef \
-	    $(VIEWS_WORK)/cases/renamed_pin.lef > /dev/null || exit 1; \
-	if $(VIEWS_CHECK) --lef $(VIEWS_WORK)/cases/renamed_pin.lef > $(VIEWS_WORK)/cases/renamed_pin.log 2>&1; then \
-	    echo "FAIL  bad case renamed_pin passed, see $(VIEWS_WORK)/cases/renamed_pin.log"; status=1; \
-	elif ! grep -q "^FAIL  pins:names:LEF" $(VIEWS_WORK)/cases/renamed_pin.log; then \
-	    echo "FAIL  bad case renamed_pin not rejected by pins:names:LEF"; status=1; \
-	else \
-	    echo "pass  bad case renamed_pin rejected: $$(grep -m1 '^FAIL  pins:names:LEF' $(VIEWS_WORK)/cases/renamed_pin.log | cut -c7-)"; \
-	fi; \
+	    $(VIEWS_CASES)/renamed_pin.lef > /dev/null || exit 1; \
+	$(call views_rejects,renamed_pin,--lef $(VIEWS_CASES)/renamed_pin.lef,pins:names:LEF); \
+	python3 tests/cases/shift_model_arc.py $(HANDOFF_DIR)/$(VIEWS_SOURCE)/oatmeal_stb_slow.lib \
+	    $(VIEWS_CASES)/shifted_arc.lib > /dev/null || exit 1; \
+	$(call views_rejects,shifted_arc,--liberty slow=$(VIEWS_CASES)/shifted_arc.lib,timing:l2:min_out:SS); \
 	exit $$status
 
 # ----------------------------------------------------------------------------

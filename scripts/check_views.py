@@ -28,19 +28,15 @@ GROUPS = (
 )
 CHECKS = ("setup", "hold", "max_out", "min_out")
 
-# A model that places every port within the port register window of the
-# sign-off timing leaves each port budget of the specification as derived.
-# The comparison cannot resolve the two timers' and extractions' own
-# differences, seen up to 40 ps at SS on one output.
-TOLERANCE_PS = 45.0
+# A model may ask at most this much less of the top than the block's own
+# sign-off timing needs, at any port and corner
+OPTIMISM_PS = 5.0
 
-# Sign-off takes reconvergence credit on the clock path that a port
-# register shares with the reference register, which a model cannot carry.
-# The credit is the derate spread on that path, at most twice the derate of
-# the reference latency, so a model may read that much more pessimistic.
-CREDIT_SHARE = 0.10
+# Pessimism beyond the port register window of the port budgets would take
+# a port budget of the specification from the top
+PESSIMISM_PS = 45.0
 
-# The constraints derate cells and wires of the clock path by 5%
+# The constraints derate cells and wires by 5%, the top's port drivers too
 CLOCK_DERATE = 0.05
 DRIVER = "BUFx2_ASAP7_75t_R"
 DRIVER_LIBS = {"SS": "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
@@ -281,18 +277,26 @@ def liberty_cell(path, name):
 
 
 class Driver:
-    """Delay and slew of the sign-off run's port driver into a pin load"""
+    """Delay and slew of the sign-off run's port driver into a pin load
+
+    Sign-off counts only the part of the driver's delay that its load adds,
+    the delay into no load being taken as part of the port's external delay.
+    """
 
     def __init__(self, path):
         self.library, cell = liberty_cell(path, DRIVER)
         output = [pin for pin in cell.find("pin") if pin.attributes.get("direction") == "output"][0]
         self.timing = output.find("timing")[0]
 
-    def figures(self, load):
+    def tables(self, load):
         points = {"input_net_transition": 0.0, "total_output_net_capacitance": load}
-        tables = {child.kind: table_value(self.library, child, points) for child in self.timing.children}
-        delay = max(tables["cell_rise"], tables["cell_fall"])
-        slew = max(tables["rise_transition"], tables["fall_transition"])
+        return {child.kind: table_value(self.library, child, points) for child in self.timing.children}
+
+    def figures(self, load, edges=("rise", "fall"), early=False):
+        loaded, empty = self.tables(load), self.tables(0.0)
+        pick = min if early else max
+        delay = pick(loaded[f"cell_{edge}"] - empty[f"cell_{edge}"] for edge in edges)
+        slew = pick(loaded[f"{edge}_transition"] for edge in edges)
         return delay, slew
 
 
@@ -344,7 +348,11 @@ def read_liberty(path):
                 else:
                     continue
                 arcs.setdefault((name, related, check), []).extend(tables)
-            capacitances[name] = float(pin.attributes.get("capacitance", 0.0))
+            # Early analysis loads a pin with the low end of its range
+            total = float(pin.attributes.get("capacitance", 0.0))
+            ranges = [float(pin.complex[key][index]) for key in ("rise_capacitance_range", "fall_capacitance_range")
+                      if key in pin.complex for index in (0, 1)]
+            capacitances[name] = (min(ranges), max(ranges)) if ranges else (total, total)
     if not pins:
         raise Failure(f"{path}: cell {DESIGN} has no pins")
     buses = {}
@@ -440,7 +448,9 @@ def check_gds(path):
 # Block timing: sign-off report or own run
 # ----------------------------------------------------------------------------
 
-OWN_TIMING = r"""
+# Clock arrivals of every register, and with PORT_SLACKS set the worst
+# path of each port, timed in the layout tool on the given parasitics
+BLOCK_TIMING = r"""
 set process $::env(PROCESS)
 foreach vt {L R SL} {
     foreach family {AO_@_nldm_211120.lib.gz INVBUF_@_nldm_220122.lib.gz OA_@_nldm_211120.lib.gz
@@ -459,31 +469,33 @@ set_propagated_clock [all_clocks]
 proc ns {value} { format %.6f [expr {$value / 1000.0}] }
 set out [open $::env(TIMING_FILE) w]
 
-# Register clock pins, each midway between its early and late arrival
+# Register clock pins, early and late
 foreach clock [all_clocks] {
-    set total 0.0
-    set count 0
     foreach pin [all_registers -clock $clock -clock_pins] {
-        set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-        puts $out "sink\t[get_name $clock]\t[get_full_name $pin]\t[ns $arrival]"
-        set total [expr {$total + $arrival}]
-        incr count
+        puts $out "arrival\t[get_name $clock]\t[get_full_name $pin]\t[ns [get_property $pin arrival_min_rise]]\t[ns [get_property $pin arrival_max_rise]]"
     }
-    puts $out "reference\t[get_name $clock]\tmean of $count registers\t[ns [expr {$total / $count}]]"
 }
 
-# Worst path of each port and kind
-foreach port [all_inputs] {
-    foreach {kind check} {max setup min hold} {
-        foreach path [find_timing_paths -from $port -path_delay $kind -group_path_count 1] {
-            puts $out "slack\t$kind\t$check\t0\t[ns [get_property $path slack]]\t[get_full_name [get_property $path endpoint]]\t[get_full_name $port]"
+# Worst path of each port and kind, with the port delays counted from the
+# clock edge at the clock pin, since the layout tool's own treatment of a
+# reference register differs from sign-off's
+if {$::env(PORT_SLACKS)} {
+    source $::env(PORT_DELAYS)
+    foreach clock [all_clocks] {
+        puts $out "reference\t[get_name $clock]\t-"
+    }
+    foreach port [all_inputs] {
+        foreach {kind check} {max setup min hold} {
+            foreach path [find_timing_paths -from $port -path_delay $kind -group_path_count 1] {
+                puts $out "slack\t$kind\t$check\t0\t[ns [get_property $path slack]]\t[get_full_name [get_property $path endpoint]]\t[get_full_name $port]"
+            }
         }
     }
-}
-foreach port [all_outputs] {
-    foreach {kind check} {max {output setup} min {output hold}} {
-        foreach path [find_timing_paths -to $port -path_delay $kind -group_path_count 1] {
-            puts $out "slack\t$kind\t$check\t1\t[ns [get_property $path slack]]\t[get_full_name $port]\t[get_full_name [get_property $path startpoint]]"
+    foreach port [all_outputs] {
+        foreach {kind check} {max {output setup} min {output hold}} {
+            foreach path [find_timing_paths -to $port -path_delay $kind -group_path_count 1] {
+                puts $out "slack\t$kind\t$check\t1\t[ns [get_property $path slack]]\t[get_full_name $port]\t[get_full_name [get_property $path startpoint]]"
+            }
         }
     }
 }
@@ -497,66 +509,91 @@ def kit_folder(arguments):
                                              "platforms", "asap7", "lib", "NLDM")
 
 
-def run_own_timing(arguments, corner, process):
+def run_block_timing(arguments, process, spef, port_slacks, sdc, netlist_ports):
+    if not os.path.isfile(spef):
+        raise Failure(f"missing parasitics {spef}")
     os.makedirs(arguments.work, exist_ok=True)
-    script = os.path.join(arguments.work, "own_timing.tcl")
+    script = os.path.join(arguments.work, "block_timing.tcl")
     with open(script, "w") as handle:
-        handle.write(OWN_TIMING)
-    timing_file = os.path.join(arguments.work, f"own_timing_{process}.tsv")
-    log_file = os.path.join(arguments.work, f"own_timing_{process}.log")
+        handle.write(BLOCK_TIMING)
+    stem = "own_timing" if port_slacks else "clock_arrivals"
+    timing_file = os.path.join(arguments.work, f"{stem}_{process}.tsv")
+    log_file = os.path.join(arguments.work, f"{stem}_{process}.log")
     if os.path.exists(timing_file):
         os.remove(timing_file)
-    environment = dict(os.environ, PROCESS=process, LIB_DIR=kit_folder(arguments),
+    delays = os.path.join(arguments.work, "port_delays.tcl")
+    if port_slacks:
+        with open(delays, "w") as handle:
+            for (port, bound), (clock, value) in sorted(sdc["delays"].items()):
+                command = "set_input_delay" if netlist_ports[port] == "input" else "set_output_delay"
+                handle.write(f"{command} {value:g} -clock [get_clocks {{{clock}}}] -{bound} [get_ports {{{port}}}]\n")
+    environment = dict(os.environ, PROCESS=process, LIB_DIR=kit_folder(arguments), PORT_DELAYS=os.path.abspath(delays),
                        NETLIST_FILE=os.path.abspath(os.path.join(arguments.views, f"{DESIGN}.v")),
-                       SPEF_FILE=os.path.abspath(os.path.join(arguments.views, f"{DESIGN}.spef")),
-                       SDC_FILE=os.path.abspath(arguments.sdc), SIGNOFF_MODE="func", TIMING_FILE=timing_file)
-    with open(log_file, "w") as log:
-        status = subprocess.run(shlex.split(arguments.layout_tool) + [script], stdout=log,
-                                stderr=subprocess.STDOUT, env=environment).returncode
+                       SPEF_FILE=os.path.abspath(spef), SDC_FILE=os.path.abspath(arguments.sdc),
+                       SIGNOFF_MODE="func", TIMING_FILE=timing_file, PORT_SLACKS=str(int(port_slacks)))
+    try:
+        with open(log_file, "w") as log:
+            status = subprocess.run(shlex.split(arguments.layout_tool) + [script], stdout=log,
+                                    stderr=subprocess.STDOUT, env=environment, timeout=1800).returncode
+    except subprocess.TimeoutExpired:
+        raise Failure(f"block timing at {process} did not end within 30 minutes, see {log_file}")
     if status != 0 or not os.path.isfile(timing_file):
-        raise Failure(f"own timing run at {process} ended with {status}, see {log_file}")
+        raise Failure(f"block timing at {process} ended with {status}, see {log_file}")
     return timing_file
 
 
-def read_block_timing(path):
+def read_block_timing(path, arrivals_path=None):
+    """Port slacks, reference registers and clock arrivals, in ps
+
+    A sign-off run gives the slacks and names the reference registers, and
+    the layout tool's run on the sign-off's own extraction gives the clock
+    arrivals, which the sign-off run reports only midway.
+    """
     if not os.path.isfile(path):
         raise Failure(f"missing block timing {path}")
     slacks = {}
     references = {}
-    sinks = {}
-    ended = False
-    with open(path) as handle:
-        for line in handle:
-            words = line.rstrip("\n").split("\t")
-            if words[0] == "slack":
-                if len(words) != 7:
-                    raise Failure(f"{path}: unparsed slack line {line.strip()!r}")
-                kind, check, output, value, endpoint, startpoint = words[1:]
-                port = endpoint if output == "1" else startpoint
-                slack = float(value) * 1000.0
-                key = (port, kind)
-                if key not in slacks or slack < slacks[key][0]:
-                    slacks[key] = (slack, check, endpoint)
-            elif words[0] == "reference":
-                references[words[1]] = float(words[3]) * 1000.0
-            elif words[0] == "sink":
-                sinks[words[2]] = (words[1], float(words[3]) * 1000.0)
-            elif words[0] == "end":
-                ended = True
-    if not ended:
-        raise Failure(f"{path}: block timing ends early")
+    arrivals = {}
+    for source in (path, arrivals_path or path):
+        ended = False
+        with open(source) as handle:
+            for line in handle:
+                words = line.rstrip("\n").split("\t")
+                if words[0] == "slack" and source == path:
+                    if len(words) != 7:
+                        raise Failure(f"{path}: unparsed slack line {line.strip()!r}")
+                    kind, check, output, value, endpoint, startpoint = words[1:]
+                    port = endpoint if output == "1" else startpoint
+                    slack = float(value) * 1000.0
+                    key = (port, kind)
+                    if key not in slacks or slack < slacks[key][0]:
+                        slacks[key] = (slack, check, endpoint)
+                elif words[0] == "reference" and source == path:
+                    references[words[1]] = words[2]
+                elif words[0] == "arrival":
+                    arrivals[words[2]] = (words[1], float(words[3]) * 1000.0, float(words[4]) * 1000.0)
+                elif words[0] == "end":
+                    ended = True
+        if not ended:
+            raise Failure(f"{source}: block timing ends early")
     if not slacks or not references:
         raise Failure(f"{path}: no port slacks or no reference registers")
-    return slacks, references, sinks
+    # An own run counts port delays from the clock edge at the clock pin
+    arrivals["-"] = (None, 0.0, 0.0)
+    missing = sorted(pin for pin in references.values() if pin not in arrivals)
+    if missing:
+        raise Failure(f"no clock arrival at the reference register {missing[0]}")
+    return slacks, references, arrivals
 
 
 def block_figures(port, direction, sdc, timing):
     """Constraints at a port that the block's own timing implies, in ps
 
-    The port budgets count from a reference register's clock arrival. A
-    launch from it takes the late derate, a capture the early one.
+    The port budgets count from the reference register's clock arrival,
+    the early one in a hold check and the late one in a setup check, on
+    the launch side as on the capture side.
     """
-    slacks, references, sinks = timing
+    slacks, references, arrivals = timing
     clocks = sdc["clocks"]
     figures = {}
     if port in sdc["max_delays"] and (port, "max") not in sdc["delays"]:
@@ -567,10 +604,9 @@ def block_figures(port, direction, sdc, timing):
         if found:
             slack, check, endpoint = found
             clock_pin = endpoint.rsplit("/", 1)[0] + "/CLK"
-            if clock_pin not in sinks:
+            if clock_pin not in arrivals:
                 raise Failure(f"no clock arrival at {clock_pin} for {port}")
-            clock = sinks[clock_pin][0]
-            early = (1 - CLOCK_DERATE) * sinks[clock_pin][1]
+            clock, early, _ = arrivals[clock_pin]
             figures["setup"] = (clocks[clock]["port"], sdc["max_delays"][port] - slack - early)
         return figures
     for kind in ("max", "min"):
@@ -579,17 +615,16 @@ def block_figures(port, direction, sdc, timing):
         clock, delay = sdc["delays"][(port, kind)]
         slack = slacks[(port, kind)][0]
         period = clocks[clock]["period"]
-        late = (1 + CLOCK_DERATE) * references[clock]
-        early = (1 - CLOCK_DERATE) * references[clock]
+        _, early, late = arrivals[references[clock]]
         clock_port = clocks[clock]["port"]
         if direction == "input" and kind == "max":
             figures["setup"] = (clock_port, period - clocks[clock]["setup"] - delay - late - slack)
         elif direction == "input":
             figures["hold"] = (clock_port, early + delay - clocks[clock]["hold"] - slack)
         elif kind == "max":
-            figures["max_out"] = (clock_port, period + early - clocks[clock]["setup"] - delay - slack)
+            figures["max_out"] = (clock_port, period + late - clocks[clock]["setup"] - delay - slack)
         else:
-            figures["min_out"] = (clock_port, slack + late + clocks[clock]["hold"] - delay)
+            figures["min_out"] = (clock_port, slack + early + clocks[clock]["hold"] - delay)
     return figures
 
 
@@ -597,24 +632,33 @@ def model_figure(model, tables, check, port, clock_port, loads, driver):
     """A model arc as the sign-off run would see it, with its port driver
 
     The model was written without the driver, which at sign-off adds its
-    delay and slew on the clock port and on every input.
+    delay and slew on the clock port and on every input, derated as the
+    side of the check it stands on. The model's own arcs carry the block's
+    derate and are read as they stand, as by a top that exempts the block
+    from its cell derate. A top that derates them again reads every
+    clock-to-output arc more pessimistic and no constraint less.
     """
     capacitances = model["capacitances"]
-    clock_delay, clock_slew = driver.figures(capacitances[clock_port])
     late, early = 1 + CLOCK_DERATE, 1 - CLOCK_DERATE
+    clock_early = check in ("setup", "min_out")
+    clock_delay, clock_slew = driver.figures(capacitances[clock_port][0 if clock_early else 1], ("rise",),
+                                             early=clock_early)
+    clock_delay *= early if clock_early else late
     if check in ("setup", "hold"):
-        data_delay, data_slew = driver.figures(capacitances[port])
+        data_early = check == "hold"
+        data_delay, data_slew = driver.figures(capacitances[port][0 if data_early else 1], early=data_early)
+        data_delay *= early if data_early else late
         value = model_value(model, tables, check, {"related_pin_transition": clock_slew,
                                                    "constrained_pin_transition": data_slew})
         if check == "setup":
-            return value + late * data_delay - early * clock_delay
-        return value + late * clock_delay - early * data_delay
+            return value + data_delay - clock_delay
+        return value + clock_delay - data_delay
     # The load axis starts at the pin's own wire, which the top sees
     # through the pin capacitance, so the port's load adds to it
-    load = capacitances[port] + loads.get(port, 0.0)
+    load = capacitances[port][0 if clock_early else 1] + loads.get(port, 0.0)
     value = model_value(model, tables, check, {"input_net_transition": clock_slew,
                                                "total_output_net_capacitance": load})
-    return value + (late if check == "max_out" else early) * clock_delay
+    return value + clock_delay
 
 
 # ----------------------------------------------------------------------------
@@ -680,9 +724,11 @@ def compare_timing(arguments, sdc, libraries, netlist_ports):
     for corner, process in CORNERS:
         if arguments.signoff:
             path = os.path.join(arguments.signoff, "timing", "func", process, "sta.tsv")
+            spef = os.path.join(arguments.signoff, "parasitics", f"{process}.spef")
+            timing = read_block_timing(path, run_block_timing(arguments, process, spef, False, sdc, netlist_ports))
         else:
-            path = run_own_timing(arguments, corner, process)
-        timing = read_block_timing(path)
+            spef = os.path.join(arguments.views, f"{DESIGN}.spef")
+            timing = read_block_timing(run_block_timing(arguments, process, spef, True, sdc, netlist_ports))
         model, unit = libraries[corner][2:]
         if unit != "1ps":
             raise Failure(f"{corner} Liberty: time unit {unit}, not 1ps")
@@ -705,29 +751,22 @@ def compare_timing(arguments, sdc, libraries, netlist_ports):
                         if clock_port in arcs:
                             value = model_figure(model, arcs[clock_port], check, port, clock_port,
                                                  sdc["loads"], driver)
-                            clock = next(name for name, clock in sdc["clocks"].items()
-                                         if clock["port"] == clock_port)
-                            compared.append((port, value, block, CREDIT_SHARE * timing[1][clock]))
+                            # Pessimism is where the model asks more of the
+                            # top than the block needs
+                            pessimism = block - value if check == "min_out" else value - block
+                            compared.append((port, value, block, pessimism))
                         else:
                             unmodelled.append(port)
                     elif arcs:
                         model_only.append(port)
                 if not compared and not unmodelled and not model_only:
                     continue
-                worst = min if check == "min_out" else max
                 row = {"corner": process, "group": group, "check": check, "ports": len(compared),
                        "model_only": model_only, "unmodelled": unmodelled}
                 if compared:
-                    # Pessimism is where the model asks more of the top than
-                    # the block needs
-                    sign = -1.0 if check == "min_out" else 1.0
-                    limits = (-TOLERANCE_PS, TOLERANCE_PS + max(item[3] for item in compared))
-                    largest = max(compared, key=lambda item: abs(item[1] - item[2]))
-                    outside = [item for item in compared
-                               if not -TOLERANCE_PS <= sign * (item[1] - item[2]) <= TOLERANCE_PS + item[3]]
-                    row.update(model=worst(item[1] for item in compared), block=worst(item[2] for item in compared),
-                               largest=largest[1] - largest[2], largest_port=largest[0], sign=sign,
-                               limits=limits, outside=outside)
+                    row.update(optimistic=min(compared, key=lambda item: item[3]),
+                               pessimistic=max(compared, key=lambda item: item[3]),
+                               outside=[item for item in compared if not -OPTIMISM_PS <= item[3] <= PESSIMISM_PS])
                 rows.append(row)
                 details += [(process, group, check, port, value, block) for port, value, block, _ in compared]
     return rows, details
@@ -737,21 +776,20 @@ def print_timing(report, rows, source, untimed, held):
     print()
     print(f"Liberty views against {source}, func mode, in ps. Setup and hold")
     print("are the constraints at an input against its clock pin, max and min the clock to")
-    print("output delays at the port's load, each with the sign-off port driver added. The")
-    print("difference is model minus block. Pessimism, the difference in the direction")
-    print("that asks more of the top, must lie within the limits.")
+    print("output delays at the port's load, each with the sign-off port driver added.")
+    print("Pessimism is the difference, model against block, in the direction that asks")
+    print(f"more of the top. It must lie within -{OPTIMISM_PS:g} and +{PESSIMISM_PS:g} ps at every port.")
     print()
-    print(f"{'corner':<6} {'group':<7} {'check':<8} {'ports':>5} {'model':>8} {'block':>8} {'worst':>7} "
-          f"{'largest':>8}  {'at port':<20} {'limits':>13} {'model only':>10}")
+    print(f"{'corner':<6} {'group':<7} {'check':<8} {'ports':>5} {'least':>7}  {'at port':<20} "
+          f"{'most':>7}  {'at port':<20} {'model only':>10}")
     for row in rows:
         if row["ports"]:
-            low, high = row["limits"]
-            print(f"{row['corner']:<6} {row['group']:<7} {row['check']:<8} {row['ports']:>5} {row['model']:>8.1f} "
-                  f"{row['block']:>8.1f} {row['model'] - row['block']:>+7.1f} {row['largest']:>+8.1f}  "
-                  f"{row['largest_port']:<20} {f'{low:+.0f} to {high:+.0f}':>13} {len(row['model_only']):>10}")
+            least, most = row["optimistic"], row["pessimistic"]
+            print(f"{row['corner']:<6} {row['group']:<7} {row['check']:<8} {row['ports']:>5} {least[3]:>+7.1f}  "
+                  f"{least[0]:<20} {most[3]:>+7.1f}  {most[0]:<20} {len(row['model_only']):>10}")
         else:
-            print(f"{row['corner']:<6} {row['group']:<7} {row['check']:<8} {0:>5} {'':>8} {'':>8} {'':>7} "
-                  f"{'':>8}  {'':<20} {'':>13} {len(row['model_only']):>10}")
+            print(f"{row['corner']:<6} {row['group']:<7} {row['check']:<8} {0:>5} {'':>7}  {'':<20} "
+                  f"{'':>7}  {'':<20} {len(row['model_only']):>10}")
     print()
     for row in rows:
         name = f"timing:{row['group']}:{row['check']}:{row['corner']}"
@@ -760,10 +798,11 @@ def print_timing(report, rows, source, untimed, held):
                                       f"first {row['unmodelled'][0]}")
         elif row["ports"]:
             outside = row["outside"]
-            message = (f"{row['ports']} ports, largest difference {row['largest']:+.1f} ps at {row['largest_port']}"
+            least, most = row["optimistic"], row["pessimistic"]
+            message = (f"{row['ports']} ports, pessimism {least[3]:+.1f} ({least[0]}) to {most[3]:+.1f} ps"
                        if not outside else
                        f"{len(outside)} of {row['ports']} ports outside the limits, first {outside[0][0]} "
-                       f"{outside[0][1] - outside[0][2]:+.1f} ps")
+                       f"at {outside[0][3]:+.1f} ps of pessimism")
             report.check(name, not outside, message)
         else:
             print(f"note  {name:<26} model arcs only, at {', '.join(row['model_only'][:3])}: "
@@ -784,14 +823,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="hand-off folder of one database")
     parser.add_argument("--signoff", help="output folder of a sign-off slack run of the same layout")
-    parser.add_argument("--layout-tool", help="command that runs a Tcl script in the timer, without --signoff")
+    parser.add_argument("--layout-tool", required=True, help="command that runs a Tcl script in the timer")
     parser.add_argument("--kit-lib", help="library folder of an updated kit, for the own timing run")
     parser.add_argument("--sdc", default="constraints/oatmeal_stb.sdc", help="constraints for the own timing run")
     parser.add_argument("--lef", help="abstract to read in place of the views' own")
+    parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE",
+                        help="timing model to read in place of the views' own at a corner (slow or fast)")
     parser.add_argument("--work", default="build/check_views")
     arguments = parser.parse_args()
-    if not arguments.signoff and not arguments.layout_tool:
-        parser.error("give --signoff or --layout-tool")
 
     views = arguments.views
     report = Report()
@@ -799,8 +838,13 @@ def main():
         lef_pins, supplies, size = read_lef(arguments.lef or os.path.join(views, f"{DESIGN}.lef"))
         netlist_ports, netlist_widths = read_netlist(os.path.join(views, f"{DESIGN}.v"))
         constraints = {mode: read_sdc(os.path.join(views, f"{DESIGN}_{mode}.sdc")) for mode in MODES}
-        libraries = {corner: read_liberty(os.path.join(views, f"{DESIGN}_{corner}.lib"))
-                     for corner, _ in CORNERS}
+        models = {corner: os.path.join(views, f"{DESIGN}_{corner}.lib") for corner, _ in CORNERS}
+        for item in arguments.liberty:
+            corner, _, path = item.partition("=")
+            if corner not in models or not path:
+                raise Failure(f"--liberty {item}: give slow=FILE or fast=FILE")
+            models[corner] = path
+        libraries = {corner: read_liberty(path) for corner, path in models.items()}
         nets = check_spef(os.path.join(views, f"{DESIGN}.spef"))
         stream = check_gds(os.path.join(views, f"{DESIGN}.gds"))
         if arguments.signoff and not os.path.isdir(os.path.join(arguments.signoff, "timing", "func")):
