@@ -4,7 +4,7 @@
 # ============================================================================
 
 # Arguments: build folder, routed netlist, threads, wall budget in s, and
-# optionally the work folder
+# optionally the work folder, the RTL folder and the synthesized netlist
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,6 +14,8 @@ netlist=$(realpath "$2")
 threads=$3
 budget=$4
 work=$build/${5:-equivalence}
+rtl_dir=${6:-rtl}
+synth_netlist=${7:-$build/synth/oatmeal_stb.v}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 scan_outputs=(scan_core_out scan_l2_out)
 
@@ -24,11 +26,11 @@ rm -rf "$work"
 mkdir -p "$inputs/synth"
 
 # Synthesis with stages
-rtl_files=$(ls rtl/*.sv | sort)
+rtl_files=$(ls "$rtl_dir"/*.sv | sort)
 gatesyn tools/synth_stages.tcl "$inputs/stages" "$inputs/synth" constraints/oatmeal_stb.sdc \
     "$threads" $rtl_files > "$work/synth.log" 2>&1
-if ! cmp -s "$inputs/synth/oatmeal_stb.v" "$build/synth/oatmeal_stb.v"; then
-    echo "note: the netlist of the stages run differs from $build/synth/oatmeal_stb.v"
+if ! cmp -s "$inputs/synth/oatmeal_stb.v" "$synth_netlist"; then
+    echo "note: the netlist of the stages run differs from $synth_netlist"
 fi
 
 # Reference without the scan outputs

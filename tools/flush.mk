@@ -1,0 +1,9 @@
+# ============================================================================
+# flush.mk    Tool commands of the combine-flush ECO
+# ============================================================================
+
+# The flush ECO runs the layout tool in a flow work folder of its own, so
+# that the release's results and logs stay as built
+LAYOUT_FLUSH_MAKE   = $(LAYOUT_MAKE) WORK_HOME=$(abspath $(FLUSH_DIR))/flow
+LAYOUT_FLUSH_ECO    = $(LAYOUT_FLUSH_MAKE) run RUN_LOG_NAME_STEM=flush_eco RUN_SCRIPT=
+LAYOUT_FLUSH_STREAM = $(LAYOUT_FLUSH_MAKE) do-gds
