@@ -1,5 +1,5 @@
 # ============================================================================
-# flush.mk    Tool commands of the combine-flush ECO
+# eco.mk    Tool commands of the ECO runs
 # ============================================================================
 
 # The flush ECO runs the layout tool in a flow work folder of its own, so
@@ -7,3 +7,6 @@
 LAYOUT_FLUSH_MAKE   = $(LAYOUT_MAKE) WORK_HOME=$(abspath $(FLUSH_DIR))/flow
 LAYOUT_FLUSH_ECO    = $(LAYOUT_FLUSH_MAKE) run RUN_LOG_NAME_STEM=flush_eco RUN_SCRIPT=
 LAYOUT_FLUSH_STREAM = $(LAYOUT_FLUSH_MAKE) do-gds
+
+# Timing repair calls of both ECO scripts
+ECO_REPAIR_TCL = tools/eco_repair.tcl
