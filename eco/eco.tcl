@@ -35,6 +35,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source [file join $kit layer_rc.tcl]
+source $::env(ECO_REPAIR_TCL)
 
 set banned [dict create]
 set banned_file [open [file join $kit banned_cells.txt]]
@@ -297,12 +298,10 @@ if {$stage eq "repair"} {
     set hold_margin  $::env(ECO_HOLD_MARGIN)
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     if {[worst_slack max] < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin -skip_remap -copy_registers off \
-            -skip_cell_moves -skip_placing_again
+        eco_repair_setup $setup_margin
     }
     if {[worst_slack min] < $hold_margin} {
-        repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves \
-            -skip_placing_again
+        eco_repair_hold $hold_margin
     }
 
     # --------------------------------------------------------------------
