@@ -22,10 +22,12 @@ RUN_TIMES  := $(BUILD)/run_times.txt
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/eco.mk
 
 .PHONY: all check synth floorplan place cts grt route picture check-floorplan \
-        check-final check-flow path-report equivalence four-state scan-shift scan-shift-eco check-own model bench reordered signoff kit-update kit-trial eco check-eco handoff \
-        handoff-frozen handoff-eco check-views clean FORCE
+        check-final check-flow path-report equivalence four-state scan-shift scan-shift-eco check-own model bench reordered signoff kit-update kit-trial eco check-eco handoff flush-sources flush-eco \
+        check-flush-eco scan-shift-flush four-state-flush equivalence-flush \
+        handoff-frozen handoff-eco handoff-flush check-views clean FORCE
 
 all: route
 
@@ -227,8 +229,9 @@ equivalence:
 
 HANDOFF_DIR := $(BUILD)/handoff
 
-# The frozen database, then the ECO database as the release
-HANDOFF_SOURCE ?= frozen eco
+# The frozen database, the kit-update ECO database (release 1.0) and the
+# combine-flush ECO database (release 1.1)
+HANDOFF_SOURCE ?= frozen eco flush
 HANDOFF_SESSIONS := slow fast func scan_shift
 
 # Layout folder, parasitics, kit library folder, layer RC and sign-off run of
@@ -245,11 +248,19 @@ handoff_kit_eco        = $(abspath $(KIT_DIR))/lib
 handoff_rc_eco         = $(abspath $(KIT_DIR))/layer_rc.tcl
 handoff_signoff_eco    = $(SIGNOFF_OUT)/oatmeal_stb_eco
 
+handoff_layout_flush   = $(FLUSH_DIR)
+handoff_spef_flush     = $(FLUSH_DIR)/oatmeal_stb.spef
+handoff_kit_flush      = $(abspath $(KIT_DIR))/lib
+handoff_rc_flush       = $(abspath $(KIT_DIR))/layer_rc.tcl
+handoff_signoff_flush  = $(SIGNOFF_OUT)/oatmeal_stb_flush
+
 handoff: $(addprefix handoff-,$(HANDOFF_SOURCE))
 
 handoff-frozen: $(STAMPS)/final.done
 
 handoff-eco: $(ECO_DIR)/oatmeal_stb.gds
+
+handoff-flush: $(FLUSH_DIR)/oatmeal_stb.gds
 
 # The timing models are written on the sign-off run's own extraction, but
 # only where its report records the DEF of this very layout. The stream is
@@ -260,7 +271,7 @@ same_layout = python3 -c 'import hashlib, json, sys; \
 
 # The flow's own log folder stays untouched, so each session logs beside
 # the views
-handoff-frozen handoff-eco: handoff-%:
+handoff-frozen handoff-eco handoff-flush: handoff-%:
 	@for file in $(handoff_layout_$*)/oatmeal_stb.odb $(handoff_layout_$*)/oatmeal_stb.gds \
 	        $(handoff_layout_$*)/oatmeal_stb.def $(handoff_layout_$*)/oatmeal_stb.v $(handoff_spef_$*) \
 	        $(handoff_rc_$*); do \
@@ -294,7 +305,7 @@ SIGNOFF_TIMING ?=
 VIEWS_WORK     = $(BUILD)/check_views/$(VIEWS_SOURCE)
 VIEWS_CHECK    = python3 scripts/check_views.py --views $(HANDOFF_DIR)/$(VIEWS_SOURCE) \
     $(if $(SIGNOFF_TIMING),--signoff $(SIGNOFF_TIMING)) --layout-tool "$(LAYOUT_TCL)" \
-    $(if $(filter eco,$(VIEWS_SOURCE)),--kit-lib $(abspath $(KIT_DIR))/lib) --work $(VIEWS_WORK)
+    $(if $(filter eco flush,$(VIEWS_SOURCE)),--kit-lib $(abspath $(KIT_DIR))/lib) --work $(VIEWS_WORK)
 
 # Each bad case must be rejected by the comparison named, with a run folder
 # of its own: an abstract with one pin renamed, and a slow model whose early
@@ -354,7 +365,7 @@ ECO_HOLD_MARGIN  := 10
 ECO_SLEW_MARGIN  := 10
 ECO_CAP_MARGIN   := 10
 
-eco_stage = $(LAYOUT_ECO)$(CURDIR)/eco/eco.tcl ECO_STAGE=$(1) \
+eco_stage = $(LAYOUT_ECO)$(CURDIR)/eco/eco.tcl ECO_STAGE=$(1) ECO_REPAIR_TCL=$(CURDIR)/$(ECO_REPAIR_TCL) \
     KIT_DIR=$(abspath $(KIT_DIR)) LAYOUT_FILE=$(abspath $(ECO_FROZEN)) ECO_DIR=$(abspath $(ECO_DIR)) \
     ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
     ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
@@ -363,7 +374,7 @@ eco_stage = $(LAYOUT_ECO)$(CURDIR)/eco/eco.tcl ECO_STAGE=$(1) \
 $(ECO_STAGES)/kit.hash: kit-update
 	@$(call update_hash,$(KIT_DIR)/banned_cells.txt $(KIT_DIR)/*.tcl $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/lib/*)
 
-$(ECO_STAGES)/oatmeal_stb_placed.odb: $(STAMPS)/final.done $(ECO_STAGES)/kit.hash eco/eco.tcl
+$(ECO_STAGES)/oatmeal_stb_placed.odb: $(STAMPS)/final.done $(ECO_STAGES)/kit.hash eco/eco.tcl $(ECO_REPAIR_TCL)
 	@mkdir -p $(ECO_STAGES)
 	@$(call timed,eco_repair,$(call eco_stage,repair))
 
@@ -392,22 +403,152 @@ ECO_CHANGES    = python3 scripts/check_eco_changes.py --report $(ECO_DIR)/eco.rp
 # unscaled, a netlist with one banned inverter, a DEF with every tenth cell
 # moved. A rejection is exit code 1 with the check's FAIL line, so that a
 # crash does not count as one.
-rejects = $(2) > $(ECO_CHECK_DIR)/$(3).log; test $$? -eq 1 && grep -q '^$(1): FAIL' $(ECO_CHECK_DIR)/$(3).log \
-    && echo "$(1) rejects $(3): $$(grep '^$(1): FAIL' $(ECO_CHECK_DIR)/$(3).log)"
+rejects = $(2) > $(3).log; test $$? -eq 1 && grep -q '^$(1): FAIL' $(3).log \
+    && echo "$(1) rejects $(notdir $(3)): $$(grep '^$(1): FAIL' $(3).log)"
 
 check-eco: $(ECO_DIR)/oatmeal_stb.gds
 	python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt --netlist $(ECO_DIR)/oatmeal_stb.v
 	$(ECO_CHANGES) --eco $(ECO_DIR)/oatmeal_stb.def
 	@mkdir -p $(ECO_CHECK_DIR)
 	python3 tests/cases/spoil_kit_update.py $(KIT_DIR) $(ECO_CHECK_DIR)/kit --fault rules
-	@$(call rejects,check_kit_update,python3 scripts/check_kit_update.py --kit $(ECO_CHECK_DIR)/kit,kit)
+	@$(call rejects,check_kit_update,python3 scripts/check_kit_update.py --kit $(ECO_CHECK_DIR)/kit,$(ECO_CHECK_DIR)/kit)
 	python3 tests/cases/banned_netlist.py $(ECO_DIR)/oatmeal_stb.v $(ECO_CHECK_DIR)/banned.v
 	@$(call rejects,check_banned,python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt \
-	    --netlist $(ECO_CHECK_DIR)/banned.v,banned)
+	    --netlist $(ECO_CHECK_DIR)/banned.v,$(ECO_CHECK_DIR)/banned)
 	python3 tests/cases/shift_cells.py $(ECO_DIR)/oatmeal_stb.def $(ECO_CHECK_DIR)/shifted.def
-	@$(call rejects,check_eco_changes,$(ECO_CHANGES) --eco $(ECO_CHECK_DIR)/shifted.def,shifted)
+	@$(call rejects,check_eco_changes,$(ECO_CHANGES) --eco $(ECO_CHECK_DIR)/shifted.def,$(ECO_CHECK_DIR)/shifted)
 	@$(MAKE) --no-print-directory scan-shift-eco
 	@echo "check-eco: the ECO passes, and each bad input is rejected"
+
+# ----------------------------------------------------------------------------
+# Release 1.1: combine flush by functional ECO on the release database
+# ----------------------------------------------------------------------------
+
+# The frozen rtl/ and tb/ stay as released; the change is a patch applied
+# to copies in the build folder
+FLUSH_DIR      := $(BUILD)/flush
+FLUSH_STAGES   := $(FLUSH_DIR)/stages
+FLUSH_RTL      := $(FLUSH_DIR)/rtl
+FLUSH_TB       := $(FLUSH_DIR)/tb
+FLUSH_SYNTH    := $(FLUSH_DIR)/synth
+FLUSH_NETLIST  := $(FLUSH_SYNTH)/oatmeal_stb.v
+FLUSH_RELEASE  := $(ECO_DIR)/oatmeal_stb.odb
+FLUSH_RESULTS  := $(FLUSH_DIR)/flow/results/asap7/oatmeal_stb/base
+FLUSH_PATCHES   = eco/flush/rtl.patch eco/flush/tb.patch
+
+# Margins of the repair, in ps and percent of the Liberty limits
+FLUSH_SETUP_MARGIN := 20
+FLUSH_HOLD_MARGIN  := 10
+FLUSH_SLEW_MARGIN  := 10
+FLUSH_CAP_MARGIN   := 10
+
+$(FLUSH_DIR)/sources.hash: FORCE
+	@$(call update_hash,$(RTL_FILES) tb/*.sv tb/runs.txt $(FLUSH_PATCHES))
+
+$(FLUSH_DIR)/sources.done: $(FLUSH_DIR)/sources.hash
+	rm -rf $(FLUSH_RTL) $(FLUSH_TB)
+	cp -r $(RTL_DIR) $(FLUSH_RTL)
+	cp -r tb $(FLUSH_TB)
+	patch -s -p1 -d $(FLUSH_RTL) < eco/flush/rtl.patch
+	patch -s -p1 -d $(FLUSH_TB) < eco/flush/tb.patch
+	touch $@
+
+flush-sources: $(FLUSH_DIR)/sources.done
+
+$(FLUSH_NETLIST): $(FLUSH_DIR)/sources.done $(SDC_FILE) tools/synth.tcl
+	@mkdir -p $(FLUSH_SYNTH)
+	@$(call timed,flush_synth,$(SYNTH_RUN) $(FLUSH_SYNTH) $(SDC_FILE) $(THREADS) \
+	    $$(ls $(FLUSH_RTL)/*.sv | sort) > $(FLUSH_SYNTH)/synth.log 2>&1)
+	@grep -A4 '^cells ' $(FLUSH_SYNTH)/synth.log
+
+# Registers that the frozen netlist lacks, and their fan-in cones down to
+# registers that the database has
+$(FLUSH_DIR)/cones.txt: $(FLUSH_NETLIST) $(NETLIST) eco/flush/new_registers.py eco/flush/cones.tcl
+	python3 eco/flush/new_registers.py $(NETLIST) $(FLUSH_NETLIST) $(FLUSH_DIR)/new_registers.txt
+	@FLUSH_NETLIST=$(abspath $(FLUSH_NETLIST)) FLUSH_NEW_REGISTERS=$(abspath $(FLUSH_DIR)/new_registers.txt) \
+	    FLUSH_CONES=$(abspath $@) $(LAYOUT_TCL) eco/flush/cones.tcl > $(FLUSH_DIR)/cones.log 2>&1 \
+	    || { tail -n 20 $(FLUSH_DIR)/cones.log; exit 1; }
+	@grep FLW-0882 $(FLUSH_DIR)/cones.log
+
+flush_stage = $(LAYOUT_FLUSH_ECO)$(CURDIR)/eco/flush/flush_eco.tcl FLUSH_STAGE=$(1) \
+    ECO_REPAIR_TCL=$(CURDIR)/$(ECO_REPAIR_TCL) \
+    KIT_DIR=$(abspath $(KIT_DIR)) LAYOUT_FILE=$(abspath $(FLUSH_RELEASE)) FLUSH_DIR=$(abspath $(FLUSH_DIR)) \
+    FLUSH_CONES=$(abspath $(FLUSH_DIR)/cones.txt) \
+    FLUSH_SETUP_MARGIN=$(FLUSH_SETUP_MARGIN) FLUSH_HOLD_MARGIN=$(FLUSH_HOLD_MARGIN) \
+    FLUSH_SLEW_MARGIN=$(FLUSH_SLEW_MARGIN) FLUSH_CAP_MARGIN=$(FLUSH_CAP_MARGIN) \
+    > $(FLUSH_DIR)/flush_eco_$(1).log 2>&1 || { tail -n 30 $(FLUSH_DIR)/flush_eco_$(1).log; exit 1; }
+
+$(FLUSH_STAGES)/oatmeal_stb_edited.odb: $(ECO_DIR)/oatmeal_stb.gds $(FLUSH_DIR)/cones.txt eco/flush/flush_eco.tcl \
+        $(ECO_REPAIR_TCL)
+	@mkdir -p $(FLUSH_STAGES)
+	@$(call timed,flush_edit,$(call flush_stage,edit))
+
+$(FLUSH_STAGES)/oatmeal_stb_routed.odb: $(FLUSH_STAGES)/oatmeal_stb_edited.odb
+	@$(call timed,flush_route,$(call flush_stage,route))
+
+$(FLUSH_DIR)/oatmeal_stb.odb: $(FLUSH_STAGES)/oatmeal_stb_routed.odb
+	@$(call timed,flush_final,$(call flush_stage,final))
+
+$(FLUSH_DIR)/oatmeal_stb.gds: $(FLUSH_DIR)/oatmeal_stb.odb
+	@mkdir -p $(FLUSH_RESULTS)
+	cp $(FLUSH_DIR)/oatmeal_stb.def $(FLUSH_RESULTS)/6_final.def
+	@$(call timed,flush_stream,$(LAYOUT_FLUSH_STREAM) > $(FLUSH_DIR)/flush_stream.log 2>&1)
+	cp $(FLUSH_RESULTS)/6_final.gds $@
+
+flush-eco: $(FLUSH_DIR)/oatmeal_stb.gds
+	@sed -n '/^stage/,/^router/p' $(FLUSH_DIR)/flush_eco.rpt
+
+FLUSH_CHECK_DIR := $(BUILD)/check/flush
+FLUSH_CHAINS    := $(FLUSH_DIR)/scan/chains.txt
+FLUSH_PORTS     := 'commit*' 'load*' 'l1_*' 'l2_*'
+FLUSH_CHANGES    = python3 scripts/check_flush_changes.py --report $(FLUSH_DIR)/flush_eco.rpt \
+                   --release $(ECO_DIR)/oatmeal_stb.def --banned $(KIT_DIR)/banned_cells.txt \
+                   --new-registers $(FLUSH_DIR)/new_registers.txt
+
+# New registers join the chain of their nearest scan flop, so one chain may
+# grow by as many flops as there are new registers
+FLUSH_CHAIN_SPREAD = $$(wc -l < $(FLUSH_DIR)/new_registers.txt)
+
+# The chain table of the flush ECO is traced from its DEF
+$(FLUSH_CHAINS): $(FLUSH_DIR)/oatmeal_stb.gds
+	@mkdir -p $(@D)
+	python3 scripts/check_floorplan.py --def $(FLUSH_DIR)/oatmeal_stb.def --config flow/config.mk \
+	    --chain-table $@ --chain-spread $(FLUSH_CHAIN_SPREAD) > $(FLUSH_DIR)/scan/trace.log \
+	    || { grep FAIL $(FLUSH_DIR)/scan/trace.log; rm -f $@; exit 1; }
+	@grep -E "scan chain|scan flops" $(FLUSH_DIR)/scan/trace.log
+
+scan-shift-flush: $(FLUSH_CHAINS)
+	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" SCAN_SHIFT_NETLIST=$$(realpath $(FLUSH_DIR))/oatmeal_stb.v \
+	    SCAN_SHIFT_CHAINS=$$(realpath $(FLUSH_CHAINS)) \
+	    SCAN_SHIFT_DIR=$$(realpath $(BUILD))/scan_shift_flush scripts/scan_shift_check.sh
+
+four-state-flush: $(FLUSH_DIR)/sources.done
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" FOUR_STATE_RTL=$$(realpath $(FLUSH_RTL)) \
+	    FOUR_STATE_DIR=$$(realpath $(BUILD))/four_state_flush scripts/four_state_check.sh
+
+equivalence-flush: $(FLUSH_DIR)/oatmeal_stb.gds
+	@$(call timed,equivalence_flush,$(EQUIVALENCE) $(BUILD) $(FLUSH_DIR)/oatmeal_stb.v \
+	    $(CHECK_THREADS) $(EQUIVALENCE_BUDGET) equivalence_flush $(FLUSH_RTL) $(FLUSH_NETLIST))
+
+# Each check must also reject its bad input: a netlist with one banned
+# inverter, a DEF with every tenth cell moved, a netlist with the flush mask
+# pin gated ahead of its flop
+check-flush-eco: $(FLUSH_CHAINS)
+	python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt --netlist $(FLUSH_DIR)/oatmeal_stb.v
+	$(FLUSH_CHANGES) --eco $(FLUSH_DIR)/oatmeal_stb.def
+	python3 scripts/check_port_registers.py --netlist $(FLUSH_DIR)/oatmeal_stb.v --ports $(FLUSH_PORTS)
+	@mkdir -p $(FLUSH_CHECK_DIR)
+	python3 tests/cases/banned_netlist.py $(FLUSH_DIR)/oatmeal_stb.v $(FLUSH_CHECK_DIR)/banned.v
+	@$(call rejects,check_banned,python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt \
+	    --netlist $(FLUSH_CHECK_DIR)/banned.v,$(FLUSH_CHECK_DIR)/banned)
+	python3 tests/cases/shift_cells.py $(FLUSH_DIR)/oatmeal_stb.def $(FLUSH_CHECK_DIR)/shifted.def
+	@$(call rejects,check_flush_changes,$(FLUSH_CHANGES) --eco $(FLUSH_CHECK_DIR)/shifted.def,$(FLUSH_CHECK_DIR)/shifted)
+	python3 tests/cases/gate_commit_pin.py $(FLUSH_DIR)/oatmeal_stb.v $(FLUSH_CHECK_DIR)/gated.v \
+	    'commit0_mask[2]' commit0_valid
+	@$(call rejects,check_port_registers,python3 scripts/check_port_registers.py \
+	    --netlist $(FLUSH_CHECK_DIR)/gated.v --ports $(FLUSH_PORTS),$(FLUSH_CHECK_DIR)/gated)
+	@$(MAKE) --no-print-directory scan-shift-flush
+	@echo "check-flush-eco: the flush ECO passes, and each bad input is rejected"
 
 # ----------------------------------------------------------------------------
 # Neutrally reordered synthesis input

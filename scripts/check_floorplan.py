@@ -164,7 +164,7 @@ def scan_chains(design, core_chains):
     return chains
 
 
-def check_chains(design, report, core_chains, excluded):
+def check_chains(design, report, core_chains, excluded, spread=1):
     components = design["components"]
     nets = design["nets"]
     pin_net = {}
@@ -267,7 +267,7 @@ def check_chains(design, report, core_chains, excluded):
     report.check(not missing and not repeated, "scan flops in one chain",
                  f"{len(scan_flops)} scan flops, {len(missing)} in no chain, {len(repeated)} in several {(missing + repeated)[:2]}")
     core_lengths = [lengths[in_port] for in_port, _, clock in chains if clock == "clk_core"]
-    report.check(max(core_lengths) - min(core_lengths) <= 1, "scan chain balance",
+    report.check(max(core_lengths) - min(core_lengths) <= spread, "scan chain balance",
                  f"clk_core chains of {min(core_lengths)} to {max(core_lengths)} flops, clk_l2 chain of {lengths['scan_l2_in']}")
     report.check(not first_stage_ends, "scan chain ends", f"{len(first_stage_ends)} end on a synchronizer first stage")
     return polarity
@@ -286,6 +286,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--chain-table", help="writes each chain's length and shift polarity here")
+    parser.add_argument("--chain-spread", type=int, default=1,
+                        help="allowed spread of the clk_core chain lengths, in flops")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     arguments = parser.parse_args()
@@ -486,7 +488,7 @@ def main():
     # Scan chains
     # ------------------------------------------------------------------
 
-    polarity = check_chains(design, report, int(settings["SCAN_CORE_CHAINS"]), excluded)
+    polarity = check_chains(design, report, int(settings["SCAN_CORE_CHAINS"]), excluded, arguments.chain_spread)
     if arguments.chain_table:
         write_chain_table(arguments.chain_table, polarity)
 

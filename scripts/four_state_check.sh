@@ -9,7 +9,8 @@ cd "$(dirname "$0")/.."
 ROOT=$(pwd -P)
 
 # Paths in the file lists are absolute, because build/ is a symbolic link
-CHECK_DIR=$ROOT/build/four_state
+CHECK_DIR=${FOUR_STATE_DIR:-$ROOT/build/four_state}
+RTL_DIR=${FOUR_STATE_RTL:-$ROOT/rtl}
 BAD_RTL_DIR=$CHECK_DIR/rtl_reset_dropped
 BAD_FILE=oatmeal_stb_l2_link.sv
 BAD_REGISTER=reading_q
@@ -32,14 +33,14 @@ write_list() {
     echo "$ROOT/tests/cases/four_state_tb.sv"
 }
 
-if ! write_list "$ROOT/rtl" > "$CHECK_DIR/design.f"; then
+if ! write_list "$RTL_DIR" > "$CHECK_DIR/design.f"; then
     echo "no file list from design.json"
     exit 1
 fi
 
 mkdir -p "$BAD_RTL_DIR"
-cp "$ROOT"/rtl/*.sv "$BAD_RTL_DIR"/
-if ! python3 tests/cases/drop_reset.py "$ROOT/rtl/$BAD_FILE" "$BAD_RTL_DIR/$BAD_FILE" "$BAD_REGISTER"; then
+cp "$RTL_DIR"/*.sv "$BAD_RTL_DIR"/
+if ! python3 tests/cases/drop_reset.py "$RTL_DIR/$BAD_FILE" "$BAD_RTL_DIR/$BAD_FILE" "$BAD_REGISTER"; then
     exit 1
 fi
 write_list "$BAD_RTL_DIR" > "$CHECK_DIR/reset_dropped.f"

@@ -11,7 +11,7 @@ ROOT=$(pwd -P)
 # Paths in the file list are absolute, because build/ is a symbolic link
 CHECK_DIR=${SCAN_SHIFT_DIR:-$ROOT/build/scan_shift}
 NETLIST=${SCAN_SHIFT_NETLIST:-$ROOT/build/final/oatmeal_stb.v}
-CHAIN_TABLE=$ROOT/build/scan/chains_final.txt
+CHAIN_TABLE=${SCAN_SHIFT_CHAINS:-$ROOT/build/scan/chains_final.txt}
 BAD_TABLE=$CHECK_DIR/chains_length_off.txt
 BAD_CHAIN=5
 CHAINS=17
