@@ -12,14 +12,15 @@ The plan of the block was reviewed against the Oatmeal-STB requirements before
 design work. Each finding below is a concrete case worked through the plan by
 hand, with the fix that the specification now carries. Findings R1 to R11 come
 from the first reading. S1 to S6 come from a second reading of the fixed plan,
-and none of them rests on a simulation or a run.
+and none of them rests on a simulation or a run. C1 to C5 come from the review
+of the combine flush of release 1.1 (section `Combine flush`_).
 
-The last column names the testbench run, protocol model or flow run that covers
-each case. Testbench runs are given as ``test=NAME``, the protocol models are
-``model/stb_messages.m`` and ``model/stb_pipeline.m``, and flow runs are
-recorded in ``runs/``. A fault is a patch in ``tests/faults/`` that takes the
-fix out of the RTL. The sign-off configuration plants each one and requires
-the testbench to fail with it (section `Planted faults`_).
+The last column names the testbench run, protocol model, flow run or project
+check that covers each case. Testbench runs are given as ``test=NAME``, the
+protocol models are ``model/stb_messages.m`` and ``model/stb_pipeline.m``, and
+flow runs are recorded in ``runs/``. A fault is a patch in ``tests/faults/``
+that takes the fix out of the RTL. The sign-off configuration plants each one
+and requires the testbench to fail with it (section `Planted faults`_).
 
 Findings
 ========
@@ -209,3 +210,84 @@ no fault run judged it. The findings R7, R8, R10, R11 and S6 are
 fixed in the floorplan, clock tree, power grid or constraints, and have no
 fault.
 
+Combine flush
+=============
+
+The change that adds the combine flush in release 1.1 was reviewed once,
+against the Oatmeal-STB requirements, the plan, this review and the release
+1.0 specification, by one reviewer who had no part in it. The reviewer hunted
+failures in ordinary operation, at limits and resets, and against the budgets.
+Each finding below is a concrete case, with the fix that the change now
+carries. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With no L2 credit, 16 lines wait in the FIFO when a flush closes two
+       open lines behind them. No port shows when the lines have reached the
+       L2, so a power-down soon after loses them, and the flush misses its
+       purpose.
+     - High
+     - ``commit{t}_ready`` of the flushing thread stays low from *n* + 2 until
+       every line closing in *f* + 1 has left on the L2 link. Up to 32 lines
+       ahead alias a 5-bit compare, so the lines are counted first and the
+       pointers compared only once every flushed line is in the FIFO.
+     - Flush cases of the patched testbench (see the run list)
+   * - C2
+     - Thread 0 flushes every cycle while thread 1 streams stores to one
+       line. The lines and FIFO slots fill with lines of two stores, and
+       thread 1 drains about 360 stores per 1,000 cycles, where the planned
+       test expected the drain rate to hold.
+     - Medium
+     - The completion hold of C1 keeps a thread from flushing again before
+       its lines have left. The interface states that a flush costs drain
+       throughput, and the test runs past the fill.
+     - Flush cases of the patched testbench (see the run list)
+   * - C3
+     - Two stores to one line commit in cycles 10 and 11, and a flush is
+       accepted in cycle 12. With ``l1_ready`` toggling, the second store
+       leaves the L1 port in cycle 19, which fits a grant in any of cycles 13
+       to 16, so it may be in the flushed line or in a new one. The outcome
+       was stated by grant cycle and entry index, which the ports do not
+       show.
+     - Medium
+     - The outcome is stated at the ports. A store committed after *n* is
+       never in a flushed line, and a store on the L1 port by *n* + 4 is in a
+       flushed or earlier line. Either is allowed in between, and the order
+       of one flush's lines is free.
+     - Flush cases of the patched testbench (see the run list)
+   * - C4
+     - A flush in cycle *f* while the grant of *f* takes the last free entry
+       and the other next head is to a flushed line. Only a testbench case
+       would check it, though the requirements ask for the ordering rules
+       to be model-checked before the RTL, and the pipeline model found
+       ``drain_prefetch_line_closing`` in this very test.
+     - Medium
+     - Both protocol models take the flush before the RTL patch is written:
+       the message model with the close rule and the completion, the
+       pipeline model with a flush input that is free in every cycle.
+     - The protocol models run by ``make model``: ``model/stb_messages.m``,
+       and ``model/stb_pipeline.m`` with a free flush input
+   * - C5
+     - A flush request flop at E(*n* + 1) would need valid, config, ready,
+       mask and reset logic between the pins and that flop, which the port
+       rules forbid.
+     - Low
+     - Decode in *n* + 1 from the registered fields. The flush flag at
+       E(*n* + 2) is the new flop, and the flush still acts in *n* + 2.
+     - The port-register check, ``scripts/check_port_registers.py``, run by
+       ``make check-flush-eco`` on the ECO netlist, with a bad case that
+       gates the flush mask pin ahead of its flop
+
+The reviewer found the following sound: a grant in the flush cycle merged and
+the next store opening a new line, the line allocated by that grant staying
+open, a flush that meets a fill or a timeout, both threads flushing at once
+with weight and timeout writes, flushes at each reset, the refusal bound, and
+the timing of one more gate on the close and drainability terms.

@@ -8,6 +8,11 @@ Oatmeal-STB interface
 Conventions
 ===========
 
+This interface is that of release 1.1, which adds the flush (section
+`Flush`_) to release 1.0. Release 1.0, the frozen base of release 1.1, has no
+flush and ignores mask bit 2 of a configuration packet. The ports are the
+same in both.
+
 Cycle *n* of a clock lies between its rising edges E(*n*) and E(*n* + 1). A pin
 value in cycle *n* is sampled at E(*n* + 1). A handshake in cycle *n* means
 that valid and ready are both high in cycle *n*.
@@ -128,7 +133,8 @@ Registers
 =========
 
 The registers below can be seen at the ports. They are written only by
-configuration packets (section `Configuration packets`_) and by reset.
+configuration packets (section `Configuration packets`_) and by reset. A flush
+(section `Flush`_) writes none of them.
 
 ===========  ========  =====  =======================================
 Register     Range     Reset  Use
@@ -151,13 +157,15 @@ which is committed at the edge that ends the handshake cycle. Stores of one
 thread are ordered by handshake cycle. Between threads the earlier handshake is
 older, and in one cycle thread 0 is older.
 
-``commit{t}_ready`` is low while the core domain is in reset and whenever the
+``commit{t}_ready`` is low while the core domain is in reset, while the
+thread's flush is outstanding (section `Completion`_) and whenever the
 thread's queue cannot promise a free entry for a store accepted in that cycle.
 It may be low with one entry still free, and the testbench must not depend on
-its exact timing beyond two rules. It is high in the first cycle after reset,
-and a single thread that commits every cycle keeps one commit per cycle while
-the drain keeps up. In the sustained workload of the testbench the drain moves
-at least 990 stores per 1000 cycles (``FIGURE drain_per_kcycle``), and the
+its exact timing beyond two rules and the flush rule. It is high in the first
+cycle after reset, and a single thread that commits every cycle and sends no
+flush keeps one commit per cycle while the drain keeps up. In the sustained
+workload of the testbench, which has no flush, the drain moves at least 990
+stores per 1000 cycles (``FIGURE drain_per_kcycle``), and the
 worst forwarding latency (``FIGURE fwd_latency_cycles``) is 5, against a bound
 of 6.
 
@@ -179,14 +187,16 @@ Configuration packets
 =====================
 
 A commit handshake with ``commit{t}_config`` high is a configuration packet. It
-takes no queue entry. The fields below are written when their mask bit is set,
-and all other bits are ignored.
+takes no queue entry. The fields below are written, or the flush is made, when
+their mask bit is set. Mask bits 15 to 3 and all other bits of the packet are
+ignored.
 
 =====================  ================  =================
 Mask bit               Register written  Value
 =====================  ================  =================
 ``commit{t}_mask[0]``  W\ *t*            ``data[1:0]`` + 1
 ``commit{t}_mask[1]``  T (shared)        ``data[15:8]``
+``commit{t}_mask[2]``  none (flush)      none
 =====================  ================  =================
 
 A packet accepted in cycle *n* governs the decisions from cycle *n* + 2 on. A
@@ -196,6 +206,78 @@ write T in one cycle, the value of thread 1 is kept.
 A line allocated at E(*x*) has age 0 in cycle *x*, and its age rises by one
 each cycle. The line times out in the first cycle in which its age is at least
 T, read in that cycle, so a lowered T applies to open lines at once.
+
+Flush
+=====
+
+A configuration packet with ``commit{t}_mask[2]`` set is a flush. It closes
+every open combining line at once, so that the core can push its combined
+lines to the L2 before a fence on write-combining memory, or before the tile is
+powered down, without waiting for the timeout T. A flush accepted in cycle *n*
+acts in cycle *n* + 2, the cycle from which the other fields of its packet
+govern. A weight or timeout write in the same packet applies as in a packet of
+its own. The lines that a flush closes are given in the Oatmeal-STB
+specification, section Combine flush, with the cycles of one flush.
+
+Completion
+----------
+
+``commit{t}_ready`` of the flushing thread is low from cycle *n* + 2 until every
+line that closed before the flush or was closed by it has left on the L2 link,
+and then follows its usual rules. A flush with no open line closes nothing,
+and its ready still waits for the lines that closed before it. With no L2
+credit the lines cannot leave, so the ready stays low until credits return.
+
+The ready is high again in cycle *n* + 8 at the earliest. If the last covered
+line leaves later, the ready is high again from the fifth or sixth
+``clk_core`` edge after the ``clk_l2`` edge that ends its ``l2_last`` cycle,
+unless its usual rules hold it low.
+
+The lines of both threads are covered, so a flush is a store fence for the
+combined lines. Once the flushing thread's ready returns, every line that the
+flush covers has left on the L2 link. The ready of the other thread is not
+held.
+
+The ready can still be high in cycle *n* + 1, so a store or a second flush of
+the thread can be accepted then. Such a store is committed after the flush,
+and a second flush restarts the thread's completion, which then waits for the
+lines of the second flush as well.
+
+Outcome at the ports
+--------------------
+
+The lines that a flush closes are set by grant cycles and entry indices, which
+cannot be seen at the ports, so the outcome is stated at the ports. For a
+flush accepted in cycle *n*, the stores of both threads obey the rules below:
+
+* a store whose commit handshake is after cycle *n* is never in a line that
+  the flush closed,
+* a store whose L1 transfer is in cycle *n* + 4 or earlier is in a line that
+  the flush closed or in one that closed earlier, so it has left on the L2
+  link when the flushing thread's ready returns,
+* any other store may be in either kind of line,
+* the lines that one flush closes leave in any order among themselves, and
+  all of them after every line that closed before the flush.
+
+A line still leaves after any earlier line of the same address, because only
+one line of an address is open at a time. The flush acts on lines, not on the
+store queues. A store committed before the flush can still drain after it into
+a new line, which closes by fill or timeout as before. A core that wants every
+earlier store pushed out sends the flush after their L1 transfers, which it
+sees on the L1 port.
+
+Throughput
+----------
+
+A flush costs drain throughput. While the flushed lines wait for write-out,
+stores to their addresses open new lines, so frequent flushes fill the
+combining buffer and the FIFO with partly filled lines. The flushing thread
+cannot flush again until its lines have left, because its ready stays low. The
+other thread keeps its commits and its refusal bound. The drain rate of
+section `Commit`_ holds with no flush. A second workload run of the testbench,
+with a flush every 1,000 cycles, reports its drain rate and the worst number
+of cycles from a flush's acceptance to its ready, and neither figure has a
+bound.
 
 Load and forward
 ================
@@ -287,7 +369,8 @@ Beat          A0   A1   A2   A3   B0   B1   B2   B3
 ============  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
 Lines leave in the order in which they closed, and a line always leaves after
-any earlier line of the same address.
+any earlier line of the same address. The order among the lines that one flush
+closes is free (section `Outcome at the ports`_).
 
 Reset behaviour at the ports
 ============================
@@ -339,6 +422,12 @@ its unsent lines are discarded. The first cycle after a reset ends is the first
 cycle in which the ready outputs are high, and a transfer in it is accepted
 normally.
 
+A flush that is pending when ``rst_core_n`` falls is dropped with the
+combining lines, and ``commit{t}_ready`` follows the reset rule above. An L2
+reset alone leaves a pending flush acting. Its lines wait in the FIFO while
+the link is in reset, and the ready returns once they have left after the
+link restarts.
+
 Requests that meet on one address or resource
 =============================================
 
@@ -389,6 +478,21 @@ below. Where the order is free, the testbench must accept either order.
      - Merged into X, which closes at once and takes no further store.
    * - Store to line X in the cycle after X closed (filled or timed out)
      - Allocates a new line of the same address, which leaves after X.
+   * - Store granted to open line X in the cycle in which a flush acts
+     - Merged into X, which the flush closes with the store's bytes. A store
+       to X granted in the next cycle allocates a new line, which leaves
+       after X.
+   * - Flush acting in the cycle in which line X fills or times out
+     - X closes once and keeps one place in the closing order.
+   * - Flush acting in the cycle in which a grant takes the last free line
+     - A head to a flushed line needs a free line and waits for one, as with
+       a full combining buffer. No store is lost.
+   * - Both threads flush in one cycle
+     - One flush. The ready of each thread returns when the same lines have
+       left.
+   * - Flush of one thread while the other commits
+     - The other thread's ready is not held. Its stores committed after the
+       flush go into new lines.
    * - Stores to one address in every cycle
      - The line still closes when full or timed out, and later stores open a
        new line.
@@ -409,6 +513,9 @@ below. Where the order is free, the testbench must accept either order.
    * - Credits exhausted
      - No line is started and ``l2_valid`` stays low. The FIFO fills, then the
        combining buffer.
+   * - Flush with the FIFO full and no credit
+     - The flushing thread's ready stays low until credits return and the
+       covered lines have left.
    * - ``l2_credit`` in the cycle a line is started
      - Both count, so the credit count is unchanged.
    * - ``l1_ready`` low for a long time
@@ -423,6 +530,9 @@ below. Where the order is free, the testbench must accept either order.
      - ``l2_valid`` falls, the credits restart and the line in flight is sent
        again from beat 0. The core side keeps running, and write-out waits once
        the FIFO is full.
+   * - Flush pending at a reset
+     - As in section `Reset behaviour at the ports`_. A core reset drops it,
+       and an L2 reset alone leaves it acting.
    * - Both resets together, each at least the minimum length
      - Both FIFO pointers are cleared and the FIFO is empty after the reset.
        Each domain leaves reset only after the clear handshake ends.

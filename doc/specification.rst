@@ -22,9 +22,9 @@ Figure                  Value
 ======================  ===========================================
 Core clock              1.11 GHz (900 ps)
 L2 clock                800 MHz (1250 ps), asynchronous
-Placed cells            about 85,000
+Placed cells            92,943 in the frozen database
 SRAM macros             16 ``fakeregfile_64x64``
-Store queue             ``SQ_DEPTH`` entries per thread, planned 64
+Store queue             ``SQ_DEPTH`` entries per thread, set to 64
 Commit rate             one store per thread per cycle
 Drain rate              one store per cycle for both threads
 Forwarding latency      5 cycles (bound 6)
@@ -33,11 +33,15 @@ Crossing FIFO           16 lines of 4 beats
 L2 credits after reset  ``L2_LINE_CREDITS`` (default 4)
 ======================  ===========================================
 
-The RTL is not frozen yet. It freezes after the first full layout, and the
-outline is fixed at the same time (section `Floorplan`_). The ports, their
-handshakes and the outcome of requests that meet on one address or resource are
-specified in the Oatmeal-STB interface, and cycles and edges are counted as in
-its section Conventions.
+This specification describes release 1.1. Release 1.0 is the frozen design
+taken onto the updated kit by ECO (section `Late kit update`_), and it has no
+flush. Release 1.1 adds the combine flush (section `Combine flush`_) to the
+release 1.0 database by a functional ECO, and keeps its pins, outline and
+macros. The RTL was frozen after the first full layout, together with the
+outline (section `Floorplan`_), and the flush is a patch to a copy of the
+frozen RTL. The ports, their handshakes and the outcome of requests that meet
+on one address or resource are specified in the Oatmeal-STB interface, and
+cycles and edges are counted as in its section Conventions.
 
 Clocks and modes
 ================
@@ -282,7 +286,8 @@ in the cycle before the head can be granted. That test must see the grant being
 made in the same cycle. A next head whose line equals the line being granted
 counts as having an open line, unless that grant fills the line or the line
 times out in that cycle. While the grant allocates a new entry, a next head to
-another new line needs two free entries.
+another new line needs two free entries. In the cycle in which a flush acts,
+no line that is open in that cycle counts as open (section `Flush cycle`_).
 
 The older head wins, unless the other thread's refusal count has reached its
 drain weight W (1 to 4, reset value 4), in which case the other thread wins.
@@ -311,7 +316,8 @@ A line enters the closing state at once when all 64 bytes are valid, counting
 the masks of reserved stores, or when T cycles have passed since its allocation
 (T is the combine timeout, and T = 0 selects 256 cycles, so that partial lines
 can never hold every entry for good). A grant to the line in its
-timeout cycle is merged, and the line is closing from the next cycle. A closing
+timeout cycle is merged, and the line is closing from the next cycle. A flush
+closes every open line in the same way (section `Combine flush`_). A closing
 line takes no further store, so a later store to that address allocates a new
 entry. A line that is written every cycle therefore still closes. A closing
 line keeps its place in the closing order, in which lines that close in one
@@ -364,11 +370,217 @@ Mask bit               Field written               Value              Reset
 =====================  ==========================  =================  =====
 ``commit{t}_mask[0]``  Drain weight W of thread t  ``data[1:0]`` + 1  4
 ``commit{t}_mask[1]``  Combine timeout T (shared)  ``data[15:8]``     64
+``commit{t}_mask[2]``  Flush, no field             none               none
 =====================  ==========================  =================  =====
 
-Other bits are ignored. A packet accepted in cycle *n* governs the decisions
-from cycle *n* + 2 on, and a decision in cycle *n* + 1 may use either value.
+Mask bits 15 to 3 and all other bits of the packet are ignored. Release 1.0
+ignores mask bit 2 as well. A packet accepted in cycle *n* governs the
+decisions from cycle *n* + 2 on, and a decision in cycle *n* + 1 may use either
+value.
 When both threads write T in one cycle, the value of thread 1 is kept.
+
+Combine flush
+=============
+
+A configuration packet with ``commit{t}_mask[2]`` set is a flush. It closes
+every open combining line at once, so that the combined lines can be pushed to
+the L2 without waiting for the timeout. It takes no queue entry, and a weight
+or timeout write in the same packet applies as before. The flush is new in
+release 1.1. Its outcome at the ports and its cost in drain throughput are
+specified in the Oatmeal-STB interface, section Flush, because grant cycles
+and entry indices cannot be seen at the ports.
+
+Flush cycle
+-----------
+
+A flush accepted in cycle *n* acts in cycle *f* = *n* + 2, the cycle from which
+a weight or timeout of the same packet governs. The commit port decodes it in
+cycle *n* + 1 from its registered fields (valid, the sampled ready, config and
+mask bit 2), as it decodes the other fields, so no logic is added between a
+pin and its first flop. The combining buffer has one flush flag for both
+threads, set at E(*n* + 2) from the decode of either thread. Both threads
+flushing in one cycle therefore make one flush.
+
+In cycle *f* the close condition of each open line takes the flag as it takes
+the line's timeout. Every line that is open in cycle *f* closes at E(*f* + 1),
+exactly as a line whose timeout falls in cycle *f*:
+
+* a grant in cycle *f* to an open line is merged, and the line closes with the
+  store's bytes,
+* a line allocated at E(*f*) is open in cycle *f* and is flushed, while a line
+  allocated by a grant in cycle *f* or later is not,
+* lines that close at one edge enter the closing order in entry-index order,
+  behind every line that closed earlier, and lines already closing keep their
+  place.
+
+A flush with no open line closes nothing, but still completes as below.
+
+The drainability test made in cycle *f* for the grant of cycle *f* + 1 sees the
+flag too. No line that is open in cycle *f* counts as open, so a next head to a
+flushed line needs a free entry, as after a grant that fills its line or a
+timeout. The line that the grant of cycle *f* allocates is open from cycle
+*f* + 1 and still counts. If the test missed the flag, a next head to a flushed
+line would be granted in cycle *f* + 1 as a merge into a closing line, and its
+store would be lost or merged into a line already in write-out. The drain keeps
+one grant per cycle and takes no bubble after a flush.
+
+Completion
+----------
+
+``commit{t}_ready`` of the flushing thread is low from cycle *n* + 2 until every
+line that is closing in cycle *f* + 1 has left on the L2 link. These are the
+flushed lines and every line that closed earlier and has not yet left. Up to
+16 closing lines and 16 unread FIFO slots can be ahead of the flush, 32 lines
+in all, which a compare of the 5-bit pointers would alias. The lines are
+therefore counted out of the combining buffer first, and the pointers are
+compared only once every counted line is in the FIFO.
+
+Each thread has its own completion in the write-out unit, which runs as
+follows:
+
+1. The decode in cycle *n* + 1 sets the thread's busy flop at E(*n* + 2), and
+   ``commit{t}_ready`` is low from cycle *n* + 2. The ready can still be high
+   in cycle *n* + 1, so a second flush of the thread can be accepted then. It
+   restarts the thread's completion.
+2. In cycle *f* + 2 the completion takes the number of lines waiting for
+   write-out. The lines that closed at E(*f* + 1) have entered the write-out
+   order at E(*f* + 2), so the number covers every line closing in cycle
+   *f* + 1 that has not yet been read out.
+3. Each line whose last row write-out reads into the FIFO takes one off the
+   count.
+4. When the count reaches zero, or is zero at the start, the completion takes
+   as its target the FIFO write pointer that the last counted line publishes.
+5. The target is compared with the synchronized FIFO read pointer, and the
+   compare is registered. At most 16 lines then remain ahead, so the read side
+   has reached the target when the target less the read pointer, modulo 32, is
+   0 or above 16.
+6. Busy clears two cycles after the read pointer is seen to reach the target.
+   ``commit{t}_ready`` returns one cycle later, by its usual rule.
+
+The ready of the other thread is not held. With no L2 credit the lines cannot
+leave, so the ready stays low until credits return. Both threads flushing in
+one cycle give one flag and two completions, which cover the same lines.
+
+Cycles of one flush
+-------------------
+
+The table below follows one flush of thread *t* from its handshake to its
+completion. Cycle *c* is that in which the last row of the last counted line
+is read, and cycle *p* the first in which the synchronized read pointer is seen
+at or past the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Event
+   * - *n*
+     - Handshake of the flush packet (``commit{t}_config`` and
+       ``commit{t}_mask[2]`` high).
+   * - *n* + 1
+     - Decode from the registered fields. ``commit{t}_ready`` can still be
+       high.
+   * - *n* + 2 = *f*
+     - Flush flag and busy set at E(*n* + 2), and ``commit{t}_ready`` is low.
+       The close condition of every open line is true, a grant to an open
+       line is merged, and the drainability test for the next grant sees no
+       open line.
+   * - *f* + 1
+     - The flushed lines are closing, in entry-index order behind the lines
+       that closed earlier.
+   * - *f* + 2
+     - The lines closing in *f* + 1 are in the write-out order, and the count
+       of lines waiting for write-out is taken.
+   * - *f* + 2 to *c*
+     - Line reads. Write-out reads each waiting line's four rows into a FIFO
+       slot in closing order, and the last row of each line takes one off the
+       count.
+   * - *c*
+     - The last row of the last counted line is read. The write pointer that
+       this line publishes is taken as the target at E(*c* + 1).
+   * - *p*
+     - The synchronized read pointer is seen at or past the target
+       (*p* is *c* + 1 or later).
+   * - *p* + 1
+     - The registered compare is high.
+   * - *p* + 2
+     - Busy is clear.
+   * - *p* + 3
+     - ``commit{t}_ready`` is high again, unless the queue rule holds it low.
+
+With no line waiting in cycle *f* + 2 and every earlier line already sent,
+*c* is *f* + 2 and *p* is *f* + 3, so the ready is low in cycles *n* + 2 to
+*n* + 7 and high again in cycle *n* + 8.
+
+Flush logic
+-----------
+
+The flush adds logic to the three units listed below. The drain arbiter
+itself is unchanged, because the room terms of its drainability test are
+formed in the combining buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Unit
+     - Change
+   * - Commit port (``u_commit0``, ``u_commit1``)
+     - Decode of mask bit 2 from the registered fields in cycle *n* + 1, and
+       ``commit{t}_ready`` held low while the thread's flush is outstanding.
+   * - Write-combining buffer (``u_combine``)
+     - Flush flag, one flop for both threads set at E(*n* + 2). Each open
+       line's close condition and the room terms of the drainability test
+       take the flag as they take the line's timeout. The number of lines
+       waiting for write-out is passed to write-out.
+   * - Write-out (``u_write_out``)
+     - Completion per thread: busy, a three-stage start delay, the count of
+       lines ahead of the flush, the target pointer and the registered
+       compare with the synchronized read pointer.
+
+The flag comes from a flop, so it adds one gate level to each line's close
+condition and one term to the drainability test. In release 1.0 on the
+updated kit the worst drain and combining paths at SS have +54.1 and +48.7 ps
+of slack, and the worst path of the block, +44.3 ps, is in forwarding (run
+13). The RTL adds 35 flops: the flag, and for each thread the busy flop, three
+start stages, three state flags, the 5-bit count and the 5-bit target. They
+are scan flops on the existing chains. The control flops are reset by the
+core reset, and the count and target are loaded before they are used.
+
+Flush and resets
+----------------
+
+A core reset clears the flag, both completions and their busy flops, so a
+flush pending when the core reset asserts is dropped with the lines. An L2
+reset alone leaves the flush and its completion running. The closed lines
+wait in the FIFO, the line in flight is sent again from its first beat, and
+the ready returns once the covered lines have left.
+
+Flush ECO
+---------
+
+The flush is made by ECO on the routed release 1.0 database, not by a new
+layout. The frozen RTL, testbench and scripts stay as released, and make still
+rebuilds the frozen and release databases from them. The RTL and testbench
+changes are patches that make applies to a copy. The ECO follows these rules:
+
+* the new logic is placed next to the logic that it joins and uses cells of
+  the updated kit only, so no banned instance appears,
+* the outline, pins, pin order, ports and macros are kept,
+* beyond the new logic, at most 2% of the release database's instances are
+  resized, added, moved or removed,
+* every new flop is a scan flop on a chain, and the scan shift runs through
+  every chain of the ECO netlist with the updated chain table,
+* equivalence proves the ECO netlist equal to the patched RTL.
+
+The ECO has its own sign-off configuration, with the release limits
+unchanged, the updated kit's corners and the release database as the start of
+its frozen check. Sign-off runs the patched testbench on the patched RTL and
+on the ECO netlist, with coverage and mutants. Its goal on the changed share
+counts the new logic too, so it is the stricter of the two bounds. The
+project's checks (``make check-flush-eco``) judge the banned cells, the changed
+share, the port registers of the ECO netlist and the scan shift.
 
 Memories
 ========
@@ -710,15 +922,28 @@ Sizing
 ======
 
 ``SQ_DEPTH`` is the number of entries per thread. It is a power of two within
-32 to 64, so 32 or 64, and is planned at 64. A bottom-up count at 64 gives
-about 15,000 flops and 42,000 combinational cells after synthesis (the
-comparators about 20,000 of them), about 67,000 placed cells. That is below the
-85,000 cells of the Oatmeal-STB requirements and does not agree with their
-remark (section Function) that 32 entries take over a third off the size. The
-floorplan is therefore drawn for 85,000 cells until synthesis gives a measured
-count. ``SQ_DEPTH`` is set after the first synthesis to come nearest 85,000
-placed cells. If the count at 64 is still below 85,000, the planned size in
-this specification is corrected, and no logic is added to reach it.
+32 to 64, so 32 or 64, and it is set to 64. The cell counts measured at 64
+entries are listed below, each from the run named.
+
+============================================  ======  ==========================
+Count                                         Cells   Run
+============================================  ======  ==========================
+First synthesis (16,561 registers)            80,866  Run 01
+Frozen synthesis                              79,111  Run 12, as every run
+                                                      from 07a on
+Placed with clock trees and repair, no taps   92,943  Run 12, the frozen
+                                                      database
+============================================  ======  ==========================
+
+The placed count is 9% above the 85,000 cells of the Oatmeal-STB requirements.
+Their remark (section Function) that 32 entries take over a third off the
+size puts 32 entries below about 62,000 placed cells, more than 23,000 below
+85,000, while 64 entries land 7,943 above it. Of the two powers of two in
+the range of 32 to 64 entries, 64 is therefore the nearer, and ``SQ_DEPTH``
+stays at 64. No logic is added or
+removed to reach the figure. The floorplan was drawn for 85,000 cells before
+any count was measured, and the frozen outline covers the largest placed area
+(section `Floorplan`_).
 
 RTL freeze is declared with the outline above. From then on, an RTL change
 needs a reason from a report, a review or a failing test, and is recorded with
@@ -817,8 +1042,8 @@ models at the smallest sizes at which requests collide. The message model
 covers the queues, the combining buffer, the crossing and the resets. The
 pipeline model covers the forwarding and drain pipelines cycle by cycle. Each
 counterexample becomes a testbench case, named after its finding. Both
-models pass with the rules of this specification. Their findings, and the
-points that they fixed, are listed below.
+models pass with the rules of release 1.0. Their findings, and the points
+that they fixed, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -857,6 +1082,37 @@ points that they fixed, are listed below.
        two ``clk_l2`` edges after ``rst_l2_n`` falls, as the interface
        allows.
 
-The models leave out configuration packets, more than one reset of each
-domain after power-on, and sizes beyond the smallest colliding case. The
-pipeline model has no resets and one load port.
+The models leave out configuration packets other than the flush, more than
+one reset of each domain after power-on, and sizes beyond the smallest
+colliding case. The pipeline model has no resets and one load port.
+
+For release 1.1 both models take the flush at their smallest colliding sizes.
+The message model has the close rule and the completion, and the pipeline
+model a flush input that is free in every cycle. ``make model`` runs both.
+
+The patched testbench and its reference model add flush cases, each judged at
+the ports by the outcome rule of the Oatmeal-STB interface, section Flush. The
+cases cover the following:
+
+* a flush with open lines in mid-traffic, the lines leaving in entry-index
+  order behind earlier closing lines,
+* a grant to a line in its flush cycle (merged), and a store to the same line
+  in the next cycle (new line),
+* a flush in the cycle in which a line fills, and in its timeout cycle,
+* a next head to an open line in the flush cycle, with one free entry and
+  with none,
+* a next head to a flushed line while the grant of cycle *f* takes the last
+  free entry,
+* both threads flushing in one cycle, and flushes from one thread while the
+  other streams stores to one line, run past the point where the lines and
+  FIFO slots fill,
+* completion with 16 lines closing and 16 FIFO slots unread, and with no open
+  line,
+* a flush with a weight and a timeout write in the same packet,
+* a flush with the FIFO full and no L2 credit,
+* a flush in the cycle before each reset asserts and in the first cycle after
+  each reset ends.
+
+The sustained workload keeps its figures with no flush, and a second workload
+run adds a flush every 1,000 cycles (Oatmeal-STB interface, section
+Throughput).
