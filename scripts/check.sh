@@ -7,6 +7,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 CONFIG=signoff/oatmeal_stb.toml
+FLUSH_CONFIG=signoff/oatmeal_stb_flush.toml
 PLACED_DEF=build/place/oatmeal_stb.def
 BAD_FLOORPLAN=build/check/floorplan_macro_turned.def
 
@@ -29,6 +30,14 @@ make check-own
 
 # Kit-update ECO on the routed layout: no banned cell, changes within the bar
 make check-eco
+
+# Combine-flush ECO on the kit-update ECO: sign-off of the patched sources,
+# the ECO with its checks, and its netlist against the patched RTL
+make flush-sources
+signoff run "$FLUSH_CONFIG" --only lock,design,bench,coverage,mutants --out build/signoff_flush_sources
+make check-flush-eco
+make equivalence-flush
+make four-state-flush
 
 # Constraints and taps on the placed design
 signoff run "$CONFIG" --early "$PLACED_DEF"
