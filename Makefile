@@ -26,7 +26,7 @@ include tools/eco.mk
 
 .PHONY: all check synth floorplan place cts grt route picture check-floorplan \
         check-final check-flow path-report equivalence four-state scan-shift scan-shift-eco check-own model bench reordered signoff kit-update kit-trial eco check-eco handoff flush-sources flush-eco \
-        check-flush-eco scan-shift-flush four-state-flush equivalence-flush \
+        check-flush-eco scan-shift-flush four-state-flush equivalence-flush flush-paths \
         handoff-frozen handoff-eco handoff-flush check-views clean FORCE
 
 all: route
@@ -497,6 +497,21 @@ $(FLUSH_DIR)/oatmeal_stb.gds: $(FLUSH_DIR)/oatmeal_stb.odb
 
 flush-eco: $(FLUSH_DIR)/oatmeal_stb.gds
 	@sed -n '/^stage/,/^router/p' $(FLUSH_DIR)/flush_eco.rpt
+
+# Worst setup paths at SS and hold paths at FF that start, end or pass in
+# the new logic, on the extraction of a sign-off run (FLUSH_PATHS_SIGNOFF)
+FLUSH_PATHS_SIGNOFF ?= $(SIGNOFF_OUT)/oatmeal_stb_flush
+FLUSH_PATHS_DIR     := $(FLUSH_DIR)/paths
+
+flush-paths: $(FLUSH_DIR)/oatmeal_stb.gds
+	@mkdir -p $(FLUSH_PATHS_DIR)
+	@$(LAYOUT_FLUSH_ECO)$(CURDIR)/eco/flush/new_logic_paths.tcl KIT_DIR=$(abspath $(KIT_DIR)) \
+	    FLUSH_ODB=$(abspath $(FLUSH_DIR)/oatmeal_stb.odb) FLUSH_PATHS_DIR=$(abspath $(FLUSH_PATHS_DIR)) \
+	    FLUSH_NEW_REGISTERS=$(abspath $(FLUSH_DIR)/new_registers.txt) \
+	    FLUSH_SPEF_SLOW=$(abspath $(FLUSH_PATHS_SIGNOFF))/parasitics/SS.spef \
+	    FLUSH_SPEF_FAST=$(abspath $(FLUSH_PATHS_SIGNOFF))/parasitics/FF.spef \
+	    > $(FLUSH_PATHS_DIR)/paths.log 2>&1 || { tail -n 20 $(FLUSH_PATHS_DIR)/paths.log; exit 1; }
+	@cat $(FLUSH_PATHS_DIR)/new_logic_paths.txt
 
 FLUSH_CHECK_DIR := $(BUILD)/check/flush
 FLUSH_CHAINS    := $(FLUSH_DIR)/scan/chains.txt
