@@ -8,14 +8,18 @@ THREADS    ?= 2
 TIME_LIMIT ?= 300
 BUILD      ?= build
 
-MODELS := stb_messages stb_pipeline stb_pipeline_weight
+MODELS := stb_messages stb_messages_flush stb_pipeline stb_pipeline_weight stb_pipeline_flush
+FAULTS := stb_messages_early_done stb_messages_equal_only stb_messages_flush_skip \
+          stb_pipeline_flush_test
 
-.PHONY: all check clean install
+.PHONY: all check faults clean install
 .SECONDARY:
 
 all: check
 
 check: $(MODELS:%=$(BUILD)/%.log)
+
+faults: $(FAULTS:%=$(BUILD)/%.fault)
 
 # Rumur comes from the distribution
 install:
@@ -25,11 +29,30 @@ install:
 $(BUILD):
 	mkdir -p $@
 
-# Weight bound run of the pipeline model
-$(BUILD)/stb_pipeline_weight.m: stb_pipeline.m | $(BUILD)
-	sed -e 's/^  FIRST_RUN    : 0;/  FIRST_RUN    : 2;/' \
-	    -e 's/^  LAST_RUN     : 1;/  LAST_RUN     : 2;/' $< > $@
-	grep -q '^  FIRST_RUN    : 2;' $@ && grep -q '^  LAST_RUN     : 2;' $@
+# Runs built separately: model, first and last run, fault
+define variant
+$(BUILD)/$(1).m: $(2).m | $(BUILD)
+	sed -e 's/^  FIRST_RUN    : [0-9];/  FIRST_RUN    : $(3);/' \
+	    -e 's/^  LAST_RUN     : [0-9];/  LAST_RUN     : $(4);/' \
+	    -e 's/^  FAULT        : 0;/  FAULT        : $(5);/' $$< > $$@
+	grep -q '^  FIRST_RUN    : $(3);' $$@ && grep -q '^  LAST_RUN     : $(4);' $$@ \
+	    && grep -q '^  FAULT        : $(5);' $$@
+endef
+
+$(eval $(call variant,stb_messages_flush,stb_messages,2,2,0))
+$(eval $(call variant,stb_pipeline_weight,stb_pipeline,2,2,0))
+$(eval $(call variant,stb_pipeline_flush,stb_pipeline,3,3,0))
+
+# Planted faults and the error each must report
+$(eval $(call variant,stb_messages_early_done,stb_messages,2,2,1))
+$(eval $(call variant,stb_messages_equal_only,stb_messages,2,2,3))
+$(eval $(call variant,stb_messages_flush_skip,stb_messages,0,0,2))
+$(eval $(call variant,stb_pipeline_flush_test,stb_pipeline,3,3,1))
+
+EXPECT_stb_messages_early_done := flush completed before its lines left
+EXPECT_stb_messages_equal_only := liveness property
+EXPECT_stb_messages_flush_skip := flushed store missing from the L2
+EXPECT_stb_pipeline_flush_test := grant with no combining entry
 
 # The stimulus budgets end every run in a quiet state, so stuck states are
 # expected and deadlock detection is off. The models check progress themselves.
@@ -54,6 +77,16 @@ $(BUILD)/%.log: $(BUILD)/%
 		grep -A2 "error trace for" $@.run | tail -1; echo "$*: FAILED (see $@.run)"; exit 1; fi; \
 	mv $@.run $@; \
 	echo "$*: $$(grep -A2 'State Space Explored' $@ | tail -1 | sed 's/^[[:space:]]*//')"
+
+# A fault run passes only when the verifier stops with the expected error
+$(BUILD)/%.fault: $(BUILD)/%
+	@rm -f $@
+	@status=0; timeout $(TIME_LIMIT) ./$< > $@.run 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "$*: time limit of $(TIME_LIMIT) s reached"; exit 1; fi; \
+	if grep -q "No error found" $@.run || ! grep -q "$(EXPECT_$*)" $@.run; then \
+		echo "$*: expected error not reported (see $@.run)"; exit 1; fi; \
+	mv $@.run $@; \
+	echo "$*: caught, $$(grep -m1 -o '$(EXPECT_$*)[^.]*' $@)"
 
 clean:
 	rm -rf $(BUILD)

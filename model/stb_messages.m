@@ -21,6 +21,13 @@ const
   LINES_OUT    : 4;
   CORE_RESETS  : 1;
   L2_RESETS    : 1;
+  CORE_FLUSHES : 1;
+  FLUSHES      : 2;
+  FLUSH_CORE_RESETS : 0;
+  FLUSH_L2_RESETS   : 1;
+  FIRST_RUN    : 0;
+  LAST_RUN     : 1;
+  FAULT        : 0;
 
 type
   thread_t   : 0..THREADS-1;
@@ -68,6 +75,17 @@ type
     data      : value_t;
   end;
 
+  tracker_t : record
+    busy        : boolean;
+    counting    : boolean;
+    remaining   : 0..ENTRIES;
+    target      : pointer_t;
+    -- ghosts
+    ahead       : 0..SLOTS+ENTRIES;
+    fence_known : boolean;
+    fence_value : value_t;
+  end;
+
 -- ----------------------------------------------------------------------------
 -- State
 -- ----------------------------------------------------------------------------
@@ -111,10 +129,13 @@ var
   l2_told      : boolean;
   l2_echoed    : boolean;
   stores_left  : 0..LINES_OUT;
+  flushes_left : 0..FLUSHES;
+  tracker      : array [thread_t] of tracker_t;
   core_resets_left : 0..CORE_RESETS;
   l2_resets_left   : 0..L2_RESETS;
 
   crossing     : boolean;
+  completion   : boolean;
   watch_line   : line_t;
   watch_chunk  : chunk_t;
   watch_byte   : byte_t;
@@ -213,6 +234,12 @@ begin
   close_count := close_count + 1;
 end;
 
+procedure clear_tracker(t : thread_t);
+begin
+  undefine tracker[t];
+  tracker[t].busy := false;
+end;
+
 procedure take_core_reset();
 begin
   for e : entry_t do
@@ -242,6 +269,9 @@ begin
   undefine path;
   path_count := 0;
   merged_count := 0;
+  for t : thread_t do
+    clear_tracker(t);
+  end;
   core_reset := true;
 end;
 
@@ -264,13 +294,77 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- Flush completion
+-- ----------------------------------------------------------------------------
+
+procedure finish_flush(t : thread_t);
+begin
+  assert tracker[t].ahead = 0 "flush completed before its lines left";
+  if !crossing & tracker[t].fence_known & image_known then
+    assert l2_image = tracker[t].fence_value "flushed store missing from the L2";
+  end;
+  clear_tracker(t);
+end;
+
+-- The read pointer seen can step past the target, so a distance beyond the
+-- FIFO size counts as passed. Fault 3 waits for equality only. The core run
+-- has no FIFO, so its flush is complete when the last counted line is
+-- written out.
+procedure compare_pointers(t : thread_t);
+var
+  d : pointer_t;
+begin
+  if crossing then
+    d := distance(read_pointer_seen, tracker[t].target);
+    if d = 0 | (d > SLOTS & FAULT != 3) then
+      finish_flush(t);
+    end;
+  else
+    finish_flush(t);
+  end;
+end;
+
+procedure start_compare(t : thread_t);
+begin
+  tracker[t].counting := false;
+  undefine tracker[t].remaining;
+  tracker[t].target := write_pointer;
+  if crossing then
+    assert distance(read_pointer_seen, write_pointer) <= SLOTS "flush target beyond the FIFO";
+  end;
+  compare_pointers(t);
+end;
+
+procedure line_done();
+begin
+  for t : thread_t do
+    if tracker[t].busy & !crossing & tracker[t].ahead > 0 then
+      tracker[t].ahead := tracker[t].ahead - 1;
+    end;
+  end;
+  for t : thread_t do
+    if tracker[t].busy & tracker[t].counting then
+      assert tracker[t].remaining > 0 "line done with no flushed line left";
+      tracker[t].remaining := tracker[t].remaining - 1;
+      if tracker[t].remaining = 0 then
+        start_compare(t);
+      end;
+    end;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
 -- Start: both resets asserted, request and acknowledge random
 -- ----------------------------------------------------------------------------
 
-ruleset scope : boolean; start_request : boolean; start_acknowledge : boolean;
+-- Run 0 is the core side and run 1 the crossing. Run 2 (built separately)
+-- feeds the crossing from combining lines without stores and tracks flushes.
+
+ruleset run : FIRST_RUN..LAST_RUN; start_request : boolean; start_acknowledge : boolean;
         chunk : chunk_t do
 startstate "power on"
-  crossing := scope;
+  crossing := run != 0;
+  completion := run = 2;
   for t : thread_t do
     for i : index_t do
       clear_store(t, i);
@@ -310,10 +404,10 @@ startstate "power on"
   l2_sync := crossing;
   l2_reset := crossing;
   l2_pin_seen := crossing;
-  request := crossing & start_request;
-  request_seen := crossing & start_request;
-  acknowledge := crossing & start_acknowledge;
-  acknowledge_seen := crossing & start_acknowledge;
+  request := crossing & !completion & start_request;
+  request_seen := crossing & !completion & start_request;
+  acknowledge := crossing & !completion & start_acknowledge;
+  acknowledge_seen := crossing & !completion & start_acknowledge;
   hold_seen := crossing;
   l2_told := crossing;
   l2_echoed := crossing;
@@ -322,11 +416,22 @@ startstate "power on"
   else
     stores_left := STORES;
   end;
-  core_resets_left := CORE_RESETS;
-  l2_resets_left := L2_RESETS;
+  if completion then
+    core_resets_left := FLUSH_CORE_RESETS;
+    l2_resets_left := FLUSH_L2_RESETS;
+    flushes_left := FLUSHES;
+  else
+    core_resets_left := CORE_RESETS;
+    l2_resets_left := L2_RESETS;
+    flushes_left := CORE_FLUSHES;
+  end;
+  for t : thread_t do
+    undefine tracker[t];
+    tracker[t].busy := false;
+  end;
 
   watch_line := 0;
-  watch_chunk := chunk;
+  watch_chunk := (completion ? 0 : chunk);
   watch_byte := 0;
   l1_image := 0;
   l2_image := 0;
@@ -357,6 +462,7 @@ ruleset t : thread_t; line : line_t; chunk : chunk_t;
         m : 1..MASKS; data : value_t do
 rule "commit"
   !crossing & !core_pin & !core_reset & queue[t][tail[t]].state = FREE & stores_left > 0
+  & !tracker[t].busy
   & (data = 0 | watched(line, chunk, decode(m)))
 ==>
 var
@@ -638,7 +744,15 @@ var
   s : slot_t;
 begin
   e := close_order[0];
-  if watched_in_line(e) then
+  if crossing then
+    s := write_pointer % SLOTS;
+    assert distance(read_pointer, write_pointer) < SLOTS "FIFO slot written while unread";
+    slots[s].watched := watched_in_line(e);
+    if watched_in_line(e) then
+      slots[s].data := lines[e].data;
+    end;
+    write_pointer := next_pointer(write_pointer);
+  elsif watched_in_line(e) then
     l2_image := lines[e].data;
   end;
   clear_line(e);
@@ -651,6 +765,7 @@ begin
   end;
   undefine close_order[ENTRIES-1];
   close_count := close_count - 1;
+  line_done();
 end;
 
 -- ----------------------------------------------------------------------------
@@ -659,7 +774,7 @@ end;
 
 ruleset watched : boolean; data : value_t do
 rule "line written out"
-  crossing & !core_reset & stores_left > 0 & (watched | data = 0)
+  crossing & !completion & !core_reset & stores_left > 0 & (watched | data = 0)
   & distance(read_pointer_seen, write_pointer) < SLOTS
 ==>
 var
@@ -675,6 +790,125 @@ begin
   end;
   write_pointer := next_pointer(write_pointer);
   stores_left := stores_left - 1;
+end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Completion run: lines opened without stores
+-- ----------------------------------------------------------------------------
+
+-- The run carries no data, so the watched line only serves as a second
+-- address.
+ruleset watched_line : boolean do
+rule "line opens"
+  completion & !core_reset & stores_left > 0 & free_entry()
+  & !open_line(watched_line ? watch_line : (watch_line + 1) % LINES)
+==>
+var
+  e : entry_t;
+  found : boolean;
+begin
+  found := false;
+  for f : entry_t do
+    if !found & lines[f].state = IDLE then
+      e := f;
+      found := true;
+    end;
+  end;
+  lines[e].state := OPEN;
+  lines[e].tag := (watched_line ? watch_line : (watch_line + 1) % LINES);
+  for o : offset_t do
+    lines[e].valid[o] := false;
+  end;
+  lines[e].count := 0;
+  for f : entry_t do
+    lines[f].before[e] := lines[f].state != IDLE & f != e
+                        & lines[f].tag = lines[e].tag;
+    lines[e].before[f] := false;
+  end;
+  stores_left := stores_left - 1;
+end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Flush: every open line closes, in entry order behind earlier closes
+-- ----------------------------------------------------------------------------
+
+ruleset t : thread_t do
+rule "flush"
+  (!crossing | completion) & !core_pin & !core_reset & !tracker[t].busy & flushes_left > 0
+==>
+var
+  value : value_t;
+  known : boolean;
+  e : entry_t;
+  u : thread_t;
+  i : index_t;
+  offsets : array [thread_t] of 0..SKID;
+begin
+  flushes_left := flushes_left - 1;
+
+  -- watched byte of the youngest store granted so far
+  if !crossing then
+    known := image_known;
+    value := l2_image;
+    for k : 0..ENTRIES-1 do
+      if k < close_count then
+        e := close_order[k];
+        if watched_in_line(e) & !isundefined(lines[e].data) then
+          value := lines[e].data;
+        end;
+      end;
+    end;
+    for f : entry_t do
+      if lines[f].state = OPEN & watched_in_line(f) & !isundefined(lines[f].data) then
+        value := lines[f].data;
+      end;
+    end;
+    for v : thread_t do
+      offsets[v] := 0;
+    end;
+    for k : 0..SKID-1 do
+      if k >= merged_count & k < path_count then
+        u := path[k];
+        i := (merge[u] + offsets[u]) % DEPTH;
+        offsets[u] := offsets[u] + 1;
+        if watched(queue[u][i].line, queue[u][i].chunk, queue[u][i].mask) then
+          value := queue[u][i].data;
+        end;
+      end;
+    end;
+    tracker[t].fence_known := known;
+    if known then
+      tracker[t].fence_value := value;
+    end;
+  end;
+
+  -- fault 2 leaves the last entry open
+  for f : entry_t do
+    if lines[f].state = OPEN & !(FAULT = 2 & f = ENTRIES-1) then
+      close_line(f);
+    end;
+  end;
+
+  tracker[t].busy := true;
+  tracker[t].counting := true;
+  tracker[t].remaining := close_count;
+  if crossing then
+    tracker[t].ahead := distance(read_pointer, write_pointer) + close_count;
+  else
+    tracker[t].ahead := close_count;
+  end;
+
+  -- fault 1 compares the pointers from the start
+  if FAULT = 1 & crossing then
+    tracker[t].counting := false;
+    undefine tracker[t].remaining;
+    tracker[t].target := (write_pointer + close_count) % (2*SLOTS);
+    compare_pointers(t);
+  elsif close_count = 0 then
+    start_compare(t);
+  end;
 end;
 end;
 
@@ -705,6 +939,11 @@ begin
       "unexpected read pointer at the core side";
   end;
   read_pointer_seen := read_pointer;
+  for t : thread_t do
+    if tracker[t].busy & !tracker[t].counting then
+      compare_pointers(t);
+    end;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -736,6 +975,11 @@ begin
   if beat = CHUNKS - 1 then
     assert credits_owed < CREDITS "L2 holds more lines than credits";
     credits_owed := credits_owed + 1;
+    for t : thread_t do
+      if tracker[t].busy & tracker[t].ahead > 0 then
+        tracker[t].ahead := tracker[t].ahead - 1;
+      end;
+    end;
     undefine slots[s];
     read_pointer := next_pointer(read_pointer);
     sending := false;
@@ -971,9 +1215,10 @@ invariant "L2 image agrees with store order when drained"
    & forall e : entry_t do lines[e].state = IDLE end)
   -> l2_image = l1_image;
 
-liveness "every store and closed line drains"
+liveness "every store, closed line and flush drains"
   !core_reset & !l2_reset & path_count = 0 & close_count = 0
   & write_pointer = read_pointer & !sending
+  & forall t : thread_t do !tracker[t].busy end
   & forall t : thread_t do forall i : index_t do
       queue[t][i].state = FREE
     end end;

@@ -20,6 +20,8 @@ const
   LAST_RUN     : 1;
   LOADS        : 1;
   PATIENCE     : 4;
+  FAULT        : 0;
+  FLUSH_INPUT  : (LAST_RUN = 3 ? 1 : 0);
 
 type
   thread_t   : 0..1;
@@ -114,6 +116,9 @@ var
   load         : load_t;
   stores_left  : 0..LONG_STORES;
   loads_left   : 0..LOADS;
+  flush_commit_q : boolean;
+  flush_q      : boolean;
+
   forwarding   : boolean;
   fairness     : boolean;
   waiting      : 0..PATIENCE;
@@ -225,6 +230,8 @@ startstate "reset"
   undefine close_order;
   close_count := 0;
   write_out := false;
+  flush_commit_q := false;
+  flush_q := false;
   undefine load;
   load.stage := 0;
   stores_left := (fairness ? LONG_STORES : STORES);
@@ -240,18 +247,22 @@ end;
 -- Inputs of the cycle: a commit per thread (0 = none, 1 = line 0 byte 0,
 -- 2 = line 0 both bytes, 3 = line 1 both bytes), a load (0 = none, else
 -- thread and line, both bytes, taken only while the thread has a store),
--- the L1 permission, the expiry of the oldest open line's timer and room in
--- the crossing FIFO for write-out.
+-- the L1 permission, the expiry of the oldest open line's timer, room in
+-- the crossing FIFO for write-out and a flush handshake on a commit port.
 --
 -- Run 0 takes loads and sees a FIFO that always has room and timers that
 -- always expire. Run 1 stalls the FIFO and timers freely but takes no load.
 -- Run 2 (built separately) has more stores for the weight bound, with room
--- in the FIFO and no timeouts.
+-- in the FIFO and no timeouts. Run 3 (built separately) is run 1 with a
+-- flush free in every cycle on a port that commits no store. The flush
+-- input exists only in run 3, to keep the other runs' rule count.
 
 ruleset commit0 : 0..3; commit1 : 0..3;
-        load_in : 0..2*LINES; l1_ready : boolean; expire : boolean; fifo_room : boolean do
+        load_in : 0..2*LINES; l1_ready : boolean; expire : boolean; fifo_room : boolean;
+        flush_in : 0..FLUSH_INPUT do
 rule "clock"
-  (commit0 = 0 | (commit_ready[0] & stores_left > 0))
+  (flush_in = 0 | (commit0 = 0 & commit_ready[0]) | (commit1 = 0 & commit_ready[1]))
+  & (commit0 = 0 | (commit_ready[0] & stores_left > 0))
   & (commit1 = 0 | (commit_ready[1] & stores_left > (commit0 = 0 ? 0 : 1)))
   & ((fifo_room & expire) | !forwarding)
   & ((fifo_room & !expire) | !fairness)
@@ -273,7 +284,6 @@ var
   combine_entry: entry_t;
   expiring     : boolean;
   expiring_entry : entry_t;
-  filled       : boolean;
   k            : index_t;
   pending      : 0..2;
   other        : thread_t;
@@ -283,6 +293,7 @@ var
   line_ok      : array [thread_t] of boolean;
   head_line    : line_t;
   closes       : array [entry_t] of boolean;
+  closing      : array [entry_t] of boolean;
   visible      : boolean;
   covered        : mask_t;
   youngest     : boolean;
@@ -354,16 +365,34 @@ begin
     end;
   end;
 
-  -- combining half of the drainable test for the next cycle's heads
+  -- lines closing at this edge: timeout, flush of this cycle, or fill
   for e : entry_t do
-    closes[e] := expiring & expiring_entry = e;
+    closing[e] := lines[e].state = OPEN & ((expiring & expiring_entry = e) | flush_q);
   end;
   if granting then
-    closes[target] := closes[target]
+    closing[target] := closing[target]
       | forall b : byte_t do
           queue[winner][grant[winner]].mask[b] | (!allocating & lines[target].valid[b])
         end;
   end;
+
+  -- combining half of the drainable test for the next cycle's heads; fault 1
+  -- leaves the flush out of it
+  for e : entry_t do
+    closes[e] := closing[e];
+  end;
+  if FAULT = 1 & flush_q then
+    for e : entry_t do
+      closes[e] := lines[e].state = OPEN & expiring & expiring_entry = e;
+    end;
+    if granting then
+      closes[target] := closes[target]
+        | forall b : byte_t do
+            queue[winner][grant[winner]].mask[b] | (!allocating & lines[target].valid[b])
+          end;
+    end;
+  end;
+
   for t : thread_t do
     head_next := grant[t];
     if granting & winner = t then
@@ -623,16 +652,17 @@ begin
     grant[winner] := next_index(grant[winner]);
   end;
 
-  -- timeout and full lines close; a grant in the timeout cycle merges first
-  filled := granting & forall b : byte_t do lines[target].valid[b] end;
-  if filled then
-    close_line(target);
-  end;
-  if expiring then
-    if lines[expiring_entry].state = OPEN then
-      close_line(expiring_entry);
+  -- timeout, flush and full lines close in entry order; a grant in the
+  -- timeout or flush cycle merges first
+  for e : entry_t do
+    if closing[e] then
+      close_line(e);
     end;
   end;
+
+  -- flush in the commit register, then the flush flag
+  flush_q := flush_commit_q;
+  flush_commit_q := flush_in = 1;
 
   -- refusal counts
   if granting then
