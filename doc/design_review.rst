@@ -239,7 +239,8 @@ carries. The findings are listed below.
        every line closing in *f* + 1 has left on the L2 link. Up to 32 lines
        ahead alias a 5-bit compare, so the lines are counted first and the
        pointers compared only once every flushed line is in the FIFO.
-     - Flush cases of the patched testbench (see the run list)
+     - ``test=flush_completion_full``, ``test=flush_completion_empty`` and
+       ``test=flush_without_credit``; fault ``c1_early_completion``
    * - C2
      - Thread 0 flushes every cycle while thread 1 streams stores to one
        line. The lines and FIFO slots fill with lines of two stores, and
@@ -249,7 +250,8 @@ carries. The findings are listed below.
      - The completion hold of C1 keeps a thread from flushing again before
        its lines have left. The interface states that a flush costs drain
        throughput, and the test runs past the fill.
-     - Flush cases of the patched testbench (see the run list)
+     - ``test=flush_while_streaming`` and ``test=workload_flush``; fault
+       ``c2_repeat_flush``
    * - C3
      - Two stores to one line commit in cycles 10 and 11, and a flush is
        accepted in cycle 12. With ``l1_ready`` toggling, the second store
@@ -262,7 +264,8 @@ carries. The findings are listed below.
        never in a flushed line, and a store on the L1 port by *n* + 4 is in a
        flushed or earlier line. Either is allowed in between, and the order
        of one flush's lines is free.
-     - Flush cases of the patched testbench (see the run list)
+     - The reference model judges every flush case by this rule; fault
+       ``c3_late_flush``
    * - C4
      - A flush in cycle *f* while the grant of *f* takes the last free entry
        and the other next head is to a flushed line. Only a testbench case
@@ -274,7 +277,9 @@ carries. The findings are listed below.
        the message model with the close rule and the completion, the
        pipeline model with a flush input that is free in every cycle.
      - The protocol models run by ``make model``: ``model/stb_messages.m``,
-       and ``model/stb_pipeline.m`` with a free flush input
+       and ``model/stb_pipeline.m`` with a free flush input, whose planted
+       fault gives ``flush_next_head_last_entry``, and ``test=flush_next_head_last_entry`` in the
+       testbench; fault ``c4_room_test``
    * - C5
      - A flush request flop at E(*n* + 1) would need valid, config, ready,
        mask and reset logic between the pins and that flop, which the port

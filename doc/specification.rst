@@ -1086,9 +1086,48 @@ The models leave out configuration packets other than the flush, more than
 one reset of each domain after power-on, and sizes beyond the smallest
 colliding case. The pipeline model has no resets and one load port.
 
-For release 1.1 both models take the flush at their smallest colliding sizes.
-The message model has the close rule and the completion, and the pipeline
-model a flush input that is free in every cycle. ``make model`` runs both.
+For release 1.1 both models take the flush at their smallest colliding sizes,
+two entries, two FIFO slots and four pointer values. The message model has the
+close rule and the completion, and the pipeline model a flush input that is
+free in every cycle. ``make model`` runs both, and both pass with the rules of
+this specification. ``make -C model faults`` plants four faults, each of which
+a model reports. Their counterexamples and the rules that they support are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Counterexample
+     - Rule in this specification
+   * - ``flush_next_head_last_entry``
+     - The drainability test made in cycle *f* counts no line open in *f* as
+       open. With a test that misses the flag, a next head to a flushed line
+       is granted in *f* + 1 while the grant of *f* has taken the last free
+       entry, and its store is lost (section `Flush cycle`_).
+   * - ``flush_completion_lines_ahead``
+     - The completion counts the closing lines before it compares pointers. A
+       compare made at the flush fails as soon as the unread and closing
+       lines exceed 16, not only at 32, because a distance of 17 to 31 reads
+       as passed (section `Completion`_).
+   * - ``flush_completion_pointer_passed``
+     - The completion ends when the distance is 0 or above 16. A compare for
+       equality alone never ends where the read pointer is seen to step past
+       the target. At the block's clocks a line takes at least 5 ns on the
+       link against a 0.9 ns core cycle, so every pointer value is seen and
+       the second term is a margin.
+   * - ``flush_store_in_drain_path``
+     - Every line open in cycle *f* closes, the line of a store granted but
+       not yet merged included, so no store granted before *f* stays in an
+       open line after the completion.
+
+A flush is a configuration packet, so it is accepted only while
+``commit{t}_ready`` is high, and that ready follows the queue's room rule. A
+thread whose queue is full cannot flush until an entry frees. The models let
+a flush through regardless of queue room, which covers every case that the
+port allows. The message model leaves out the restart of a completion by a
+second flush in cycle *n* + 1, a core reset in its flush run, and flushes that
+carry a weight or timeout write. These are left to the testbench.
 
 The patched testbench and its reference model add flush cases, each judged at
 the ports by the outcome rule of the Oatmeal-STB interface, section Flush. The
