@@ -31,10 +31,12 @@ make check-own
 # Kit-update ECO on the routed layout: no banned cell, changes within the bar
 make check-eco
 
-# Combine-flush ECO on the kit-update ECO: sign-off of the patched sources,
-# the ECO with its checks, and its netlist against the patched RTL
+# Combine-flush ECO on the kit-update ECO: the patched sources and bench,
+# the ECO with its checks, and its netlist against the patched RTL. The
+# patched RTL's coverage and mutants run in its whole sign-off, which keeps
+# this script near its 30 minutes.
 make flush-sources
-signoff run "$FLUSH_CONFIG" --only lock,design,bench,coverage,mutants --out build/signoff_flush_sources
+signoff run "$FLUSH_CONFIG" --only lock,design,bench --out build/signoff_flush_sources
 make check-flush-eco
 make equivalence-flush
 make four-state-flush
