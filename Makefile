@@ -455,7 +455,12 @@ $(FLUSH_DIR)/sources.done: $(FLUSH_DIR)/sources.hash
 
 flush-sources: $(FLUSH_DIR)/sources.done
 
-$(FLUSH_NETLIST): $(FLUSH_DIR)/sources.done $(SDC_FILE) tools/synth.tcl
+# Synthesis follows the RTL and its patch alone, so that a testbench change
+# leaves the netlist and the ECO as built
+$(FLUSH_DIR)/rtl.hash: FORCE
+	@$(call update_hash,$(RTL_FILES) eco/flush/rtl.patch)
+
+$(FLUSH_NETLIST): $(FLUSH_DIR)/rtl.hash $(SDC_FILE) tools/synth.tcl | $(FLUSH_DIR)/sources.done
 	@mkdir -p $(FLUSH_SYNTH)
 	@$(call timed,flush_synth,$(SYNTH_RUN) $(FLUSH_SYNTH) $(SDC_FILE) $(THREADS) \
 	    $$(ls $(FLUSH_RTL)/*.sv | sort) > $(FLUSH_SYNTH)/synth.log 2>&1)
