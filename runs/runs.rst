@@ -26,6 +26,7 @@ Run  Stage reached             WNS (ps)  TNS (ps)  Hold (ps)  GR overflow  DRC  
 12   detailed route, sign-off  +69.6     0         +8.0       81 edges     0        79,111  14,659
 13   ECO, sign-off             +44.3     0         +10.6      0            0        79,111  14,659
 14   release, both sign-offs   +44.3     0         +10.6      0            0        79,111  14,659
+15   flush ECO, sign-off       +39.8     0         +10.6      0            0        79,386  14,702
 ===  ========================  ========  ========  =========  ===========  =======  ======  ==========
 
 From run 06 on, the overflow is the router's last count of gcell edges over
@@ -57,4 +58,8 @@ release runs of both configurations pass (figures of the ECO database).
 Hold is the worst of SS and FF. Records from run 10 on:
 ``10_drc_whole_die.rst``, ``11_setup_margin.rst``,
 ``12_frozen_database.rst``, ``13_kit_update_eco.rst``,
-``14_release.rst``.
+``14_release.rst``. Run 15 is the combine-flush ECO on the release 1.0
+database (release 1.1), judged with the updated kit and the patched RTL. Its
+cells and area are those of the patched RTL's synthesis, and its overflow
+that of the ECO's incremental global route after its reroute passes. Record:
+``15_combine_flush_eco.rst``.

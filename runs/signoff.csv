@@ -30,3 +30,21 @@ oatmeal_stb_eco,setup_slack_ns,0.044288
 oatmeal_stb_eco,synth_cells,79111
 oatmeal_stb_eco,timed_endpoints,71506
 oatmeal_stb_eco,wire_length_um,859962
+oatmeal_stb_flush,bench_drain_per_kcycle,1000
+oatmeal_stb_flush,bench_flush_drain_per_kcycle,1000
+oatmeal_stb_flush,bench_flush_ready_cycles,42
+oatmeal_stb_flush,bench_fwd_latency_cycles,5
+oatmeal_stb_flush,cell_area_um2,13563.2
+oatmeal_stb_flush,core_area_um2,26649.3
+oatmeal_stb_flush,die_area_um2,28119.7
+oatmeal_stb_flush,excepted_endpoints,296
+oatmeal_stb_flush,exceptions,17
+oatmeal_stb_flush,flush_changed_pct,0.270009
+oatmeal_stb_flush,hold_slack_ns,0.010559
+oatmeal_stb_flush,max_delays_ns,0.9
+oatmeal_stb_flush,period_ns,0.9
+oatmeal_stb_flush,power_mw,104.218
+oatmeal_stb_flush,setup_slack_ns,0.039823
+oatmeal_stb_flush,synth_cells,79386
+oatmeal_stb_flush,timed_endpoints,71646
+oatmeal_stb_flush,wire_length_um,863732
