@@ -599,7 +599,7 @@ check:
 # checks on it, its whole sign-off, then the kit-update ECO (release 1.0)
 # and the combine-flush ECO (release 1.1), each with its checks and whole
 # sign-off, and last the hand-off views of all three, judged against each
-# sign-off's timing (about 100 minutes, up to 36 GB)
+# sign-off's timing (about two hours, up to 36 GB)
 SIGNOFF_OUT := $(BUILD)/signoff
 
 signoff: route

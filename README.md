@@ -8,63 +8,80 @@ port, and sends combined lines to the L2 over an asynchronous credit link.
 It is one flat ASAP7 block with 16 register-file macros, closed at 1.11 GHz
 (clk_core, 900 ps) and 800 MHz (clk_l2, 1250 ps).
 
-![Routed layout](doc/figures/layout.png)
+![Routed layout of release 1.1](doc/figures/layout_release_1_1.png)
 
-The picture shows the routed block (212.1 x 132.6 um): the forwarding
-macros in the north row, the drain, combining and FIFO macros in the south
-row, and the clock nets.
+The picture shows the routed block of release 1.1 (212.1 x 132.6 um), drawn
+by `scripts/layout_picture.tcl` from `build/flush/oatmeal_stb.def`: the
+forwarding macros in the north row, the drain, combining and FIFO macros in
+the south row, and the clock nets. `doc/figures/layout.png` is the frozen
+database, drawn the same way.
 
 ## Status
 
-Release 1.0 is the kit-update ECO database (run 13,
-`runs/13_kit_update_eco.rst`), built by `make eco` on the frozen database
-of run 12 (`runs/12_frozen_database.rst`). The frozen database is the
-routed layout of `make route`, first built at commit `9b0d2de`. `make
-signoff` from a clean checkout of commit `4f92862` rebuilt both databases
-with the checksums below and signed both off with `--release` (run 14,
-`runs/14_release.rst`).
+Release 1.1 is the combine-flush ECO database (run 15,
+`runs/15_combine_flush_eco.rst`): a functional ECO, built by `make flush-eco`
+on the routed database of release 1.0, that adds the flush of every open
+write-combining line by configuration mask bit 2 (`doc/specification.rst`,
+section Combine flush). Release 1.0 is the kit-update ECO database (run 13,
+`runs/13_kit_update_eco.rst`), built by `make eco` on the frozen database of
+run 12 (`runs/12_frozen_database.rst`), and stays buildable by `make eco`.
+The frozen RTL and testbench are as released; the change is the patches
+`eco/flush/rtl.patch` and `eco/flush/tb.patch`, which make applies to copies
+in `build/flush/`.
+`make signoff`'s steps ran from a clean clone (run 16,
+`runs/16_release_1_1.rst`): the frozen database and release 1.0 with their
+checks and `--release` sign-offs at commit `86ffed6`, then the flush ECO,
+its checks and its `--release` sign-off and the views of all three on the
+same clone brought to a later commit, whose flow, RTL and ECO scripts are
+unchanged. All three databases rebuilt with the checksums below.
 
 | File | MD5 |
 |---|---|
 | `build/final/oatmeal_stb.def` (frozen) | `b30bd988fa1466559876c5d89724a0dc` |
 | `build/final/oatmeal_stb.v` (frozen) | `cea4867067b094af3f0f0f865cd63fab` |
-| `build/eco/oatmeal_stb.def` (release) | `9b0e447caec3c1c9bf63d7c3ddf77c42` |
-| `build/eco/oatmeal_stb.v` (release) | `3af19854f5e3dc8a874de6a4279cf804` |
+| `build/eco/oatmeal_stb.def` (release 1.0) | `9b0e447caec3c1c9bf63d7c3ddf77c42` |
+| `build/eco/oatmeal_stb.v` (release 1.0) | `3af19854f5e3dc8a874de6a4279cf804` |
+| `build/flush/oatmeal_stb.def` (release 1.1) | `fe6cf52afc103f45e060648143929d65` |
+| `build/flush/oatmeal_stb.v` (release 1.1) | `e4e4c41ec905f9aabc1f4a7b3a6d282d` |
 
 The whole sign-off gives **SIGNOFF PASS** on the frozen database with the
-installed kit (`signoff/oatmeal_stb.toml`, run 12, 28 checks) and on the ECO
-database with the updated kit (`signoff/oatmeal_stb_eco.toml`, run 13, 29
-checks, with the frozen outline, pins, ports and logic). Nothing is pending.
-The release runs of both configurations (run 14) pass too, with 30 checks
-each, the 13 review faults caught in the frozen one.
+installed kit (`signoff/oatmeal_stb.toml`, run 12), on release 1.0 with the
+updated kit (`signoff/oatmeal_stb_eco.toml`, run 13, with the frozen outline,
+pins, ports and logic) and on release 1.1 with the updated kit
+(`signoff/oatmeal_stb_flush.toml`, run 15, with the outline, pins, pin order
+and ports of release 1.0, and equivalence to the patched RTL). Nothing is
+pending.
+The release runs of all three configurations pass (run 16).
 
 The outline is the frozen 212.112 x 132.570 um (28,119.7 um2), derived in
 `doc/specification.rst`, section Floorplan, and locked as a sign-off goal.
 The figures below come from the sign-off runs named, unless another source
 is named.
 
-| Target | Limit | Frozen (run 12) | Release (run 13) | Source |
-|---|---|---|---|---|
-| Setup, routed, every mode and corner | >= 0 | +69.6 ps at SS | +44.3 ps at SS | sign-off `slack` |
-| Hold, routed, SS and FF | >= 0 | +22.2 ps SS, +8.0 ps FF | +31.1 ps SS, +10.6 ps FF | sign-off `slack` |
-| Setup margin on paths with over 100 um of M2 to M5 | >= 45 ps at freeze | +71.2 ps | +46.4 ps | `make path-report` on sign-off's extraction |
-| Drained stores per 1,000 core cycles | >= 990 | 1000 | 1000 | bench `test=workload` |
-| Forwarding latency | <= 6 cycles | 5 | 5 | bench `test=workload` |
-| Die (frozen outline) | <= 28,119.7 um2, 1.6:1 | 28,119.7 um2, 1.600 | unchanged | sign-off `goals`, `frozen` |
-| Utilization (cells, taps, macros) | <= 66% | 65.37% | 65.37% (one buffer more) | flow final report |
-| Banned cells of the updated kit | 0 | 1,046 | 0 | `make check-eco` |
-| Instances changed beyond the replacements | <= 8% | | 0.00% (1 added) | `make check-eco`; sign-off `goals` 1.13% with the replacements |
-| SLVT share of cells | <= 25% | 7.4% | 6.2% | `make check-flow`; netlist count |
-| Port registers from the mean clock arrival, SS | <= 45 ps | 37.5 ps | 37.3 ps | sign-off `clocks` |
-| Clock-pin slew at TT | <= 60 ps | 28.8 ps | 29.1 ps | sign-off `clocks` |
-| Static IR drop | <= 3% | 2.74% | 2.75% | sign-off `ir` |
-| Router DRC | 0 | 0 | 0 | flow; ECO route report |
-| Sampled DRC | no violation | 0 in 260 of 308 windows | 0 in 251 of 308 windows | sign-off `drc`, seeded runs (run 10) |
-| Coverage (lines / branches) | >= 90% | 100% / 100% | 100% / 100% | sign-off `coverage` |
-| Mutants caught (all / control) | 85% / 70% | 29 of 30 / 16 of 20 | 29 of 30 / 16 of 20 | sign-off `mutants` (run 14) |
-| Review faults caught | all | 13 of 13 | | sign-off `faults` (run 14) |
-| Power at the workload | none | 103.7 mW | 104.1 mW | sign-off `power` |
-| Placed cells | about 85,000 | 92,943 | 92,944 | flow; ECO netlist |
+| Target | Limit | Frozen (run 12) | Release 1.0 (run 13) | Release 1.1 (run 15) | Source |
+|---|---|---|---|---|---|
+| Setup, routed, every mode and corner | >= 0 | +69.6 ps at SS | +44.3 ps at SS | +39.8 ps at SS | sign-off `slack` |
+| Hold, routed, SS and FF | >= 0 | +22.2 ps SS, +8.0 ps FF | +31.1 ps SS, +10.6 ps FF | +27.9 ps SS, +10.6 ps FF | sign-off `slack` |
+| Setup margin on paths with over 100 um of M2 to M5 | >= 45 ps at freeze | +71.2 ps | +46.4 ps | not a target after freeze | `make path-report` on sign-off's extraction |
+| Drained stores per 1,000 core cycles | >= 990 | 1000 | 1000 | 1000 | bench `test=workload` |
+| Drain with a flush every 1,000 cycles; worst cycles from flush to ready | none | | | 1000; 42 | bench `test=flush_cases` |
+| Forwarding latency | <= 6 cycles | 5 | 5 | 5 | bench `test=workload` |
+| Die (frozen outline) | <= 28,119.7 um2, 1.6:1 | 28,119.7 um2, 1.600 | unchanged | unchanged | sign-off `goals`, `frozen` |
+| Utilization (cells, taps, macros) | <= 66% | 65.37% | 65.37% (one buffer more) | 65.49% | flow final report; floorplan check on the flush DEF |
+| Banned cells of the updated kit | 0 | 1,046 | 0 | 0 | `make check-eco`, `make check-flush-eco` |
+| Instances changed beyond the replacements (1.0) or the new logic (1.1) | <= 8%, <= 2% | | 0.00% (1 added) | 0.00% (1 added) | `make check-eco`, `make check-flush-eco`; sign-off `goals` 1.13% and 0.27% with all changes |
+| Functional inputs straight into flops | all | | | 514 of 514 | `make check-flush-eco` (port-register check) |
+| SLVT share of cells | <= 25% | 7.4% | 6.2% | 6.2% | `make check-flow`; netlist count |
+| Port registers from the mean clock arrival, SS | <= 45 ps | 37.5 ps | 37.3 ps | 37.2 ps | sign-off `clocks` |
+| Clock-pin slew at TT | <= 60 ps | 28.8 ps | 29.1 ps | 51.9 ps | sign-off `clocks` |
+| Static IR drop | <= 3% | 2.74% | 2.75% | 2.75% | sign-off `ir` |
+| Router DRC | 0 | 0 | 0 | 0 | flow; ECO route reports |
+| Sampled DRC | no violation | 0 in 260 of 308 windows | 0 in 251 of 308 windows | 0 in 62 of 308 windows (one seed) | sign-off `drc`, seeded runs (run 10) |
+| Coverage (lines / branches) | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | sign-off `coverage` |
+| Mutants caught (all / control) | 85% / 70% | 29 of 30 / 16 of 20 | 29 of 30 / 16 of 20 | 29 of 30 / 17 of 20 | sign-off `mutants` |
+| Review faults caught | all | 13 of 13 | | 17 of 17 (C1 to C4 and the release's) | sign-off `faults` |
+| Power at the workload | none | 103.7 mW | 104.1 mW | 104.2 mW | sign-off `power` |
+| Placed cells | about 85,000 | 92,943 | 92,944 | 93,194 | flow; ECO netlists |
 
 What is open:
 
@@ -76,10 +93,13 @@ What is open:
   (`runs/10_drc_whole_die.rst`) lists them.
 - The register-file macros have a typical view only, so paths through them,
   their power and the IR drop are estimates. The hand-off views have not been
-  read by a top level. Against the layout tool's own timer, the Liberty
-  models' early clock-to-output arcs read up to 53 ps later than the block's
-  early timing at SS, which makes hold into the chip from the block's outputs
-  look better than it is (`doc/integration.rst`, section on the views).
+  read by a top level. Their timing models are written on each sign-off's own
+  extraction and carry the block's derate in every arc, so that no arc is
+  more than 5 ps optimistic against the block's sign-off at SS and FF (worst
+  0.6 ps, `doc/integration.rst`, section Views). A top that derates cell
+  delays must leave the block's instance out, or it derates these arcs twice.
+  Without a sign-off run, `make check-views` times the shipped SPEF, which is
+  the layout's own, and then fails by up to 18 ps against the models.
 - The repair margin raised the port register offset from 18.8 to 37.5 ps,
   inside the 45 ps window of the port budgets. The tree builder balances at
   its own estimate, about 50 ps off the derated SS figure
@@ -98,6 +118,19 @@ What is open:
   changes no output (`doc/design_review.rst`, section Planted faults). With
   the S1 fault the workload run still passes its own checks at 500 stores
   per 1,000 cycles, and the backpressure case catches it.
+- Release 1.1's 35 new registers joined the chain of their nearest scan
+  flop: chain 11 grew from 1031 to 1060 flops, so a full load takes 29 more
+  shift cycles, and the ECO's chain check allows that spread.
+- The flush cases judge the outcome at the ports. The order of the lines
+  that one flush closes cannot be seen there and is not checked, and the
+  cycle-exact cases run with `l1_ready` held high. The last store that
+  merges at a timeout is T cycles after the line's first store on the L1
+  port, where the interface can be read as T + 1; the timeout case measures
+  the boundary rather than assuming it. The message model leaves out the
+  restart of a completion by a second flush and a core reset in its flush
+  run, which the testbench covers.
+- The patched RTL's coverage and mutants run in its whole sign-off, not in
+  CI, which runs its testbench alone to stay near 30 minutes.
 - The project's clock script reads the installed kit only, so the clock
   figures of the ECO database come from sign-off alone. The scan shift of
   the ECO netlist (`make scan-shift-eco`, part of `make check-eco`) uses the
@@ -117,21 +150,28 @@ final netlist to the RTL (`make equivalence`), the project's own
 simulations (`make check-own`: a four-state run in which no control output
 may be unknown after reset, and a shift through every scan chain of the
 routed netlist), the early constraint and tap check on the placed design,
-the floorplan and scan check, and the kit-update ECO on the routed layout
-with its checks (`make check-eco`). Each of the project's checks is also run
-on a bad input that it must reject.
+the floorplan and scan check, the kit-update ECO on the routed layout
+with its checks (`make check-eco`), and release 1.1: the patched sources and
+testbench under the sign-off command, the flush ECO with its checks
+(`make check-flush-eco`), its equivalence to the patched RTL
+(`make equivalence-flush`) and the four-state check of the patched RTL. The
+patched RTL's coverage and mutants run in its whole sign-off only. Each of
+the project's checks is also run on a bad input that it must reject.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make eco` | the updated kit and the ECO on the frozen database, into `build/eco/` |
-| `make handoff` | GDS, netlist, SPEF, SDC of each mode, abstract LEF and SS and FF Liberty models of the frozen and ECO databases, into `build/handoff/` |
+| `make eco` | the updated kit and the ECO on the frozen database (release 1.0), into `build/eco/` |
+| `make flush-eco` | the patched RTL and testbench copies, their synthesis and the combine-flush ECO on release 1.0 (release 1.1), into `build/flush/` |
+| `make check-flush-eco`, `make equivalence-flush`, `make four-state-flush` | the checks of release 1.1 |
+| `make flush-paths` | worst paths through the flush ECO's new logic on a sign-off run's extraction |
+| `make handoff` | GDS, netlist, SPEF, SDC of each mode, abstract LEF and SS and FF Liberty models of the frozen database and both releases, into `build/handoff/` |
 | `make check-views` | reads the views together against a sign-off run (`SIGNOFF_TIMING=DIR`) |
 | `make path-report` | worst setup and hold paths by class (`PATH_REPORT_SIGNOFF=DIR` for sign-off's extraction) |
 | `make kit-trial` | the kit update tried on the routed layout, with the router's own extraction |
 | `make model` | the protocol models |
-| `make signoff` | rebuilds the frozen database, runs its checks and its release sign-off, then the ECO, its checks and its release sign-off, and the views of both (about 90 minutes, up to 36 GB) |
+| `make signoff` | rebuilds the frozen database, runs its checks and its release sign-off, then both ECOs, their checks and release sign-offs, and the views of all three (about two hours, up to 36 GB) |
 
 The project needs the machine's sign-off command `signoff` (its verdict,
 SIGNOFF PASS, is the only sign-off), the ASAP7 platform of the OpenROAD flow
@@ -151,9 +191,9 @@ tool runs each step. `build/` holds every generated file.
 | `flow/` | floorplan, pin, power-grid, scan, clock-tree and routing scripts |
 | `tools/` | tool commands, tool versions and notes |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `eco/` | late kit update, its trial and the ECO on the frozen database |
+| `eco/` | late kit update, its trial and the ECO on the frozen database; `eco/flush/`, the RTL and testbench patches and the ECO of release 1.1 |
 | `scripts/` | the project's own checks and helpers |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
 | `tests/cases/` | test inputs written for the project's own checks |
-| `tests/faults/` | patches that take the design review's RTL fixes out, planted by sign-off |
+| `tests/faults/` | patches that take the design review's RTL fixes out, planted by sign-off; `tests/faults/flush/`, those of release 1.1 |
