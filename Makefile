@@ -15,6 +15,7 @@ PLACED_DEF := $(PLACE_DIR)/oatmeal_stb.def
 SCAN_DIR   := $(BUILD)/scan
 FINAL_DIR  := $(BUILD)/final
 ECO_DIR    := $(BUILD)/eco
+FLUSH_DIR  := $(BUILD)/flush
 RESULTS    := $(FLOW_WORK)/results/asap7/oatmeal_stb/base
 REPORTS    := $(FLOW_WORK)/reports/asap7/oatmeal_stb/base
 STAMPS     := $(BUILD)/stamps
@@ -426,7 +427,6 @@ check-eco: $(ECO_DIR)/oatmeal_stb.gds
 
 # The frozen rtl/ and tb/ stay as released; the change is a patch applied
 # to copies in the build folder
-FLUSH_DIR      := $(BUILD)/flush
 FLUSH_STAGES   := $(FLUSH_DIR)/stages
 FLUSH_RTL      := $(FLUSH_DIR)/rtl
 FLUSH_TB       := $(FLUSH_DIR)/tb
