@@ -118,6 +118,12 @@ What is open:
   changes no output (`doc/design_review.rst`, section Planted faults). With
   the S1 fault the workload run still passes its own checks at 500 stores
   per 1,000 cycles, and the backpressure case catches it.
+- Release 1.1's worst clock-pin slew at TT rose from 29.1 ps to 51.9 ps,
+  under the 60 ps limit, at the clock pin of a new register. Each new
+  register took the clock leaf of its nearest scan flop, and the leaf
+  buffers were not resized for the added loads.
+- On the patched RTL of release 1.1, four mutants survive the draw (one of
+  30, three of 20), of the same kinds as release 1.0's survivors.
 - Release 1.1's 35 new registers joined the chain of their nearest scan
   flop: chain 11 grew from 1031 to 1060 flops, so a full load takes 29 more
   shift cycles, and the ECO's chain check allows that spread.
@@ -131,6 +137,9 @@ What is open:
   run, which the testbench covers.
 - The patched RTL's coverage and mutants run in its whole sign-off, not in
   CI, which runs its testbench alone to stay near 30 minutes.
+- `make kit-update` writes the updated kit anew on every call, and every
+  ECO target runs it, so a sign-off run that reads the kit must not run
+  beside such a target (one release run of run 16 failed that way).
 - The project's clock script reads the installed kit only, so the clock
   figures of the ECO database come from sign-off alone. The scan shift of
   the ECO netlist (`make scan-shift-eco`, part of `make check-eco`) uses the
