@@ -27,6 +27,7 @@ Run  Stage reached             WNS (ps)  TNS (ps)  Hold (ps)  GR overflow  DRC  
 13   ECO, sign-off             +44.3     0         +10.6      0            0        79,111  14,659
 14   release, both sign-offs   +44.3     0         +10.6      0            0        79,111  14,659
 15   flush ECO, sign-off       +39.8     0         +10.6      0            0        79,386  14,702
+16   release, three sign-offs  +39.8     0         +10.6      0            0        79,386  14,702
 ===  ========================  ========  ========  =========  ===========  =======  ======  ==========
 
 From run 06 on, the overflow is the router's last count of gcell edges over
@@ -61,5 +62,9 @@ Hold is the worst of SS and FF. Records from run 10 on:
 ``14_release.rst``. Run 15 is the combine-flush ECO on the release 1.0
 database (release 1.1), judged with the updated kit and the patched RTL. Its
 cells and area are those of the patched RTL's synthesis, and its overflow
-that of the ECO's incremental global route after its reroute passes. Record:
-``15_combine_flush_eco.rst``.
+that of the ECO's incremental global route after its reroute passes. Run 16
+is ``make signoff``'s steps from a clean clone: the release runs of the
+frozen database and release 1.0 pass, and that of release 1.1 passed every
+check before ``faults``, which had not ended at the record (figures of
+release 1.1). Records:
+``15_combine_flush_eco.rst``, ``16_release_1_1.rst``.
