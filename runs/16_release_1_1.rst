@@ -27,11 +27,9 @@ every other check had passed. The third, with 6 jobs (``-j 6``) as the
 recorded run 15, failed ``power`` and ``ir`` on a half-written Liberty file:
 ``make handoff-frozen handoff-eco``, started beside it, ran ``make
 kit-update``, which writes the updated kit anew on every call. The fourth
-run, at the same commit with nothing beside it, passed every check up to
-``faults`` (29 checks, the same figures as run 15), and its ``faults`` check
-was still running when this record was written, so its verdict is not
-recorded here. The recorded run 15 of the same database passed all 30
-checks, faults included, and is the sign-off of release 1.1.
+run, at the same commit with nothing beside it, gave SIGNOFF PASS with 31 checks, the 17 faults and the
+comparison with run 15's recorded figures included, and the same figures as
+run 15.
 
 2. Results
 ==========
@@ -56,7 +54,7 @@ The verdicts of the three release runs were:
 
     SIGNOFF PASS oatmeal_stb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS oatmeal_stb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    oatmeal_stb_flush: 29 checks passed before faults; faults still running at landing
+    SIGNOFF PASS oatmeal_stb_flush: 31 passed; not applicable: antenna, rebuilt, levels
 
 The project's checks passed in the same clone: the routed-flow checks,
 equivalence of the frozen netlist, the four-state and scan-shift runs of

@@ -51,10 +51,8 @@ pins, ports and logic) and on release 1.1 with the updated kit
 (`signoff/oatmeal_stb_flush.toml`, run 15, with the outline, pins, pin order
 and ports of release 1.0, and equivalence to the patched RTL). Nothing is
 pending.
-The release runs of the frozen database and release 1.0 pass (run 16). The
-release run of release 1.1 in the clean clone passed its first 29 checks and
-its last check, `faults`, had not ended when this was written; the recorded
-run 15 of the same database passed all 30, faults included.
+The release runs of all three configurations pass (run 16; release 1.1's
+with 31 checks, its 17 faults caught).
 
 The outline is the frozen 212.112 x 132.570 um (28,119.7 um2), derived in
 `doc/specification.rst`, section Floorplan, and locked as a sign-off goal.
