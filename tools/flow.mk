@@ -26,7 +26,7 @@ SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 LAYOUT_CTS_ARGS = -max_skew 25 -max_sink_slew 60 -apply_ndr none
 
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) \
     CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
     WORK_HOME=$(abspath $(FLOW_WORK)) \
     NETLIST=$(abspath $(NETLIST)) \

@@ -8,6 +8,19 @@ set rtl_files  [lrange $argv 3 end]
 set platform   $::env(FLOW_HOME)/platforms/asap7
 set lib_dir    $platform/lib/NLDM
 
+# A speed grade on the updated kit names the kit's library folder and its
+# list of banned cells
+set banned_cells {}
+if {[info exists ::env(SYNTH_KIT_DIR)] && $::env(SYNTH_KIT_DIR) ne ""} {
+    set lib_dir $::env(SYNTH_KIT_DIR)/lib
+    set handle [open $::env(SYNTH_KIT_DIR)/banned_cells.txt]
+    set banned_cells [regexp -all -inline {\S+} [read $handle]]
+    close $handle
+    if {[llength $banned_cells] == 0} {
+        error "synth.tcl: the kit's banned list is empty"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
@@ -38,7 +51,7 @@ read_lef [list \
 set_dont_use [list \
     *x1p*_ASAP7* *xp*_ASAP7* \
     SDF* ICG* \
-    DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DHL* DLL*]
+    DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DHL* DLL* {*}$banned_cells]
 
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
