@@ -6,9 +6,9 @@
 import argparse
 import gzip
 import hashlib
+import io
 import os
 import re
-import shutil
 import sys
 from pathlib import Path
 
@@ -62,16 +62,29 @@ def read_text(path):
     return path.read_text(encoding="ascii")
 
 
+def put_bytes(path, data):
+    # A file is written only when its content changes, and then by renaming
+    # a full copy into place, so that a run reading the kit beside this one
+    # never sees a file rewritten or half written.
+    path = Path(path)
+    if path.is_file() and path.read_bytes() == data:
+        return False
+    partial = path.with_name(path.name + ".partial")
+    partial.write_bytes(data)
+    os.replace(partial, path)
+    return True
+
+
 def write_text(path, text):
     # A fixed gzip header (no name, no time) keeps the output byte for byte
     # the same from run to run.
     data = text.encode("ascii")
     if path.suffix == ".gz":
-        with open(path, "wb") as raw:
-            with gzip.GzipFile(filename="", mode="wb", fileobj=raw, compresslevel=9, mtime=0) as stream:
-                stream.write(data)
-    else:
-        path.write_bytes(data)
+        raw = io.BytesIO()
+        with gzip.GzipFile(filename="", mode="wb", fileobj=raw, compresslevel=9, mtime=0) as stream:
+            stream.write(data)
+        data = raw.getvalue()
+    return put_bytes(path, data)
 
 
 # ----------------------------------------------------------------------------
@@ -399,13 +412,13 @@ def build_kit(platform, output):
         if marked:
             write_text(target, new_text)
         else:
-            shutil.copyfile(platform / "lib" / "NLDM" / name, target)
+            put_bytes(target, (platform / "lib" / "NLDM" / name).read_bytes())
         counts[name] = len(marked)
-    (output / "banned_cells.txt").write_text("".join(f"{cell}\n" for cell in sorted(banned)))
+    write_text(output / "banned_cells.txt", "".join(f"{cell}\n" for cell in sorted(banned)))
 
-    (output / "setRC.tcl").write_text(scale_layer_rc((platform / "setRC.tcl").read_text()))
-    (output / "layer_rc.tcl").write_text(project_layer_rc(LAYER_RC.read_text()))
-    (output / "rcx_patterns.rules").write_text(scale_rules((platform / "rcx_patterns.rules").read_text()))
+    write_text(output / "setRC.tcl", scale_layer_rc((platform / "setRC.tcl").read_text()))
+    write_text(output / "layer_rc.tcl", project_layer_rc(LAYER_RC.read_text()))
+    write_text(output / "rcx_patterns.rules", scale_rules((platform / "rcx_patterns.rules").read_text()))
 
     print(f"Banned cells: {len(banned)}")
     for name in sorted(counts):
