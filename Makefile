@@ -21,6 +21,11 @@ REPORTS    := $(FLOW_WORK)/reports/asap7/oatmeal_stb/base
 STAMPS     := $(BUILD)/stamps
 RUN_TIMES  := $(BUILD)/run_times.txt
 
+# Layout settings, and inputs that a speed grade adds to synthesis and the
+# floorplan (its kit)
+LAYOUT_CONFIG ?= flow/config.mk
+GRADE_INPUTS  ?=
+
 include tools/flow.mk
 include tools/checks.mk
 include tools/eco.mk
@@ -28,7 +33,7 @@ include tools/eco.mk
 .PHONY: all check synth floorplan place cts grt route picture check-floorplan \
         check-final check-flow path-report equivalence four-state scan-shift scan-shift-eco check-own model bench reordered signoff kit-update kit-trial eco check-eco handoff flush-sources flush-eco \
         check-flush-eco scan-shift-flush four-state-flush equivalence-flush flush-paths \
-        handoff-frozen handoff-eco handoff-flush check-views clean FORCE
+        handoff-frozen handoff-eco handoff-flush check-views grade check-grade equivalence-grade clean FORCE
 
 all: route
 
@@ -52,8 +57,8 @@ picture: $(FINAL_DIR)/oatmeal_stb.png
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/flow.mk
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) tools/flow.mk flow/config.mk \
+SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/flow.mk $(GRADE_INPUTS)
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) tools/flow.mk flow/config.mk $(LAYOUT_CONFIG) $(GRADE_INPUTS) \
                    flow/die_size.tcl flow/scan_swap.tcl flow/macro_place.tcl \
                    flow/pdn.tcl flow/layer_rc.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/pin_place.tcl flow/place_report.tcl flow/port_buffers.tcl \
@@ -230,9 +235,10 @@ equivalence:
 
 HANDOFF_DIR := $(BUILD)/handoff
 
-# The frozen database, the kit-update ECO database (release 1.0) and the
-# combine-flush ECO database (release 1.1)
-HANDOFF_SOURCE ?= frozen eco flush
+# The frozen database, the kit-update ECO database (release 1.0), the
+# combine-flush ECO database (release 1.1) and the 1.2 GHz grade (release
+# 2.0), whose views carry the grade's core period
+HANDOFF_SOURCE ?= frozen eco flush grade
 HANDOFF_SESSIONS := slow fast func scan_shift
 
 # Layout folder, parasitics, kit library folder, layer RC and sign-off run of
@@ -255,6 +261,13 @@ handoff_kit_flush      = $(abspath $(KIT_DIR))/lib
 handoff_rc_flush       = $(abspath $(KIT_DIR))/layer_rc.tcl
 handoff_signoff_flush  = $(SIGNOFF_OUT)/oatmeal_stb_flush
 
+handoff_layout_grade   = $(GRADE_FINAL)
+handoff_spef_grade     = $(GRADE_DIR)/flow/results/asap7/oatmeal_stb/base/6_final.spef
+handoff_kit_grade      = $(abspath $(KIT_DIR))/lib
+handoff_rc_grade       = $(abspath $(KIT_DIR))/layer_rc.tcl
+handoff_signoff_grade  = $(SIGNOFF_OUT)/oatmeal_stb_1g2
+handoff_period_grade   = $(GRADE_PERIOD)
+
 handoff: $(addprefix handoff-,$(HANDOFF_SOURCE))
 
 handoff-frozen: $(STAMPS)/final.done
@@ -262,6 +275,8 @@ handoff-frozen: $(STAMPS)/final.done
 handoff-eco: $(ECO_DIR)/oatmeal_stb.gds
 
 handoff-flush: $(FLUSH_DIR)/oatmeal_stb.gds
+
+handoff-grade: grade
 
 # The timing models are written on the sign-off run's own extraction, but
 # only where its report records the DEF of this very layout. The stream is
@@ -272,7 +287,7 @@ same_layout = python3 -c 'import hashlib, json, sys; \
 
 # The flow's own log folder stays untouched, so each session logs beside
 # the views
-handoff-frozen handoff-eco handoff-flush: handoff-%:
+handoff-frozen handoff-eco handoff-flush handoff-grade: handoff-%:
 	@for file in $(handoff_layout_$*)/oatmeal_stb.odb $(handoff_layout_$*)/oatmeal_stb.gds \
 	        $(handoff_layout_$*)/oatmeal_stb.def $(handoff_layout_$*)/oatmeal_stb.v $(handoff_spef_$*) \
 	        $(handoff_rc_$*); do \
@@ -283,6 +298,7 @@ handoff-frozen handoff-eco handoff-flush: handoff-%:
 	$(same_layout) $$signoff/report.json $(handoff_layout_$*)/oatmeal_stb.def 2> /dev/null || signoff=; \
 	echo "handoff-$*: timing models on the extraction of $${signoff:-the layout flow}"; \
 	for session in $(HANDOFF_SESSIONS); do \
+	    $(if $(handoff_period_$*),CORE_PERIOD_PS=$(handoff_period_$*)) \
 	    $(LAYOUT_HANDOFF)$(CURDIR)/flow/handoff_views.tcl HANDOFF_SESSION=$$session \
 	        HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$*) \
 	        HANDOFF_LAYOUT=$(abspath $(handoff_layout_$*)/oatmeal_stb.odb) \
@@ -304,9 +320,9 @@ VIEWS_SOURCE   ?= frozen
 SIGNOFF_TIMING ?=
 
 VIEWS_WORK     = $(BUILD)/check_views/$(VIEWS_SOURCE)
-VIEWS_CHECK    = python3 scripts/check_views.py --views $(HANDOFF_DIR)/$(VIEWS_SOURCE) \
+VIEWS_CHECK    = $(if $(filter grade,$(VIEWS_SOURCE)),CORE_PERIOD_PS=$(GRADE_PERIOD)) python3 scripts/check_views.py --views $(HANDOFF_DIR)/$(VIEWS_SOURCE) \
     $(if $(SIGNOFF_TIMING),--signoff $(SIGNOFF_TIMING)) --layout-tool "$(LAYOUT_TCL)" \
-    $(if $(filter eco flush,$(VIEWS_SOURCE)),--kit-lib $(abspath $(KIT_DIR))/lib) --work $(VIEWS_WORK)
+    $(if $(filter eco flush grade,$(VIEWS_SOURCE)),--kit-lib $(abspath $(KIT_DIR))/lib) --work $(VIEWS_WORK)
 
 # Each bad case must be rejected by the comparison named, with a run folder
 # of its own: an abstract with one pin renamed, and a slow model whose early
@@ -569,6 +585,51 @@ check-flush-eco: $(FLUSH_CHAINS)
 	    --netlist $(FLUSH_CHECK_DIR)/gated.v --ports $(FLUSH_PORTS),$(FLUSH_CHECK_DIR)/gated)
 	@$(MAKE) --no-print-directory scan-shift-flush
 	@echo "check-flush-eco: the flush ECO passes, and each bad input is rejected"
+
+# ----------------------------------------------------------------------------
+# Release 2.0: the 1.2 GHz grade, laid out anew from synthesis
+# ----------------------------------------------------------------------------
+
+# Release 1.1's function (the patched RTL of make flush-sources), synthesized
+# at 833 ps on the updated kit and laid out in the released outline by the
+# same stages as the frozen database, in a build folder of its own. make
+# grade-STAGE runs one stage target of that build (grade-place, grade-grt).
+GRADE_DIR    := $(BUILD)/grade
+GRADE_PERIOD := 833
+GRADE_FINAL  := $(GRADE_DIR)/final
+GRADE_MAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) LAYOUT_CONFIG=flow/grade.mk \
+    GRADE_KIT_DIR=$(abspath $(KIT_DIR)) SYNTH_KIT_DIR=$(abspath $(KIT_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD) \
+    PORT_WINDOW_PS=41.6 \
+    GRADE_INPUTS="$(GRADE_DIR)/kit.hash constraints/oatmeal_stb_1g2_flow.sdc" RTL_FILES="$$(echo $(FLUSH_RTL)/*.sv)"
+
+$(GRADE_DIR)/kit.hash: kit-update
+	@$(call update_hash,$(KIT_DIR)/banned_cells.txt $(KIT_DIR)/*.tcl $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/lib/*)
+
+grade: flush-sources $(GRADE_DIR)/kit.hash
+	@$(GRADE_MAKE) route
+
+grade-%: flush-sources $(GRADE_DIR)/kit.hash
+	@$(GRADE_MAKE) $*
+
+# Routed checks of the grade at its own period and port window, then no
+# banned cell, registered ports (C5) and scan shift through every chain of
+# the chain table traced from its DEF
+GRADE_CHAINS := $(GRADE_DIR)/scan/chains_final.txt
+
+check-grade: grade
+	@$(GRADE_MAKE) check-flow
+	python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt --netlist $(GRADE_FINAL)/oatmeal_stb.v
+	python3 scripts/check_port_registers.py --netlist $(GRADE_FINAL)/oatmeal_stb.v --ports $(FLUSH_PORTS)
+	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" SCAN_SHIFT_NETLIST=$$(realpath $(GRADE_FINAL))/oatmeal_stb.v \
+	    SCAN_SHIFT_CHAINS=$$(realpath $(GRADE_CHAINS)) \
+	    SCAN_SHIFT_DIR=$$(realpath $(BUILD))/scan_shift_grade scripts/scan_shift_check.sh
+	@echo "check-grade: the grade's routed checks pass, and each bad input is rejected"
+
+# The grade's routed netlist against release 1.1's patched RTL
+equivalence-grade: grade
+	@$(call timed,equivalence_grade,SYNTH_KIT_DIR=$(abspath $(KIT_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD) \
+	    $(EQUIVALENCE) $(GRADE_DIR) $(GRADE_FINAL)/oatmeal_stb.v $(CHECK_THREADS) $(EQUIVALENCE_BUDGET) \
+	    equivalence $(FLUSH_RTL) $(GRADE_DIR)/synth/oatmeal_stb.v)
 
 # ----------------------------------------------------------------------------
 # Neutrally reordered synthesis input

@@ -17,11 +17,27 @@ if {$mode ni {func scan_shift}} {
 # Clocks
 # ----------------------------------------------------------------------------
 
+# The speed grade sets the functional core period in CORE_PERIOD_PS, as a
+# Tcl or environment variable: 900 ps for the 1.11 GHz databases (the
+# default) and 833 ps for the 1.2 GHz grade. The crossing and reset bounds
+# are one functional core period in every mode.
+if {[info exists ::CORE_PERIOD_PS]} {
+    set func_core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set func_core_period $::env(CORE_PERIOD_PS)
+} else {
+    set func_core_period 900
+}
+if {$func_core_period ni {900 833}} {
+    error "oatmeal_stb.sdc: core period $func_core_period ps is neither grade's"
+}
+set crossing_bound $func_core_period
+
 if {$mode eq "scan_shift"} {
     set core_period 10000
     set l2_period   10000
 } else {
-    set core_period 900
+    set core_period $func_core_period
     set l2_period   1250
 }
 
@@ -163,7 +179,7 @@ if {$mode eq "func"} {
 # through their synchronizer, so a bound on their delay is all they need.
 set reset_pins [get_ports {rst_core_n rst_l2_n}]
 # Bounded to one core period, like the crossings
-set_max_delay 900 -ignore_clock_latency -from $reset_pins
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_pins
 # No hold relation for an asynchronous pin
 set_false_path -hold -from $reset_pins
 
@@ -180,7 +196,7 @@ set_false_path -hold -from $reset_pins
 set write_pointer  [get_cells u_fifo.write_pointer_gray_q*]
 set write_sync     [get_cells u_fifo.u_write_pointer_sync.stage1_q*]
 # Bounded so that the synchronizer sees one pointer bit move at a time
-set_max_delay 900 -ignore_clock_latency -from $write_pointer -to $write_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from $write_pointer -to $write_sync
 # No hold relation between asynchronous clocks
 set_false_path -hold -from $write_pointer -to $write_sync
 
@@ -188,7 +204,7 @@ set_false_path -hold -from $write_pointer -to $write_sync
 set read_pointer   [get_cells u_fifo.read_pointer_gray_q*]
 set read_sync      [get_cells u_fifo.u_read_pointer_sync.stage1_q*]
 # Bounded so that the synchronizer sees one pointer bit move at a time
-set_max_delay 900 -ignore_clock_latency -from $read_pointer -to $read_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from $read_pointer -to $read_sync
 # No hold relation between asynchronous clocks
 set_false_path -hold -from $read_pointer -to $read_sync
 
@@ -196,34 +212,34 @@ set_false_path -hold -from $read_pointer -to $read_sync
 set slot_headers   [get_cells {u_fifo.header_address_q* u_fifo.header_mask_q*}]
 # Headers are written before the write pointer moves and read only once it
 # has crossed, so they are stable for two clk_l2 cycles before the read
-set_max_delay 900 -ignore_clock_latency -from $slot_headers -to [get_clocks clk_l2]
+set_max_delay $crossing_bound -ignore_clock_latency -from $slot_headers -to [get_clocks clk_l2]
 # No hold relation between asynchronous clocks
 set_false_path -hold -from $slot_headers -to [get_clocks clk_l2]
 
 # Joint clear request into the L2 domain
 set request_sync   [get_cells u_reset_control.u_clear_request_sync.stage1_q*]
 # Level signal into a two-flop synchronizer
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to $request_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $request_sync
 # No hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to $request_sync
 
 # Joint clear hold into the L2 domain
 set hold_sync      [get_cells u_reset_control.u_clear_hold_sync.stage1_q*]
 # Level signal into a two-flop synchronizer
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to $hold_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $hold_sync
 # No hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to $hold_sync
 
 # Joint clear acknowledge into the core domain
 set ack_sync       [get_cells u_reset_control.u_clear_ack_sync.stage1_q*]
 # Level signal into a two-flop synchronizer
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_l2] -to $ack_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_l2] -to $ack_sync
 # No hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_l2] -to $ack_sync
 
 # L2 reset state into the core domain
 set l2_reset_sync  [get_cells u_reset_control.u_l2_reset_sync.stage1_q*]
 # Level signal into a two-flop synchronizer
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_l2] -to $l2_reset_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_l2] -to $l2_reset_sync
 # No hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_l2] -to $l2_reset_sync

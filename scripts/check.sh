@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 
 CONFIG=signoff/oatmeal_stb.toml
 FLUSH_CONFIG=signoff/oatmeal_stb_flush.toml
+GRADE_CONFIG=signoff/oatmeal_stb_1g2.toml
 PLACED_DEF=build/place/oatmeal_stb.def
 BAD_FLOORPLAN=build/check/floorplan_macro_turned.def
 
@@ -41,8 +42,16 @@ make check-flush-eco
 make equivalence-flush
 make four-state-flush
 
+# The 1.2 GHz grade: the patched bench at 833 ps, the grade's flow through
+# detailed routing with its routed checks, and its netlist against the
+# patched RTL
+signoff run "$GRADE_CONFIG" --only lock,design,bench --out build/signoff_grade_sources
+make check-grade
+make equivalence-grade
+
 # Constraints and taps on the placed design
 signoff run "$CONFIG" --early "$PLACED_DEF"
+signoff run "$GRADE_CONFIG" --early build/grade/place/oatmeal_stb.def --out build/signoff_grade_early
 
 # The floorplan check must reject a known bad layout
 mkdir -p build/check

@@ -5,6 +5,8 @@
 
 # Arguments: final folder, flow reports, flow results, work folder. The
 # layout tool command and its open check come in LAYOUT_TCL and WIRING_CHECK.
+# PORT_WINDOW_PS bounds the port registers' clock window, 45 ps unless a
+# speed grade gives its own (41.6 ps at 833 ps).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,6 +15,7 @@ reports=$2
 results=$3
 work=$4
 sdc=constraints/oatmeal_stb.sdc
+window=${PORT_WINDOW_PS:-45.0}
 cases=$work/cases
 mkdir -p "$cases"
 
@@ -23,7 +26,7 @@ flow_check() {
 
 target_check() {
     python3 scripts/check_layout_targets.py --netlist "$final/oatmeal_stb.v" \
-        --spef "$results/6_final.spef" --sdc "$sdc" --layout-tool "$LAYOUT_TCL" "$@"
+        --spef "$results/6_final.spef" --sdc "$sdc" --layout-tool "$LAYOUT_TCL" --window-ps "$window" "$@"
 }
 
 # A bad case must be rejected by the check that it aims at
