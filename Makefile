@@ -591,8 +591,9 @@ check-flush-eco: $(FLUSH_CHAINS)
 # ----------------------------------------------------------------------------
 
 # Release 1.1's function (the patched RTL of make flush-sources), synthesized
-# at 833 ps on the updated kit and laid out in the released outline by the
-# same stages as the frozen database, in a build folder of its own. make
+# at 833 ps on the updated kit and laid out in the released outline, with
+# release 1.1's pins, by the same stages as the frozen database, in a build
+# folder of its own. make
 # grade-STAGE runs one stage target of that build (grade-place, grade-grt).
 GRADE_DIR    := $(BUILD)/grade
 GRADE_PERIOD := 833
@@ -600,26 +601,33 @@ GRADE_FINAL  := $(GRADE_DIR)/final
 GRADE_MAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) LAYOUT_CONFIG=flow/grade.mk \
     GRADE_KIT_DIR=$(abspath $(KIT_DIR)) SYNTH_KIT_DIR=$(abspath $(KIT_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD) \
     PORT_WINDOW_PS=41.6 \
-    GRADE_INPUTS="$(GRADE_DIR)/kit.hash constraints/oatmeal_stb_1g2_flow.sdc" RTL_FILES="$$(echo $(FLUSH_RTL)/*.sv)"
+    GRADE_INPUTS="$(GRADE_DIR)/kit.hash constraints/oatmeal_stb_1g2_flow.sdc flow/pin_copy.tcl \
+    $(FLUSH_DIR)/oatmeal_stb.def" RTL_FILES="$$(echo $(FLUSH_RTL)/*.sv)"
 
 $(GRADE_DIR)/kit.hash: kit-update
 	@$(call update_hash,$(KIT_DIR)/banned_cells.txt $(KIT_DIR)/*.tcl $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/lib/*)
 
-grade: flush-sources $(GRADE_DIR)/kit.hash
+grade: flush-sources $(GRADE_DIR)/kit.hash $(FLUSH_DIR)/oatmeal_stb.gds
 	@$(GRADE_MAKE) route
 
-grade-%: flush-sources $(GRADE_DIR)/kit.hash
+grade-%: flush-sources $(GRADE_DIR)/kit.hash $(FLUSH_DIR)/oatmeal_stb.gds
 	@$(GRADE_MAKE) $*
 
 # Routed checks of the grade at its own period and port window, then no
 # banned cell, registered ports (C5) and scan shift through every chain of
 # the chain table traced from its DEF
-GRADE_CHAINS := $(GRADE_DIR)/scan/chains_final.txt
+GRADE_CHAINS    := $(GRADE_DIR)/scan/chains_final.txt
+GRADE_CHECK_DIR := $(BUILD)/check/grade
 
 check-grade: grade
 	@$(GRADE_MAKE) check-flow
 	python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt --netlist $(GRADE_FINAL)/oatmeal_stb.v
 	python3 scripts/check_port_registers.py --netlist $(GRADE_FINAL)/oatmeal_stb.v --ports $(FLUSH_PORTS)
+	@mkdir -p $(GRADE_CHECK_DIR)
+	python3 tests/cases/gate_commit_pin.py $(GRADE_FINAL)/oatmeal_stb.v $(GRADE_CHECK_DIR)/gated.v \
+	    'commit0_mask[2]' commit0_valid
+	@$(call rejects,check_port_registers,python3 scripts/check_port_registers.py \
+	    --netlist $(GRADE_CHECK_DIR)/gated.v --ports $(FLUSH_PORTS),$(GRADE_CHECK_DIR)/gated)
 	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" SCAN_SHIFT_NETLIST=$$(realpath $(GRADE_FINAL))/oatmeal_stb.v \
 	    SCAN_SHIFT_CHAINS=$$(realpath $(GRADE_CHAINS)) \
 	    SCAN_SHIFT_DIR=$$(realpath $(BUILD))/scan_shift_grade scripts/scan_shift_check.sh

@@ -27,6 +27,15 @@ export SHARED_SDC_FILE        = $(PROJECT_DIR)/constraints/oatmeal_stb.sdc
 export SDC_FILE               = $(PROJECT_DIR)/constraints/oatmeal_stb_1g2_flow.sdc
 
 # ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Every signal pin is copied from release 1.1's DEF, so the pin placer and
+# its port groups do not run
+export PIN_SOURCE_DEF         = $(PROJECT_DIR)/build/flush/oatmeal_stb.def
+export FOOTPRINT_TCL          = $(FLOW_DIR)/pin_copy.tcl
+
+# ----------------------------------------------------------------------------
 # Updated kit
 # ----------------------------------------------------------------------------
 

@@ -9,7 +9,7 @@ import re
 import sys
 
 # Cells that pass a value on unchanged or inverted
-PASSING = ("BUF", "INV", "HB")
+PASSING = ("BUF", "INV", "CKINV", "HB")
 FLOPS = ("DFF", "SDF", "ASYNC")
 OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "GCLK", "CON", "SN"}
 
