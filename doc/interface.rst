@@ -203,9 +203,20 @@ A packet accepted in cycle *n* governs the decisions from cycle *n* + 2 on. A
 decision in cycle *n* + 1 may use the old or the new value. When both threads
 write T in one cycle, the value of thread 1 is kept.
 
-A line allocated at E(*x*) has age 0 in cycle *x*, and its age rises by one
-each cycle. The line times out in the first cycle in which its age is at least
-T, read in that cycle, so a lowered T applies to open lines at once.
+A combining line is opened by the grant of the store that allocates it. When
+that grant is in cycle *g*, the line is allocated at E(*g* + 1) and its age
+is *a* in cycle *g* + *a*. The line times out in the first cycle in which its
+age is at least T, with T read in that cycle, so a lowered T applies to open
+lines at once. A store granted to the line in its timeout cycle still merges
+into it. The last store that merges into a line at its timeout is therefore
+granted T cycles after the store that opened the line, so with ``l1_ready``
+held high it is on the L1 port T cycles after that store.
+
+The testbench measures this gap in ``test=flush_at_line_timeout``, within the
+``test=flush_cases`` run, with T set to 16. It commits a store that opens a
+line and a second store to that line at offsets around T, and reports the
+largest distance on the L1 port at which both stores still leave in one L2
+line. It reported 16 cycles in the sign-off of release 1.1 (run 15).
 
 Flush
 =====

@@ -60,7 +60,7 @@ The project's checks passed in the same clone: the routed-flow checks,
 equivalence of the frozen netlist, the four-state and scan-shift runs of
 the frozen design and of the patched RTL and ECO netlist, ``make
 check-eco``, ``make check-flush-eco`` (each check rejecting its bad input)
-and ``make equivalence-flush`` (eqcheck exit 0, EQUIVALENT). ``make
+and ``make equivalence-flush`` (equivalence exit 0, EQUIVALENT). ``make
 path-report`` on the frozen run kept every path with over 100 um of M2 to M5
 above the 45 ps margin.
 
