@@ -665,10 +665,11 @@ check:
 	scripts/check.sh
 
 # Release sign-off from the sources: the frozen database and the project's
-# checks on it, its whole sign-off, then the kit-update ECO (release 1.0)
-# and the combine-flush ECO (release 1.1), each with its checks and whole
-# sign-off, and last the hand-off views of all three, judged against each
-# sign-off's timing (about two hours, up to 36 GB)
+# checks on it, its whole sign-off, then the kit-update ECO (release 1.0),
+# the combine-flush ECO (release 1.1) and the 1.2 GHz grade (release 2.0),
+# each with its checks and whole sign-off, and last the hand-off views of
+# all four, judged against each sign-off's timing (about three hours, up to
+# 36 GB)
 SIGNOFF_OUT := $(BUILD)/signoff
 
 signoff: route
@@ -683,10 +684,14 @@ signoff: route
 	@$(MAKE) --no-print-directory equivalence-flush
 	@$(MAKE) --no-print-directory four-state-flush
 	signoff run signoff/oatmeal_stb_flush.toml --release --out $(SIGNOFF_OUT)/oatmeal_stb_flush
+	@$(MAKE) --no-print-directory check-grade
+	@$(MAKE) --no-print-directory equivalence-grade
+	signoff run signoff/oatmeal_stb_1g2.toml --release --out $(SIGNOFF_OUT)/oatmeal_stb_1g2
 	@$(MAKE) --no-print-directory handoff
 	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=frozen SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb
 	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=eco SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb_eco
 	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=flush SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb_flush
+	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=grade SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb_1g2
 
 four-state:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state_check.sh
