@@ -30,10 +30,11 @@ export SDC_FILE               = $(PROJECT_DIR)/constraints/oatmeal_stb_1g2_flow.
 # Pins
 # ----------------------------------------------------------------------------
 
-# Every signal pin is copied from release 1.1's DEF, so the pin placer and
-# its port groups do not run
+# Every signal pin is copied from release 1.1's DEF and fixed, so the pin
+# placer finds none to place and the port groups are not set
 export PIN_SOURCE_DEF         = $(PROJECT_DIR)/build/flush/oatmeal_stb.def
 export FOOTPRINT_TCL          = $(FLOW_DIR)/pin_copy.tcl
+export PRE_IO_PLACEMENT_TCL   =
 
 # ----------------------------------------------------------------------------
 # Updated kit

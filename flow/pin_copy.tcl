@@ -3,8 +3,10 @@
 # ============================================================================
 
 # A new layout in a released tile slot takes every signal pin of the
-# released DEF (PIN_SOURCE_DEF) as it is drawn there: layer, rectangle and
-# placement. The supply pins come from the power grid.
+# released DEF (PIN_SOURCE_DEF) as it is drawn there, layer and rectangle.
+# The pins are fixed, since the pin placer of the placement stage still
+# runs and moves every pin that is only placed. The supply pins come from
+# the power grid.
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -59,7 +61,7 @@ foreach entry [lrange $entries 1 end] {
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin $layer [expr {$x + $left}] [expr {$y + $bottom}] \
         [expr {$x + $right}] [expr {$y + $top}]
-    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM COVER COVER} $status]
+    $bpin setPlacementStatus FIRM
     lappend seen $name
     incr copied
 }
