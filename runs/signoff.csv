@@ -14,6 +14,21 @@ oatmeal_stb,setup_slack_ns,0.069609
 oatmeal_stb,synth_cells,79111
 oatmeal_stb,timed_endpoints,71506
 oatmeal_stb,wire_length_um,859927
+oatmeal_stb_1g2,bench_drain_per_kcycle,1000
+oatmeal_stb_1g2,bench_fwd_latency_cycles,5
+oatmeal_stb_1g2,cell_area_um2,13489
+oatmeal_stb_1g2,core_area_um2,26649.3
+oatmeal_stb_1g2,die_area_um2,28119.7
+oatmeal_stb_1g2,excepted_endpoints,296
+oatmeal_stb_1g2,exceptions,17
+oatmeal_stb_1g2,hold_slack_ns,0.009451
+oatmeal_stb_1g2,max_delays_ns,0.833
+oatmeal_stb_1g2,period_ns,0.833
+oatmeal_stb_1g2,power_mw,109.153
+oatmeal_stb_1g2,setup_slack_ns,0.036329
+oatmeal_stb_1g2,synth_cells,79244
+oatmeal_stb_1g2,timed_endpoints,71646
+oatmeal_stb_1g2,wire_length_um,845412
 oatmeal_stb_eco,bench_drain_per_kcycle,1000
 oatmeal_stb_eco,bench_fwd_latency_cycles,5
 oatmeal_stb_eco,cell_area_um2,13531.1
