@@ -33,7 +33,7 @@ include tools/eco.mk
 .PHONY: all check synth floorplan place cts grt route picture check-floorplan \
         check-final check-flow path-report equivalence four-state scan-shift scan-shift-eco check-own model bench reordered signoff kit-update kit-trial eco check-eco handoff flush-sources flush-eco \
         check-flush-eco scan-shift-flush four-state-flush equivalence-flush flush-paths \
-        handoff-frozen handoff-eco handoff-flush check-views grade check-grade equivalence-grade clean FORCE
+        handoff-frozen handoff-eco handoff-flush check-views grade check-grade equivalence-grade path-report-grade clean FORCE
 
 all: route
 
@@ -632,6 +632,15 @@ check-grade: grade
 	    SCAN_SHIFT_CHAINS=$$(realpath $(GRADE_CHAINS)) \
 	    SCAN_SHIFT_DIR=$$(realpath $(BUILD))/scan_shift_grade scripts/scan_shift_check.sh
 	@echo "check-grade: the grade's routed checks pass, and each bad input is rejected"
+
+# Worst paths by class on the grade's sign-off extraction. The 45 ps margin
+# on long wires was a target of the frozen database, so the grade's report
+# holds them to a positive slack only.
+path-report-grade:
+	@CORE_PERIOD_PS=$(GRADE_PERIOD) $(MAKE) --no-print-directory path-report \
+	    PATH_REPORT_DIR=$(GRADE_DIR)/path_report PATH_REPORT_ODB=$(GRADE_FINAL)/oatmeal_stb.odb \
+	    PATH_REPORT_LIB_DIR=$(KIT_DIR)/lib PATH_REPORT_SIGNOFF=$(SIGNOFF_OUT)/oatmeal_stb_1g2 \
+	    PATH_REPORT_MARGIN=0
 
 # The grade's routed netlist against release 1.1's patched RTL
 equivalence-grade: grade

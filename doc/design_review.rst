@@ -13,7 +13,10 @@ design work. Each finding below is a concrete case worked through the plan by
 hand, with the fix that the specification now carries. Findings R1 to R11 come
 from the first reading. S1 to S6 come from a second reading of the fixed plan,
 and none of them rests on a simulation or a run. C1 to C5 come from the review
-of the combine flush of release 1.1 (section `Combine flush`_).
+of the combine flush of release 1.1 (section `Combine flush`_). R1.1-1 to
+R1.1-5 come from the review of release 1.1 after its sign-off (section
+`Release 1.1`_), and G1 to G5 from the review of the plan of the 1.2 GHz grade
+(section `Release 2.0, the 1.2 GHz grade`_).
 
 The last column names the testbench run, protocol model, flow run or project
 check that covers each case. Testbench runs are given as ``test=NAME``, the
@@ -296,3 +299,145 @@ the next store opening a new line, the line allocated by that grant staying
 open, a flush that meets a fill or a timeout, both threads flushing at once
 with weight and timeout writes, flushes at each reset, the refusal bound, and
 the timing of one more gate on the close and drainability terms.
+
+Release 1.1
+===========
+
+Release 1.1, its run records and its documents were reviewed after its
+sign-off. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1.1-1
+     - The sampled DRC deck drew 62 of the die's 308 windows of release 1.1
+       with one seed, so windows that the flush ECO changed may never have
+       been checked.
+     - Medium
+     - The deck runs with further seeds until every window that the ECO
+       changed has been drawn.
+     - Run 17, whose seeds run until every changed window is drawn
+   * - R1.1-2
+     - A release run read a half-written Liberty file, because ``make
+       kit-update`` beside it wrote the updated kit anew on every call.
+     - Medium
+     - ``eco/kit_update.py`` writes a file only when its bytes differ, and
+       then as a full copy renamed into place.
+     - A run record in which two calls leave the kit's files untouched
+   * - R1.1-3
+     - The views of release 1.1 were checked against run 15 in the working
+       build, not in the clean clone of the release run.
+     - Medium
+     - The clean-clone release run checks the views of release 1.1 as well.
+     - ``make check-views`` on release 1.1 in the clean-clone release run
+   * - R1.1-4
+     - The record of run 16 named the equivalence tool by its own name
+       outside ``tools/``.
+     - Low
+     - The record now names equivalence only.
+     - Fixed in the record of run 16
+   * - R1.1-5
+     - The interface could be read as T or T + 1 cycles from a line's
+       opening store to the last store that merges into it at its timeout.
+     - Medium
+     - The interface states T, in its section Configuration packets, as the
+       RTL's age count gives it.
+     - ``test=flush_at_line_timeout`` in the ``test=flush_cases`` run, which
+       reports the gap on the L1 port (16 at T = 16, run 15)
+
+Release 2.0, the 1.2 GHz grade
+==============================
+
+The plan of the 1.2 GHz grade was reviewed against the Oatmeal-STB
+requirements, the plan and change of the earlier releases, this review, and
+the specification and run records of release 1.1. Each finding below is a case worked through the plan, with the
+fix that the Oatmeal-STB specification now carries in its section Release
+2.0, the 1.2 GHz grade. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Utilization could rise in the fixed outline, where 66% leaves only
+       about 136 um2 above release 1.1 and a swap to SLVT of an inverter or
+       buffer below x2 needs a larger cell.
+     - High
+     - The 66% stands. The 136 um2 pays for upsizing, buffering and hold
+       repair, and area recovered from cells with slack pays for the rest.
+     - ``scripts/check_floorplan.py`` through ``make check-final`` on every
+       run of the grade, and the run record of the first trial
+   * - G2
+     - A 42 ps port-register window exceeds 5% of 833 ps, and release 1.1's
+       offset of 37.2 ps leaves only 4.4 ps inside 41.6 ps.
+     - High
+     - The window is 41.6 ps. Useful skew and the clock moves of repair keep
+       off the port-register branches, and the offset is read at the first
+       clock-tree run.
+     - Sign-off ``clocks`` on the grade, and ``scripts/check_routed.sh``
+       with a 41.6 ps window at the first clock-tree run
+   * - G3
+     - The path map was the frozen database's, while release 1.1's commit
+       bypass (+39.8 ps) and flush paths (+55.8 to +62.5 ps) all miss at
+       833 ps.
+     - Medium
+     - The path map is release 1.1's, and the placement plan names the
+       commit bypass and the flush decode and completion paths.
+     - Placed and routed timing of the grade, with the worst paths by class
+       in its run records
+   * - G4
+     - The drop scales to about 2.83 to 2.97%, and a stronger grid on M5 to
+       M9 would move the M9 power pins and take signal tracks on M5 to M7.
+     - Medium
+     - The M9 stripes stay as released. M8 is strengthened first, and M5 to
+       M7 only where the signal tracks allow. The integration notes give the
+       grade's own drop.
+     - Sign-off ``ir`` on the grade, and the frozen check of pins
+   * - G5
+     - Commit, load, forward and L1 delays scaled with the period (333, 375
+       and 417 ps) move 27 to 33 ps onto the LSU and L1, whose own delays do
+       not shrink.
+     - Medium
+     - The requirements' 360, 405 and 450 ps stand at 833 ps. The block's
+       share is 410 ps at the inputs, 291 ps at the forward outputs and 246
+       ps at the L1 outputs, after clock-to-output.
+     - Sign-off port budgets on the grade, and the port table at 833 ps of
+       the specification, section Release 2.0, the 1.2 GHz grade
+
+The grade's own runs found one more case, in the locked testbench rather
+than the design. It is listed below, and stays open because the testbench
+cannot be changed for the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G6
+     - In the random rounds of ``test=flush_at_reset`` the testbench waits
+       at most 400 core cycles for all four ready outputs to be high in one
+       cycle after a reset, while its traffic keeps sending flushes. Each
+       flush holds its thread's commit ready low until up to 32 lines have
+       left by the L2 link, about 192 core cycles at 833 ps. With seed 1 at
+       833 ps the two threads' flushes overlap through the whole window, and
+       the ``test=flush_cases`` run fails there. The design keeps the flush
+       rules, and the reference model's own checks pass.
+     - Medium
+     - None in the design. The testbench would stop its flushes during the
+       wait, or accept each ready high once, as its reference model does.
+     - Listed miss of the grade's sign-off (``signoff/pending``), run 20

@@ -62,6 +62,64 @@ Their setup slack at SS is lower than the frozen database's because the kit adds
 of M2 to M5 and because LVT inverters replace the banned SLVT ones. Power
 is that of the workload test in ``func`` at TT.
 
+Release 2.0, the 1.2 GHz grade
+==============================
+
+Release 2.0 is the block for the frequency-optimized part, with
+``clk_core`` at 833 ps (1.2 GHz) and ``clk_l2`` unchanged at 1250 ps. It has
+release 1.1's function, cycle for cycle, and was laid out anew from
+synthesis on the updated kit (Oatmeal-STB specification, section Release
+2.0, the 1.2 GHz grade). Its outline, pins, pin order and ports equal
+release 1.1's (sign-off ``frozen``, run 20), so the pin and supply sections
+below hold for both grades, and the abstracts of both carry the same pins.
+Everything inside the outline differs, so no view of one grade serves the
+other. The port delays of the Oatmeal-STB interface are absolute and stand
+for both grades, and the crossing and reset bound is one core period, 833
+ps, in the grade's constraints.
+
+The views of each grade are listed below.
+
+==================  ==========  =======================  ========================
+Grade               Core clock  Views                    Sign-off
+==================  ==========  =======================  ========================
+Release 1.1         900 ps      ``build/handoff/flush/`` run 15
+Release 2.0         833 ps      ``build/handoff/grade/`` run 20 (not signed off)
+==================  ==========  =======================  ========================
+
+The grade's SDC files give ``clk_core`` a period of 833 ps. Its timing
+models were written on the extraction of run 20, and ``make check-views``
+found no arc more than 0.2 ps optimistic against that run at SS and FF,
+with both bad cases rejected.
+
+The grade's clocks, read from the clocks group of run 20, are listed below
+in the terms of section `Clocks`_. There are 1920 port registers on
+``clk_core`` and 188 on ``clk_l2``.
+
+========  ======  ==============  ===========  ==========
+Clock     Corner  Insertion (ps)  Offset (ps)  Limit (ps)
+========  ======  ==============  ===========  ==========
+clk_core  SS               344.1         21.5        41.6
+clk_core  TT               246.7         14.9        41.6
+clk_core  FF               191.0         10.9        41.6
+clk_l2    SS               141.8          4.7        62.5
+clk_l2    TT               100.1          3.2        62.5
+clk_l2    FF                76.2          2.4        62.5
+========  ======  ==============  ===========  ==========
+
+Sign-off reads a clock skew of 35.7 ps over all registers and a largest
+register clock slew of 29.2 ps at TT. The static drop of the grade is 2.87%
+(20.1 mV) on ``VDD`` and 1.82% on ``VSS``, at 109.2 mW on the workload at
+TT (run 20), with the worst point at the same forwarding macro as in
+release 1.1. The grid is release 1.1's, M9 stripes included. Drops of
+stacked levels share the 3% limit, so at 1.2 GHz the chip grid's drop up to
+the M9 pins must stay within 0.13%, against 0.25% for release 1.1.
+
+Release 2.0 is not signed off. Its whole sign-off passes every layout,
+timing, logic and drawn check, but the testbench's ``test=flush_cases`` run
+fails at 833 ps on a bound of the testbench (Oatmeal-STB design review,
+finding G6), and the coverage, mutant and fault checks that need that run
+are open with it.
+
 Pins
 ====
 
@@ -248,9 +306,11 @@ Files
 -----
 
 ``make handoff`` writes the views of each database into a folder of its
-own, ``build/handoff/flush/`` for release 1.1, ``build/handoff/eco/`` for
+own, ``build/handoff/grade/`` for release 2.0 (the 1.2 GHz grade),
+``build/handoff/flush/`` for release 1.1, ``build/handoff/eco/`` for
 release 1.0 and ``build/handoff/frozen/`` for the frozen database of run 12.
-The chip team takes the views of release 1.1.
+The chip team takes the views of release 1.1 for the 1.11 GHz part, and
+those of release 2.0 for the 1.2 GHz part once it is signed off.
 The files of each folder are listed below.
 
 ==============================  =================================================

@@ -39,9 +39,11 @@ flush. Release 1.1 adds the combine flush (section `Combine flush`_) to the
 release 1.0 database by a functional ECO, and keeps its pins, outline and
 macros. The RTL was frozen after the first full layout, together with the
 outline (section `Floorplan`_), and the flush is a patch to a copy of the
-frozen RTL. The ports, their handshakes and the outcome of requests that meet
-on one address or resource are specified in the Oatmeal-STB interface, and
-cycles and edges are counted as in its section Conventions.
+frozen RTL. Release 2.0, the 1.2 GHz grade of release 1.1, is set out in
+section `Release 2.0, the 1.2 GHz grade`_. The ports, their handshakes and
+the outcome of requests that meet on one address or resource are specified
+in the Oatmeal-STB interface, and cycles and edges are counted as in its
+section Conventions.
 
 Clocks and modes
 ================
@@ -313,10 +315,12 @@ the line or entry at the grant edge. Each line counts its granted stores whose
 data is not yet written into the combining macros.
 
 A line enters the closing state at once when all 64 bytes are valid, counting
-the masks of reserved stores, or when T cycles have passed since its allocation
-(T is the combine timeout, and T = 0 selects 256 cycles, so that partial lines
-can never hold every entry for good). A grant to the line in its
-timeout cycle is merged, and the line is closing from the next cycle. A flush
+the masks of reserved stores, or in its timeout cycle, T cycles after the
+grant that allocated it (T is the combine timeout, and T = 0 selects 256
+cycles, so that partial lines can never hold every entry for good). A grant
+to the line in its timeout cycle is merged, and the line is closing from the
+next cycle, so the last store that merges is granted T cycles after the one
+that opened the line. A flush
 closes every open line in the same way (section `Combine flush`_). A closing
 line takes no further store, so a later store to that address allocates a new
 entry. A line that is written every cycle therefore still closes. A closing
@@ -1155,3 +1159,298 @@ cases cover the following:
 The sustained workload keeps its figures with no flush, and a second workload
 run adds a flush every 1,000 cycles (Oatmeal-STB interface, section
 Throughput).
+
+Release 2.0, the 1.2 GHz grade
+==============================
+
+Release 2.0 is a speed grade of release 1.1 with ``clk_core`` at 1.2 GHz
+(833 ps). It has the function of release 1.1 cycle for cycle, from the same
+sources (the frozen RTL and testbench with the combine-flush patches), and
+the forwarding pipeline keeps its five stages. Unlike release 1.1 it is not
+an ECO. The patched RTL is synthesized at 833 ps with the updated kit and
+laid out anew in the tile slot of release 1.1. The outline, pins, pin order
+and ports stay as released, and every cell may move. The grade has its own
+sign-off configuration and build folder, and the frozen database and
+releases 1.0 and 1.1 keep building from the same checkout. The Oatmeal-STB
+requirements hold in full, except where this section gives the grade's own
+figure.
+
+Targets
+-------
+
+The targets of the grade are listed below beside those of release 1.1. The
+measured figures of release 1.1 are those of run 15.
+
+====================================  ============================  ==========================
+Target                                Release 1.1                   Release 2.0
+====================================  ============================  ==========================
+Core clock ``clk_core``               1.11 GHz (900 ps)             1.2 GHz (833 ps)
+L2 clock ``clk_l2``                   800 MHz (1250 ps)             800 MHz (1250 ps)
+Scan shift, both clocks               100 MHz (10 ns)               100 MHz (10 ns)
+Setup uncertainty, core and L2        27 ps and 38 ps               27 ps and 38 ps
+Hold uncertainty                      8 ps                          8 ps
+Commit and load delay                 360 ps                        360 ps
+Forward output delay                  405 ps                        405 ps
+L1 write delay                        450 ps                        450 ps
+L2 link delay, each way               690 ps                        690 ps
+Crossing and reset bound              900 ps                        833 ps
+Port-register window                  45.0 ps                       41.6 ps
+Kit                                   updated, taken by ECO         updated, from synthesis on
+Outline, pins, pin order, ports       212.112 x 132.570 um, frozen  as release 1.1
+Utilization (cells, taps, macros)     65.49%                        at most 66%
+Static IR drop per rail               2.75%                         at most 3%
+SLVT share of cells                   6.2%                          at most 25%
+Forwarding latency                    5 cycles, bound 6             5 cycles, bound 6
+Drained stores per 1,000 core cycles  1000, bar 990                 bar 990, at 833 ps
+====================================  ============================  ==========================
+
+The external delays are the absolute figures of the requirements and do not
+scale with the period. The LSU, the L1 and the L2 keep their own
+clock-to-output and wire, so the block alone gives up the 67 ps of the
+shorter period. The port-register window is 5% of the core period, 41.65
+ps, which is taken as 41.6 ps. The testbench takes the core period as
+``+period_ns``. The grade's testbench runs at 0.833, so the drain rate is
+measured at the grade's ratio of core to L2 clock, and the forwarding
+latency is asserted as in release 1.1.
+
+Port budgets at 833 ps
+----------------------
+
+The budgets of section `Port budgets`_ are recomputed at 833 ps below, with
+the same terms. An input leaves the period less its external delay, the
+uncertainty and about 36 ps of setup and derate. An output leaves the
+period less its external delay, the uncertainty and 110 ps of SDFHx1
+clock-to-output at SS with the 5% derate. The column Flop gives that setup
+or clock-to-output term, and the last column takes off the 41.6 ps window.
+
+==================  =====  ====  ====  ===========  ===========  ==============
+Port                Delay  Unc.  Flop  Left at 900  Left at 833  Left - 41.6 ps
+==================  =====  ====  ====  ===========  ===========  ==============
+commit, load in     360    27    36    477          410          368.4
+commit, load ready  360    27    110   403          336          294.4
+fwd out             405    27    110   358          291          249.4
+l1 out              450    27    110   313          246          204.4
+l1_ready in         450    27    36    387          320          278.4
+other in (func)     360    27    36    477          410          368.4
+other out (func)    405    27    110   358          291          249.4
+==================  =====  ====  ====  ===========  ===========  ==============
+
+All figures are in ps. Every ``clk_core`` row loses exactly 67 ps. The
+block's share is therefore 410 ps at the commit and load inputs, 291 ps at
+the forward outputs and 246 ps at the L1 write outputs, after the
+clock-to-output. The ``clk_l2`` ports keep their 1250 ps period and their
+budgets, and in ``scan_shift`` all ports keep 3.0 ns of the 10 ns period.
+
+Crossings and resets
+--------------------
+
+The paths between the domains and from the reset pins are held by
+``set_max_delay`` to one functional core period, 833 ps, in ``func`` and in
+``scan_shift`` alike. A sampled Gray pointer is then still its old or its
+new value. The terms of the reset's minimum length (section `Minimum
+length`_) only shorten with the core period. The longest, the joint clear,
+becomes 7.5 + 4 x 0.833 = 10.8 ns, so the minimum of 16 ``clk_l2`` cycles
+(20 ns) stands.
+
+Area in the outline
+-------------------
+
+The outline is the tile's slot and cannot grow, and the 66% utilization of
+the requirements holds for the grade. The room that it leaves follows from
+the core of section `Floorplan`_, as below.
+
+===========================================  ==========
+Quantity                                     Value
+===========================================  ==========
+Core, 207.792 x 128.250 um                   26,649 um2
+Cells, taps and macros at 66%                17,588 um2
+Release 1.1 at 65.49% (run 15)               17,453 um2
+Room left for the grade                      136 um2
+===========================================  ==========
+
+The 136 um2, about half a point of utilization, pays for upsizing,
+buffering and hold repair at the shorter period. A threshold swap keeps the
+footprint only for cells of x2 and up, because the updated kit bans SLVT
+inverters and buffers below x2, so a smaller one reaches SLVT only by
+growing. Area recovered from cells with slack, by downsizing and by removing
+buffers that timing does not need, pays for the rest. The budget is judged
+on the first placed and hold-repaired trial, and every layout of the grade
+is held to 66% by the project's floorplan check.
+
+Power and IR drop
+-----------------
+
+Dynamic power scales with the core clock, so the grade raises the dynamic
+part of release 1.1's 104.2 mW (run 15, workload at TT) by about 8%. The
+static drop of release 1.1 was 2.75% on ``VDD`` (run 15). Scaled with the
+power, it becomes 2.83 to 2.97% at 833 ps, the upper figure for a drop that
+follows the dynamic power alone. This is an estimate, against the 3% limit.
+
+The M9 stripes are the block's power pins at their released positions and
+stay as they are. If the grid must be strengthened, M8 is strengthened
+first, and M5 to M7 only where the signal tracks allow, because the grade
+moves long signal nets up to M6 and M7. The integration notes give the
+grade's own drop, from which the chip grid's share follows.
+
+Path map
+--------
+
+The uncertainty is unchanged, so every path of release 1.1 loses the full
+67 ps at 833 ps. The classes of release 1.1's worst setup paths at SS are
+listed below with the slack that the same delay would leave at 833 ps
+(estimate), and the plan for each. Every class misses at 833 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 10 30
+
+   * - Class
+     - Worst path
+     - Slack at 900 ps (run)
+     - At 833 ps
+     - Plan
+   * - Commit-to-prefetch bypass
+     - ``u_commit1.valid_q`` to ``u_queue1.next_mask_q[7]``
+     - +39.8 (run 15)
+     - -27.2
+     - SLVT on the cone. The queue's prefetch registers stay near the
+       commit ports, because drawing them south to the arbiter lengthens
+       this path.
+   * - Flush decode
+     - ``u_commit1.mask_q[2]`` to ``u_write_out.g_flush[1].busy_q``
+     - +55.8 (run 15)
+     - -11.2
+     - The path crosses the die from the north edge to the south. The
+       decode and completion registers are placed along it, with registers
+       that the RTL already has.
+   * - Commit ready
+     - ``u_queue0.tail_q[2]`` to ``u_commit0.ready_q``
+     - +57.1 (run 15)
+     - -9.9
+     - Synthesis at 833 ps and SLVT on the cone.
+   * - Flush flag
+     - ``u_combine.flush_q`` to ``u_arbiter.candidate1_q``
+     - +59.1 (run 15)
+     - -7.9
+     - The flag must be loaded at E(*n* + 2) (section `Flush cycle`_), so
+       the path cannot be retimed. SLVT, and the combining tags placed with
+       the arbiter.
+   * - Flush completion
+     - ``u_fifo.u_read_pointer_sync.stage2_q[4]`` to
+       ``u_write_out.g_flush[1].passed_q``
+     - +62.5 (run 15)
+     - -4.5
+     - The completion registers are placed along the path, and SLVT.
+   * - Combining order update
+     - ``u_combine.closed_q`` to the write-out order registers
+       (``u_combine.order_q``)
+     - +64.2 (run 12), class +48.7 (run 13)
+     - -18.3
+     - Useful skew on the closed-flag and order registers, and SLVT. Under
+       6 ps of each path is wire (run 12), so placement gains little.
+   * - Long forwarding wires
+     - ``request_address_q`` replicas to ``lane_hit`` and ``any_cover``,
+       over 100 um of M2 to M5
+     - +46.4 (run 13)
+     - -20.6
+     - The replicas and comparators are placed along the load path to the
+       forwarding macros, and the long nets are promoted to M6 and M7.
+   * - Drain grant loop
+     - Both head pointers, the arbitration and the pointer increment
+     - +54.1 (run 13)
+     - -12.9
+     - The drain heads, the arbiter and the combining tags are placed
+       together, and SLVT.
+
+The figures of run 15 are from its sign-off and its flush path report, and
+those of runs 12 and 13 from the path report on their extraction. Outside
+the flush logic, release 1.1 resized and moved no cell (run 15), so the
+figures of run 13 stand for the classes that its flush path report did not
+read.
+
+The means are tried in the order below:
+
+1. Synthesis at 833 ps with the updated kit's banned cells excluded.
+2. Threshold assignment. SLVT was 6.2% of cells in run 15, and the cones of
+   the classes above may take SLVT up to the 25% limit.
+3. Placement, as in the table.
+4. Clock. Useful skew is used on the closed-flag and order registers only.
+   The port registers read 37.2 ps from the mean clock arrival in run 15,
+   4.4 ps inside the grade's window, so useful skew and the clock moves of
+   repair keep off the port-register branches. The offset is read at the
+   first clock-tree run.
+5. RTL. A change needs a reason from a placed or routed timing report, is a
+   patch of its own on the release 1.1 sources and keeps every port's
+   behaviour cycle for cycle. A change within one stage is proved equal to
+   the release 1.1 sources by equivalence. A change that moves registers is
+   judged by the testbench and both protocol models, and this section then
+   says what moved and why.
+
+Hold at FF was +10.6 ps in run 15 and shrinks as cells get faster. In the
+trials of run 11, threshold swaps that gained 42 ps of setup took 5 ps of
+hold at FF. Clock-gate enables also lose time with the period. Both are read
+from the first placement on.
+
+Scan enable in the layout flow
+------------------------------
+
+The layout flow of the grade reads its own constraints file,
+``constraints/oatmeal_stb_1g2_flow.sdc``. It sources the constraints that
+both grades share and adds one exception, a setup false path from the
+``scan_en`` port. Sign-off reads the shared constraints alone.
+
+``scan_en`` is static in ``func``, where sign-off holds it at 0 by case
+analysis, and sign-off times its setup in ``scan_shift`` at 10 ns. Without
+the exception the flow times it at 833 ps, and repair builds a fast enable
+tree to all 16,800 scan flops and clock gates, for which the outline has no
+room. In the first trial of the grade, 9,950 endpoints failed the setup
+margin of repair, and repair added 5,087 buffers. In a trial with the
+exception, repair after the clock tree found 698 endpoints and added 1,281
+buffers. The hold paths from ``scan_en`` stay timed.
+
+Implementation
+--------------
+
+The grade is built by ``make grade`` from the patched RTL of release 1.1,
+with no RTL change of its own, since the routed timing met 833 ps without
+one. Synthesis at 833 ps on the updated kit, with its banned cells left out,
+gives 79,260 cells (16,789 registers, 14,716 um2). The layout takes the
+frozen database's stages, outline, macro places and power grid, with the
+M9 stripes as released. Every signal pin is copied from release 1.1's DEF
+and fixed, so the pins, their order and the ports equal release 1.1's.
+Repair aims at 10 ps of setup slack and 14 ps of hold slack by the flow's
+estimate, where the 1.11 GHz flow kept 40 ps of setup for its kit update.
+The trials that led to these settings are recorded in the run record "Run
+19: the 1.2 GHz grade, from synthesis to a route".
+
+Figures of the grade
+--------------------
+
+The figures of the grade's sign-off run (run 20) are listed
+below beside those of release 1.1 (run 15).
+
+===================================  ============  ==================================
+Figure                               Release 1.1   Release 2.0
+===================================  ============  ==================================
+Setup slack, SS (ps)                 +39.8         +36.3
+Setup slack, TT (ps)                 +213.2        +158.5
+Setup slack, FF (ps)                 +275.9        +199.3
+Hold slack, SS (ps)                  +27.9         +32.0
+Hold slack, TT (ps)                  +22.7         +18.6
+Hold slack, FF (ps)                  +10.6         +9.5
+Utilization (cells, taps, macros)    65.49%        65.21%
+SLVT share of cells                  6.2%          3.8%
+Port-register offset, SS (ps)        37.2          21.5
+Static IR drop, ``VDD``              2.75%         2.87%
+Power at the workload, TT (mW)       104.2         109.2
+Drained stores per 1,000 cycles      1000          1000
+Forwarding latency (cycles)          5             5
+===================================  ============  ==================================
+
+The slack, clock, drop and power figures are from the sign-off run, the
+utilization from the floorplan check on the routed DEF and the SLVT share
+from the routed-design check. Run 20 also gives the testbench's one failing
+run at 833 ps, ``test=flush_cases``, which stops on a bound of the
+testbench itself (Oatmeal-STB design review, finding G6), so the coverage,
+the mutant draw and the faults caught by that run alone are not measured
+at 833 ps.

@@ -12,7 +12,7 @@ banned cells left out gives 79,260 cells (16,789 registers, 14,716 um2),
 against 79,402 at 900 ps. The outline, macro places and power grid are the
 released ones. Each trial was judged at the clock tree and global route from
 the flow's summaries (slow corner setup, fast corner hold, utilization of
-cells, taps and macros over the 26,649 um2 core); trials 4 and 5 were routed.
+cells, taps and macros over the 26,649 um2 core); trials 4 to 6 were routed.
 A trial takes about 5 minutes to GDS at 8 threads, and the same settings gave
 the same summaries at 4 threads.
 
@@ -32,7 +32,8 @@ Trial  Change                                Setup SS   Hold FF   Utilization  B
        from the tree on
 3b     as 3 with a 12 ps hold margin         +21.9 ps   +13.0 ps  65.69%       11,310    5.6%    not read
 4      as 3, excepted from the floorplan on  +23.8 ps   +14.0 ps  65.71%       10,813    5.9%    65 edges
-5      as 4 with release 1.1's pins          +20.0 ps   +14.0 ps  65.65%       10,991    5.1%    67 edges
+5      as 4, pins copied, only placed        +20.0 ps   +14.0 ps  65.65%       10,991    5.1%    67 edges
+6      as 5 with the copied pins fixed       +23.2 ps   +14.1 ps  65.21%       9,932     3.8%    40 edges
 =====  ====================================  =========  ========  ===========  ========  ======  ========
 
 Every overflow left free tracks on each edge (``GRT-9010``), and trials 4
@@ -73,8 +74,14 @@ release 1.1 (sign-off ``frozen``, checked with ``--only`` on trial 4)::
     fail pins: 1022 changes: clk_l2 (was M7 192.384 0.0 192.416 0.069, is M5 192.384 0.0 192.408 0.084), ...
 
 From trial 5 on, ``flow/pin_copy.tcl`` copies every signal pin of release
-1.1's DEF (layer, rectangle and placement) in the floorplan, and the pin
-placer does not run.
+1.1's DEF (layer and rectangle) in the floorplan. In trial 5 the copied pins
+were only placed, and the pin placer of the placement stage, which still
+runs, moved them all (the whole sign-off started on trial 5 failed
+``frozen`` with 1,201 pins changed and was stopped). From trial 6 on the
+copied pins are fixed, the placer finds no pin to place, and all 1,225
+signal pins of the routed DEF equal release 1.1's. With the pins at their
+released places the tree and global-route repair needed fewer buffers
+(2,909 and 1,243 hold buffers, against 3,580 and 1,494 in trial 5).
 
 4. Routed trials
 ================
@@ -86,6 +93,7 @@ Trial  Setup SS   Hold FF   Utilization  SLVT        Router DRC
 =====  =========  ========  ===========  ==========  ==========
 4      +22.8 ps   +7.5 ps   65.71%       5.9%        0
 5      +17.3 ps   +10.2 ps  65.65%       5.1%        0
+6      +21.9 ps   +8.2 ps   65.21%       3.8%        0
 =====  =========  ========  ===========  ==========  ==========
 
 On trial 4 the grade's routed checks (``make check-grade``) passed: no
@@ -103,4 +111,5 @@ the logic, layout and timing groups passed ``size``, ``structure``,
 5. Not run
 ==========
 
-The trials ran no whole sign-off; the grade's sign-off runs are run 20.
+The trials ran no whole sign-off to its end; the grade's sign-off runs, on
+trial 6, are run 20.

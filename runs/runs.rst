@@ -28,6 +28,9 @@ Run  Stage reached             WNS (ps)  TNS (ps)  Hold (ps)  GR overflow  DRC  
 14   release, both sign-offs   +44.3     0         +10.6      0            0        79,111  14,659
 15   flush ECO, sign-off       +39.8     0         +10.6      0            0        79,386  14,702
 16   release, three sign-offs  +39.8     0         +10.6      0            0        79,386  14,702
+18   kit write check           none      none      none       none         none     none    none
+19   grade trial 6, routed     +21.9     0         +8.2       40 edges     0        79,260  14,716
+20   grade, sign-off           +36.3     0         +9.5       40 edges     0        79,244  14,716
 ===  ========================  ========  ========  =========  ===========  =======  ======  ==========
 
 From run 06 on, the overflow is the router's last count of gcell edges over
@@ -66,3 +69,13 @@ that of the ECO's incremental global route after its reroute passes. Run 16
 is ``make signoff``'s steps from a clean clone: the release runs of all three
 configurations pass (figures of release 1.1). Records:
 ``15_combine_flush_eco.rst``, ``16_release_1_1.rst``.
+
+Run 18 checks that the updated kit is written only when it changes. Runs 19
+and 20 are the 1.2 GHz grade (release 2.0), laid out anew at 833 ps on the
+updated kit: run 19's figures are the flow's final report of trial 6 (the
+trials are in its record), and run 20 is the whole sign-off of that layout,
+whose only failing checks come from the locked testbench's
+``test=flush_cases`` run at 833 ps. Cells and area are synthesis's count of
+the grade's netlist (run 20 takes the sign-off's count). Records:
+``18_kit_update_writes.rst``, ``19_grade_trials.rst``,
+``20_grade_signoff.rst``.

@@ -6,7 +6,9 @@ hardware threads (64 entries each), forwards their bytes to two load ports,
 drains them in order into 16 write-combining lines and a 128-bit L1 write
 port, and sends combined lines to the L2 over an asynchronous credit link.
 It is one flat ASAP7 block with 16 register-file macros, closed at 1.11 GHz
-(clk_core, 900 ps) and 800 MHz (clk_l2, 1250 ps).
+(clk_core, 900 ps) and 800 MHz (clk_l2, 1250 ps). A 1.2 GHz grade (clk_core,
+833 ps) of the same function in the same tile slot is release 2.0, laid
+out but not signed off (see Status).
 
 ![Routed layout of release 1.1](doc/figures/layout_release_1_1.png)
 
@@ -14,9 +16,30 @@ The picture shows the routed block of release 1.1 (212.1 x 132.6 um), drawn
 by `scripts/layout_picture.tcl` from `build/flush/oatmeal_stb.def`: the
 forwarding macros in the north row, the drain, combining and FIFO macros in
 the south row, and the clock nets. `doc/figures/layout.png` is the frozen
-database, drawn the same way.
+database and `doc/figures/layout_release_2_0.png` the 1.2 GHz grade
+(`build/grade/final/oatmeal_stb.def`, run 20), drawn the same way.
 
 ## Status
+
+Release 2.0 is the 1.2 GHz grade (runs 19 and 20,
+`runs/19_grade_trials.rst`, `runs/20_grade_signoff.rst`): release 1.1's
+patched RTL synthesized at 833 ps on the updated kit and laid out anew by
+`make grade` in release 1.1's outline, with its pins copied and fixed, its
+macro places and power grid. No RTL was changed. Its whole sign-off
+(`signoff/oatmeal_stb_1g2.toml`, `--record` at commit `302b054`, layout DEF
+MD5 `645590860c977917acce358f2facaef7`) passes every layout, timing, logic
+and drawn check at 833 ps: setup +36.3 ps and hold +9.5 ps, utilization
+65.21%, SLVT 3.8%, port registers 21.5 ps from the mean clock arrival
+(window 41.6 ps), IR drop 2.87%, frozen outline, pins, pin order and ports
+of release 1.1, and equivalence to the patched RTL. It is **not signed
+off**: the locked testbench's `test=flush_cases` run fails at 833 ps on a
+bound of its own (400 cycles for all four readies after a reset while its
+traffic keeps flushing; design review finding G6, `runs/20_grade_signoff.rst`
+section 4), and the coverage, mutant draw and faults C1 to C4, which need
+that run, cannot be judged at 833 ps. These items are listed in
+`signoff/pending`, so the grade's sign-off gives at best SIGNOFF OPEN, and
+its `--release` run, which allows no listed item, cannot pass until the
+testbench is changed.
 
 Release 1.1 is the combine-flush ECO database (run 15,
 `runs/15_combine_flush_eco.rst`): a functional ECO, built by `make flush-eco`
@@ -43,6 +66,12 @@ unchanged. All three databases rebuilt with the checksums below.
 | `build/eco/oatmeal_stb.v` (release 1.0) | `3af19854f5e3dc8a874de6a4279cf804` |
 | `build/flush/oatmeal_stb.def` (release 1.1) | `fe6cf52afc103f45e060648143929d65` |
 | `build/flush/oatmeal_stb.v` (release 1.1) | `e4e4c41ec905f9aabc1f4a7b3a6d282d` |
+| `build/grade/final/oatmeal_stb.def` (release 2.0) | `645590860c977917acce358f2facaef7` |
+| `build/grade/final/oatmeal_stb.v` (release 2.0) | `46fdb1cc0ce3fce1109890e967f9ad84` |
+
+At commit `302b054`, after the shared constraints were changed to take the
+grade's core period, the frozen database and releases 1.0 and 1.1 rebuilt
+with the checksums above.
 
 The whole sign-off gives **SIGNOFF PASS** on the frozen database with the
 installed kit (`signoff/oatmeal_stb.toml`, run 12), on release 1.0 with the
@@ -50,7 +79,7 @@ updated kit (`signoff/oatmeal_stb_eco.toml`, run 13, with the frozen outline,
 pins, ports and logic) and on release 1.1 with the updated kit
 (`signoff/oatmeal_stb_flush.toml`, run 15, with the outline, pins, pin order
 and ports of release 1.0, and equivalence to the patched RTL). Nothing is
-pending.
+pending for these three; the pending rows are release 2.0's.
 The release runs of all three configurations pass (run 16; release 1.1's
 with 31 checks, its 17 faults caught).
 
@@ -59,33 +88,50 @@ The outline is the frozen 212.112 x 132.570 um (28,119.7 um2), derived in
 The figures below come from the sign-off runs named, unless another source
 is named.
 
-| Target | Limit | Frozen (run 12) | Release 1.0 (run 13) | Release 1.1 (run 15) | Source |
-|---|---|---|---|---|---|
-| Setup, routed, every mode and corner | >= 0 | +69.6 ps at SS | +44.3 ps at SS | +39.8 ps at SS | sign-off `slack` |
-| Hold, routed, SS and FF | >= 0 | +22.2 ps SS, +8.0 ps FF | +31.1 ps SS, +10.6 ps FF | +27.9 ps SS, +10.6 ps FF | sign-off `slack` |
-| Setup margin on paths with over 100 um of M2 to M5 | >= 45 ps at freeze | +71.2 ps | +46.4 ps | not a target after freeze | `make path-report` on sign-off's extraction |
-| Drained stores per 1,000 core cycles | >= 990 | 1000 | 1000 | 1000 | bench `test=workload` |
-| Drain with a flush every 1,000 cycles; worst cycles from flush to ready | none | | | 1000; 42 | bench `test=flush_cases` |
-| Forwarding latency | <= 6 cycles | 5 | 5 | 5 | bench `test=workload` |
-| Die (frozen outline) | <= 28,119.7 um2, 1.6:1 | 28,119.7 um2, 1.600 | unchanged | unchanged | sign-off `goals`, `frozen` |
-| Utilization (cells, taps, macros) | <= 66% | 65.37% | 65.37% (one buffer more) | 65.49% | flow final report; floorplan check on the flush DEF |
-| Banned cells of the updated kit | 0 | 1,046 | 0 | 0 | `make check-eco`, `make check-flush-eco` |
-| Instances changed beyond the replacements (1.0) or the new logic (1.1) | <= 8%, <= 2% | | 0.00% (1 added) | 0.00% (1 added) | `make check-eco`, `make check-flush-eco`; sign-off `goals` 1.13% and 0.27% with all changes |
-| Functional inputs straight into flops | all | | | 514 of 514 | `make check-flush-eco` (port-register check) |
-| SLVT share of cells | <= 25% | 7.4% | 6.2% | 6.2% | `make check-flow`; netlist count |
-| Port registers from the mean clock arrival, SS | <= 45 ps | 37.5 ps | 37.3 ps | 37.2 ps | sign-off `clocks` |
-| Clock-pin slew at TT | <= 60 ps | 28.8 ps | 29.1 ps | 51.9 ps | sign-off `clocks` |
-| Static IR drop | <= 3% | 2.74% | 2.75% | 2.75% | sign-off `ir` |
-| Router DRC | 0 | 0 | 0 | 0 | flow; ECO route reports |
-| Sampled DRC | no violation | 0 in 260 of 308 windows | 0 in 251 of 308 windows | 0 in 62 of 308 windows (one seed) | sign-off `drc`, seeded runs (run 10) |
-| Coverage (lines / branches) | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | sign-off `coverage` |
-| Mutants caught (all / control) | 85% / 70% | 29 of 30 / 16 of 20 | 29 of 30 / 16 of 20 | 29 of 30 / 17 of 20 | sign-off `mutants` |
-| Review faults caught | all | 13 of 13 | | 17 of 17 (C1 to C4 and the release's) | sign-off `faults` |
-| Power at the workload | none | 103.7 mW | 104.1 mW | 104.2 mW | sign-off `power` |
-| Placed cells | about 85,000 | 92,943 | 92,944 | 93,194 | flow; ECO netlists |
+| Target | Limit | Frozen (run 12) | Release 1.0 (run 13) | Release 1.1 (run 15) | Release 2.0, 833 ps (run 20) | Source |
+|---|---|---|---|---|---|---|
+| Setup, routed, every mode and corner | >= 0 | +69.6 ps at SS | +44.3 ps at SS | +39.8 ps at SS | +36.3 ps at SS | sign-off `slack` |
+| Hold, routed, SS and FF | >= 0 | +22.2 ps SS, +8.0 ps FF | +31.1 ps SS, +10.6 ps FF | +27.9 ps SS, +10.6 ps FF | +32.0 ps SS, +9.5 ps FF | sign-off `slack` |
+| Setup margin on paths with over 100 um of M2 to M5 | >= 45 ps at freeze | +71.2 ps | +46.4 ps | not a target after freeze | not a target (worst class +34.9 ps) | `make path-report` on sign-off's extraction |
+| Drained stores per 1,000 core cycles | >= 990 | 1000 | 1000 | 1000 | 1000 | bench `test=workload` |
+| Drain with a flush every 1,000 cycles; worst cycles from flush to ready | none | | | 1000; 42 | not read (run fails) | bench `test=flush_cases` |
+| Forwarding latency | <= 6 cycles | 5 | 5 | 5 | 5 | bench `test=workload` |
+| Testbench runs passing | all | 11 of 11 | 11 of 11 | 12 of 12 | 11 of 12 (`flush_cases` fails, G6) | sign-off `bench` |
+| Die (frozen outline) | <= 28,119.7 um2, 1.6:1 | 28,119.7 um2, 1.600 | unchanged | unchanged | unchanged, with release 1.1's pins | sign-off `goals`, `frozen` |
+| Utilization (cells, taps, macros) | <= 66% | 65.37% | 65.37% (one buffer more) | 65.49% | 65.21% | flow final report; floorplan check on the DEF |
+| Banned cells of the updated kit | 0 | 1,046 | 0 | 0 | 0 | `make check-eco`, `make check-flush-eco`, `make check-grade` |
+| Instances changed beyond the replacements (1.0) or the new logic (1.1) | <= 8%, <= 2% | | 0.00% (1 added) | 0.00% (1 added) | new layout | `make check-eco`, `make check-flush-eco`; sign-off `goals` 1.13% and 0.27% with all changes |
+| Functional inputs straight into flops | all | | | 514 of 514 | 514 of 514 | port-register check |
+| SLVT share of cells | <= 25% | 7.4% | 6.2% | 6.2% | 3.8% | `make check-flow`; netlist count |
+| Port registers from the mean clock arrival, SS | <= 45 ps (41.6 ps at 833 ps) | 37.5 ps | 37.3 ps | 37.2 ps | 21.5 ps | sign-off `clocks` |
+| Clock-pin slew at TT | <= 60 ps | 28.8 ps | 29.1 ps | 51.9 ps | 29.2 ps | sign-off `clocks` |
+| Static IR drop | <= 3% | 2.74% | 2.75% | 2.75% | 2.87% | sign-off `ir` |
+| Router DRC | 0 | 0 | 0 | 0 | 0 | flow; ECO route reports |
+| Sampled DRC | no violation | 0 in 260 of 308 windows | 0 in 251 of 308 windows | 0 in 62 of 308 windows (one seed) | 0 in 198 of 308 windows (seeds 1 to 6) | sign-off `drc`, seeded runs (runs 10, 20) |
+| Coverage (lines / branches) | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | not measured (needs `flush_cases`) | sign-off `coverage` |
+| Mutants caught (all / control) | 85% / 70% | 29 of 30 / 16 of 20 | 29 of 30 / 16 of 20 | 29 of 30 / 17 of 20 | not drawn (needs `flush_cases`) | sign-off `mutants` |
+| Review faults caught | all | 13 of 13 | | 17 of 17 (C1 to C4 and the release's) | 13 of 17 (C1 to C4 need `flush_cases`) | sign-off `faults` |
+| Power at the workload | none | 103.7 mW | 104.1 mW | 104.2 mW | 109.2 mW | sign-off `power` |
+| Placed cells | about 85,000 | 92,943 | 92,944 | 93,194 | 91,514 | flow; ECO netlists |
 
 What is open:
 
+- Release 2.0 is not signed off. The locked testbench's `test=flush_cases`
+  run fails at 833 ps in the random rounds of `test=flush_at_reset`, where
+  it waits at most 400 cycles for all four ready outputs after a reset
+  while its own traffic keeps flushing; the RTL, the synthesized and the
+  routed netlists fail it at the same cycle, and the reference model's own
+  checks pass. With seed 1 only 0.833 ns of eleven periods from 0.80 to
+  0.95 ns fails. Coverage, the mutant draw and faults C1 to C4 need that
+  run, so they are not judged at 833 ps (they pass at 900 ps on the same
+  RTL, run 15). A change to the testbench is needed; the items stand in
+  `signoff/pending`, and no `--release` run of the grade can pass.
+- The grade's `--release` run and `make signoff` from a clean checkout
+  with all four configurations were not completed (see run 20).
+- The grade's flow times `scan_en` for hold only; its setup is left to
+  sign-off's shift mode (`constraints/oatmeal_stb_1g2_flow.sdc`).
+- The grade's FF hold margin is +9.5 ps at sign-off, on a scan input
+  path from `scan_l2_in`.
 - The sampled DRC deck draws 62 of the die's 308 windows a run, weighted
   by the layout's content. Seeds 1 to 23 drew 260 windows of the frozen
   database and seeds 1 to 16 drew 251 of the ECO database, with no
@@ -130,17 +176,17 @@ What is open:
   shift cycles, and the ECO's chain check allows that spread.
 - The flush cases judge the outcome at the ports. The order of the lines
   that one flush closes cannot be seen there and is not checked, and the
-  cycle-exact cases run with `l1_ready` held high. The last store that
-  merges at a timeout is T cycles after the line's first store on the L1
-  port, where the interface can be read as T + 1; the timeout case measures
-  the boundary rather than assuming it. The message model leaves out the
+  cycle-exact cases run with `l1_ready` held high. The interface now states
+  that the last store that merges at a timeout is granted T cycles after
+  the store that opened the line; the timeout case measures that gap (16 at
+  T = 16) and does not assert it. The message model leaves out the
   restart of a completion by a second flush and a core reset in its flush
   run, which the testbench covers.
 - The patched RTL's coverage and mutants run in its whole sign-off, not in
   CI, which runs its testbench alone to stay near 30 minutes.
-- `make kit-update` writes the updated kit anew on every call, and every
-  ECO target runs it, so a sign-off run that reads the kit must not run
-  beside such a target (one release run of run 16 failed that way).
+- The kit update now writes a file only when its content changes (run 18),
+  but no sign-off has been run beside an ECO or hand-off target since to
+  show the race of run 16 gone.
 - The project's clock script reads the installed kit only, so the clock
   figures of the ECO database come from sign-off alone. The scan shift of
   the ECO netlist (`make scan-shift-eco`, part of `make check-eco`) uses the
@@ -164,8 +210,13 @@ the floorplan and scan check, the kit-update ECO on the routed layout
 with its checks (`make check-eco`), and release 1.1: the patched sources and
 testbench under the sign-off command, the flush ECO with its checks
 (`make check-flush-eco`), its equivalence to the patched RTL
-(`make equivalence-flush`) and the four-state check of the patched RTL. The
-patched RTL's coverage and mutants run in its whole sign-off only. Each of
+(`make equivalence-flush`) and the four-state check of the patched RTL, and
+release 2.0: the patched testbench at 833 ps under the sign-off command
+(its `flush_cases` run is a listed miss), the grade's flow through detailed
+routing with its routed checks (`make check-grade`), its equivalence to the
+patched RTL (`make equivalence-grade`) and the early check of its placed
+design. The patched RTL's coverage and mutants run in its whole sign-off
+only. Each of
 the project's checks is also run on a bad input that it must reject.
 
 Other targets:
@@ -175,13 +226,15 @@ Other targets:
 | `make eco` | the updated kit and the ECO on the frozen database (release 1.0), into `build/eco/` |
 | `make flush-eco` | the patched RTL and testbench copies, their synthesis and the combine-flush ECO on release 1.0 (release 1.1), into `build/flush/` |
 | `make check-flush-eco`, `make equivalence-flush`, `make four-state-flush` | the checks of release 1.1 |
+| `make grade` | release 1.1's patched RTL synthesized at 833 ps on the updated kit and laid out anew in release 1.1's outline with its pins (release 2.0), into `build/grade/`; `make grade-STAGE` runs one stage |
+| `make check-grade`, `make equivalence-grade`, `make path-report-grade` | the checks, equivalence and worst paths by class of release 2.0 |
 | `make flush-paths` | worst paths through the flush ECO's new logic on a sign-off run's extraction |
-| `make handoff` | GDS, netlist, SPEF, SDC of each mode, abstract LEF and SS and FF Liberty models of the frozen database and both releases, into `build/handoff/` |
+| `make handoff` | GDS, netlist, SPEF, SDC of each mode, abstract LEF and SS and FF Liberty models of the frozen database and the three releases, into `build/handoff/` (the grade's with its 833 ps constraints) |
 | `make check-views` | reads the views together against a sign-off run (`SIGNOFF_TIMING=DIR`) |
 | `make path-report` | worst setup and hold paths by class (`PATH_REPORT_SIGNOFF=DIR` for sign-off's extraction) |
 | `make kit-trial` | the kit update tried on the routed layout, with the router's own extraction |
 | `make model` | the protocol models |
-| `make signoff` | rebuilds the frozen database, runs its checks and its release sign-off, then both ECOs, their checks and release sign-offs, and the views of all three (about two hours, up to 36 GB) |
+| `make signoff` | rebuilds the frozen database, runs its checks and its release sign-off, then both ECOs and the grade, their checks and release sign-offs, and the views of all four (about three hours, up to 36 GB); the grade's release run cannot pass while its testbench run fails |
 
 The project needs the machine's sign-off command `signoff` (its verdict,
 SIGNOFF PASS, is the only sign-off), the ASAP7 platform of the OpenROAD flow
