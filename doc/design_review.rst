@@ -322,7 +322,9 @@ sign-off. The findings are listed below.
      - Medium
      - The deck runs with further seeds until every window that the ECO
        changed has been drawn.
-     - Run 17, whose seeds run until every changed window is drawn
+     - Run 17: 16 seeds drew 190 of the 210 changed windows with no
+       violation. The other 20, among them ``c19r08`` with new logic, stay
+       undrawn and open.
    * - R1.1-2
      - A release run read a half-written Liberty file, because ``make
        kit-update`` beside it wrote the updated kit anew on every call.
