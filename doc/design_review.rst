@@ -338,6 +338,7 @@ sign-off. The findings are listed below.
      - Medium
      - The clean-clone release run checks the views of release 1.1 as well.
      - ``make check-views`` on release 1.1 in the clean-clone release run
+       of ``make signoff``, which has not been run since; open
    * - R1.1-4
      - The record of run 16 named the equivalence tool by its own name
        outside ``tools/``.

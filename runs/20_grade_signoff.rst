@@ -134,3 +134,16 @@ equivalence-grade`` proved the routed netlist equal to the patched RTL
 (EQUIVALENT, 26 s). ``make handoff-grade`` wrote the views on the run's
 extraction, and ``make check-views VIEWS_SOURCE=grade`` passed, with no arc
 more than 0.2 ps optimistic and both bad cases rejected.
+
+6. Release run
+==============
+
+``signoff run signoff/oatmeal_stb_1g2.toml --release -j 6 --out
+build/signoff/oatmeal_stb_1g2_release`` ran on the same layout at commit
+``28eeee5``, with run 20's figures in ``runs/signoff.csv``, and took 52
+minutes. It ended ``SIGNOFF FAIL oatmeal_stb_1g2 (not signed off): 26
+passed; failed: bench, coverage, mutants, gatesim, faults``. ``record``
+passed (17 of 17 figures within 2% of run 20). The five failed checks are
+the ones listed in ``signoff/pending``, which a release run does not accept,
+and each fails on the testbench's ``test=flush_cases`` run alone, as in
+section 2.

@@ -131,8 +131,13 @@ What is open:
   run, so they are not judged at 833 ps (they pass at 900 ps on the same
   RTL, run 15). A change to the testbench is needed; the items stand in
   `signoff/pending`, and no `--release` run of the grade can pass.
-- The grade's `--release` run and `make signoff` from a clean checkout
-  with all four configurations were not completed (see run 20).
+- The grade's `--release` run (run 20, section 6) passed 26 checks and
+  failed only the five that rest on the failing testbench run. `make
+  signoff` from a clean checkout with all four configurations was not run
+  in this round; the three 1.11 GHz databases were rebuilt with their
+  checksums in the working build and in the CI trial, not released again,
+  and the views of release 1.1 were not checked in a clean clone
+  (finding R1.1-3 stays open).
 - The grade's flow times `scan_en` for hold only; its setup is left to
   sign-off's shift mode (`constraints/oatmeal_stb_1g2_flow.sdc`).
 - The grade's FF hold margin is +9.5 ps at sign-off, on a scan input
