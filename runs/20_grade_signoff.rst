@@ -147,3 +147,144 @@ passed (17 of 17 figures within 2% of run 20). The five failed checks are
 the ones listed in ``signoff/pending``, which a release run does not accept,
 and each fails on the testbench's ``test=flush_cases`` run alone, as in
 section 2.
+
+7. Sampled DRC in seeds
+=======================
+
+The whole run's ``drc`` check draws 62 of the die's 308 windows. To reach
+at least 250, the check ran alone on the same GDS with seeds 1 to 12, 101
+to 106, 201 and 202, four to six at a time with two threads each::
+
+    signoff run signoff/oatmeal_stb_1g2.toml --only drc --seed N -j 2 --out /var/cache/oatmeal-stb/drc_grade/seed_N
+
+A run took 22 to 32 minutes beside the other runs. Seed 13 was stopped
+before its end and is not counted. Every run passed with no violation, and
+together they drew 263 of the 308 windows. The tables below were written by
+``scripts/drc_windows.py`` from the 20 output folders; in the map ``x`` is a
+window drawn by some seed and ``.`` one never drawn. The 45 windows never
+drawn lie along the die's edges, mostly in the macro rows, and the deck has
+not run on them.
+
+
+Input ``build/grade/final/oatmeal_stb.def``: SHA-256 ``f77977ee68d6f422``.
+Input ``build/grade/final/oatmeal_stb.gds``: SHA-256 ``475992c5ad0f7eba``.
+Input ``design_1g2.json``: SHA-256 ``763d5c9144890da7``.
+
+Window grid: 22 x 14 windows of 9.6415 x 9.4693 um on the die of 212.112 x 132.57 um. Union: 263 of 308 windows.
+
+====  =====  ===  =====  ==========  =============
+Seed  Drawn  New  Union  Violations  Stock markers
+====  =====  ===  =====  ==========  =============
+1     62     62   62     0           48239
+2     62     41   103    0           47656
+3     62     29   132    0           50131
+4     62     29   161    0           47796
+5     62     22   183    0           46541
+6     62     15   198    0           46405
+7     62     12   210    0           49055
+8     62     8    218    0           48526
+9     62     10   228    0           45444
+10    62     6    234    0           49529
+11    62     7    241    0           47745
+12    62     4    245    0           48446
+101   62     2    247    0           49923
+102   62     5    252    0           47105
+103   62     2    254    0           47421
+104   62     5    259    0           47583
+105   62     0    259    0           46478
+106   62     2    261    0           48606
+201   62     0    261    0           46586
+202   62     2    263    0           49427
+====  =====  ===  =====  ==========  =============
+
+::
+
+    row  0123456789012345678901
+     13  ....xxx..xxxx..xxx.x.x
+     12  .xx.xxx..xxxxx.xxxx...
+     11  .xxxxxx..xxxxxxxxxxx..
+     10  xx.xxxxxxxxxxxxxxxxxxx
+      9  xxxxxxxxxxxxxxxxxxxxxx
+      8  xxxxxxxxxxxxxxxxxxxxxx
+      7  xxxxxxxxxxxxxxxxxxxxxx
+      6  xxxxxxxxxxxxxxxxxxxxxx
+      5  xxxxxxxxxxxxxxxxxxxxxx
+      4  xxxxxxxxxxxxxxxxxxxxxx
+      3  xxxxxxxxxxxxxxxxxxxxxx
+      2  .xxxxx..xxxxxxxxxxx..x
+      1  ..x.xxxx.xxxx.xxxxxxx.
+      0  ...xxxxx..xxx...xxx.x.
+
+======  ======  ===  ================  ================
+Window  Column  Row  x (um)            y (um)
+======  ======  ===  ================  ================
+c00r00  0       0    0.00 to 9.64      0.00 to 9.47
+c01r00  1       0    9.64 to 19.28     0.00 to 9.47
+c02r00  2       0    19.28 to 28.92    0.00 to 9.47
+c08r00  8       0    77.13 to 86.77    0.00 to 9.47
+c09r00  9       0    86.77 to 96.41    0.00 to 9.47
+c13r00  13      0    125.34 to 134.98  0.00 to 9.47
+c14r00  14      0    134.98 to 144.62  0.00 to 9.47
+c15r00  15      0    144.62 to 154.26  0.00 to 9.47
+c19r00  19      0    183.19 to 192.83  0.00 to 9.47
+c21r00  21      0    202.47 to 212.11  0.00 to 9.47
+c00r01  0       1    0.00 to 9.64      9.47 to 18.94
+c01r01  1       1    9.64 to 19.28     9.47 to 18.94
+c03r01  3       1    28.92 to 38.57    9.47 to 18.94
+c08r01  8       1    77.13 to 86.77    9.47 to 18.94
+c13r01  13      1    125.34 to 134.98  9.47 to 18.94
+c21r01  21      1    202.47 to 212.11  9.47 to 18.94
+c00r02  0       2    0.00 to 9.64      18.94 to 28.41
+c06r02  6       2    57.85 to 67.49    18.94 to 28.41
+c07r02  7       2    67.49 to 77.13    18.94 to 28.41
+c19r02  19      2    183.19 to 192.83  18.94 to 28.41
+c20r02  20      2    192.83 to 202.47  18.94 to 28.41
+c02r10  2       10   19.28 to 28.92    94.69 to 104.16
+c00r11  0       11   0.00 to 9.64      104.16 to 113.63
+c07r11  7       11   67.49 to 77.13    104.16 to 113.63
+c08r11  8       11   77.13 to 86.77    104.16 to 113.63
+c20r11  20      11   192.83 to 202.47  104.16 to 113.63
+c21r11  21      11   202.47 to 212.11  104.16 to 113.63
+c00r12  0       12   0.00 to 9.64      113.63 to 123.10
+c03r12  3       12   28.92 to 38.57    113.63 to 123.10
+c07r12  7       12   67.49 to 77.13    113.63 to 123.10
+c08r12  8       12   77.13 to 86.77    113.63 to 123.10
+c14r12  14      12   134.98 to 144.62  113.63 to 123.10
+c19r12  19      12   183.19 to 192.83  113.63 to 123.10
+c20r12  20      12   192.83 to 202.47  113.63 to 123.10
+c21r12  21      12   202.47 to 212.11  113.63 to 123.10
+c00r13  0       13   0.00 to 9.64      123.10 to 132.57
+c01r13  1       13   9.64 to 19.28     123.10 to 132.57
+c02r13  2       13   19.28 to 28.92    123.10 to 132.57
+c03r13  3       13   28.92 to 38.57    123.10 to 132.57
+c07r13  7       13   67.49 to 77.13    123.10 to 132.57
+c08r13  8       13   77.13 to 86.77    123.10 to 132.57
+c13r13  13      13   125.34 to 134.98  123.10 to 132.57
+c14r13  14      13   134.98 to 144.62  123.10 to 132.57
+c18r13  18      13   173.55 to 183.19  123.10 to 132.57
+c20r13  20      13   192.83 to 202.47  123.10 to 132.57
+======  ======  ===  ================  ================
+
+No marker lies in a judged rule.
+
+===============  ================
+Stock rule       Distinct markers
+===============  ================
+GATE.ACTIVE.S.4  2
+GATE.S.1         110
+LIG.LISD.S.7     1296
+LIG.S.4-5        16491
+LIG.SDT.S.8      8
+M1.S.2           16459
+M4.S.3           95
+M4.S.4           73
+M4.S.5           11088
+M5.S.5           2750
+V0.S.1           535
+V1.S.4           48
+V2.M3.AUX.2      14012
+V4.M5.AUX.2      30829
+V5.M6.AUX.2      43853
+V6.M7.AUX.2      22499
+V7.M8.AUX.2      29248
+===============  ================

@@ -107,7 +107,7 @@ is named.
 | Clock-pin slew at TT | <= 60 ps | 28.8 ps | 29.1 ps | 51.9 ps | 29.2 ps | sign-off `clocks` |
 | Static IR drop | <= 3% | 2.74% | 2.75% | 2.75% | 2.87% | sign-off `ir` |
 | Router DRC | 0 | 0 | 0 | 0 | 0 | flow; ECO route reports |
-| Sampled DRC | no violation | 0 in 260 of 308 windows | 0 in 251 of 308 windows | 0 in 251 of 308 windows (16 seeds, run 17; 20 of the ECO's 210 changed windows never drawn) | 0 in 198 of 308 windows (seeds 1 to 6) | sign-off `drc`, seeded runs (runs 10, 20) |
+| Sampled DRC | no violation | 0 in 260 of 308 windows | 0 in 251 of 308 windows | 0 in 251 of 308 windows (16 seeds, run 17; 20 of the ECO's 210 changed windows never drawn) | 0 in 263 of 308 windows (20 seeds, run 20) | sign-off `drc`, seeded runs (runs 10, 20) |
 | Coverage (lines / branches) | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | not measured (needs `flush_cases`) | sign-off `coverage` |
 | Mutants caught (all / control) | 85% / 70% | 29 of 30 / 16 of 20 | 29 of 30 / 16 of 20 | 29 of 30 / 17 of 20 | not drawn (needs `flush_cases`) | sign-off `mutants` |
 | Review faults caught | all | 13 of 13 | | 17 of 17 (C1 to C4 and the release's) | 13 of 17 (C1 to C4 need `flush_cases`) | sign-off `faults` |
@@ -120,7 +120,8 @@ What is open:
   (run 17, no violation), but 20 of the 210 windows that the flush ECO
   changed were never drawn, among them `c19r08`, which holds the new
   register `u_combine.flush_q` and eight of its gates. The deck has not run
-  there.
+  there. On release 2.0, 20 seeds drew 263 windows with no violation, and
+  the 45 never drawn are listed in run 20, section 7.
 - Release 2.0 is not signed off. The locked testbench's `test=flush_cases`
   run fails at 833 ps in the random rounds of `test=flush_at_reset`, where
   it waits at most 400 cycles for all four ready outputs after a reset
