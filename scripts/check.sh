@@ -15,11 +15,13 @@ BAD_FLOORPLAN=build/check/floorplan_macro_turned.def
 LANE_DIR=build/check_lanes
 SOURCE_JOBS=4
 
-# Two lanes run side by side: the sign-off of the sources (testbenches,
-# coverage and mutants, which read only the RTL, the testbench and their
-# patched copies) in the background, and the layouts with their checks in
-# the foreground. Only the foreground lane runs make, so that no two make
-# calls share the build's stamps. Each lane's log is printed at the end.
+# Lanes run side by side: the layouts with their checks in the foreground,
+# and in the background the sign-off of the sources (testbenches, coverage
+# and mutants, which read only the RTL, the testbench and their patched
+# copies) and the early checks of each placed design once it is written.
+# Only the foreground lane runs make, so that no two make calls share the
+# build's stamps. Each background lane's log and exit code are printed at
+# the end, and any failure fails the script.
 mkdir -p "$LANE_DIR"
 START=$(date +%s)
 
@@ -36,12 +38,20 @@ source_lane() {
     signoff run "$GRADE_CONFIG" --only lock,design,bench -j "$SOURCE_JOBS" --out build/signoff_grade_sources
 }
 
-set +e
-( set -e; source_lane ) > "$LANE_DIR/sources.log" 2>&1 &
-SOURCE_PID=$!
-set -e
+# Background lanes: a name, then a command; each writes LANE_DIR/NAME.log
+LANE_NAMES=()
+LANE_PIDS=()
+start_lane() {
+    local name=$1
+    shift
+    set +e
+    ( set -e; "$@" ) > "$LANE_DIR/$name.log" 2>&1 &
+    LANE_PIDS+=($!)
+    LANE_NAMES+=("$name")
+    set -e
+}
 
-# A failing layout lane stops the source lane and all that it started
+# A failing layout lane stops the background lanes and all that they started
 kill_tree() {
     local child
     for child in $(pgrep -P "$1"); do
@@ -50,13 +60,21 @@ kill_tree() {
     kill "$1" 2>/dev/null || true
 }
 stop_lanes() {
-    kill_tree "$SOURCE_PID"
+    local pid
+    for pid in "${LANE_PIDS[@]}"; do
+        kill_tree "$pid"
+    done
 }
 trap stop_lanes EXIT
+
+start_lane sources source_lane
 
 # Full-size flow through detailed routing, with the floorplan and scan check
 make route
 make check-final
+
+# Constraints and taps on the placed design, beside the rest
+start_lane early signoff run "$CONFIG" --early "$PLACED_DEF"
 
 # Routed flow: constraints, macros, supplies, wiring, router DRC, slack,
 # SLVT share and port-register clock window
@@ -80,11 +98,8 @@ make four-state-flush
 # The 1.2 GHz grade: its flow through detailed routing with its routed
 # checks, and its netlist against the patched RTL
 make check-grade
+start_lane grade_early signoff run "$GRADE_CONFIG" --early build/grade/place/oatmeal_stb.def --out build/signoff_grade_early
 make equivalence-grade
-
-# Constraints and taps on the placed design
-signoff run "$CONFIG" --early "$PLACED_DEF"
-signoff run "$GRADE_CONFIG" --early build/grade/place/oatmeal_stb.def --out build/signoff_grade_early
 
 # The floorplan check must reject a known bad layout
 mkdir -p build/check
@@ -96,17 +111,24 @@ fi
 echo "floorplan check rejects $BAD_FLOORPLAN"
 echo "layout lane done after $(( $(date +%s) - START )) s"
 
-# The source lane
-set +e
-wait "$SOURCE_PID"
-SOURCE_STATUS=$?
-set -e
+# The background lanes, each printed with its exit code
+failed=0
+for index in "${!LANE_PIDS[@]}"; do
+    name=${LANE_NAMES[$index]}
+    set +e
+    wait "${LANE_PIDS[$index]}"
+    status=$?
+    set -e
+    echo "---- lane $name, exit $status, done by $(( $(date +%s) - START )) s"
+    cat "$LANE_DIR/$name.log"
+    if [ "$status" -ne 0 ]; then
+        echo "lane $name failed"
+        failed=1
+    fi
+done
 trap - EXIT
-echo "---- source lane (sign-off of the sources), exit $SOURCE_STATUS, done after $(( $(date +%s) - START )) s"
-cat "$LANE_DIR/sources.log"
-if [ "$SOURCE_STATUS" -ne 0 ]; then
-    echo "source lane failed"
+if [ "$failed" -ne 0 ]; then
     exit 1
 fi
 
-echo "checks passed"
+echo "checks passed after $(( $(date +%s) - START )) s"
