@@ -33,7 +33,8 @@ include tools/eco.mk
 .PHONY: all check synth floorplan place cts grt route picture check-floorplan \
         check-final check-flow path-report equivalence four-state scan-shift scan-shift-eco check-own model bench reordered signoff kit-update kit-trial eco check-eco handoff flush-sources flush-eco \
         check-flush-eco scan-shift-flush four-state-flush equivalence-flush flush-paths \
-        handoff-frozen handoff-eco handoff-flush check-views grade check-grade equivalence-grade path-report-grade clean FORCE
+        handoff-frozen handoff-eco handoff-flush check-views grade check-grade equivalence-grade path-report-grade \
+        signoff-frozen signoff-eco signoff-flush signoff-grade signoff-views clean FORCE
 
 all: route
 
@@ -677,25 +678,45 @@ check:
 # checks on it, its whole sign-off, then the kit-update ECO (release 1.0),
 # the combine-flush ECO (release 1.1) and the 1.2 GHz grade (release 2.0),
 # each with its checks and whole sign-off, and last the hand-off views of
-# all four, judged against each sign-off's timing (about three hours, up to
-# 36 GB)
-SIGNOFF_OUT := $(BUILD)/signoff
+# all four, judged against each sign-off's timing (about four hours). Each
+# part is a target of its own (signoff-frozen, signoff-eco, signoff-flush,
+# signoff-grade, signoff-views), run in this order. A whole sign-off takes
+# SIGNOFF_JOBS cores: with every core, the flush ECO's run went past the
+# machine's 47 GB.
+SIGNOFF_OUT  := $(BUILD)/signoff
+SIGNOFF_JOBS ?= 6
+SIGNOFF_RUN   = signoff run -j $(SIGNOFF_JOBS) --release
 
-signoff: route
+signoff:
+	@$(MAKE) --no-print-directory signoff-frozen
+	@$(MAKE) --no-print-directory signoff-eco
+	@$(MAKE) --no-print-directory signoff-flush
+	@$(MAKE) --no-print-directory signoff-grade
+	@$(MAKE) --no-print-directory signoff-views
+
+signoff-frozen: route
 	@$(MAKE) --no-print-directory check-flow
 	@$(MAKE) --no-print-directory equivalence
 	@$(MAKE) --no-print-directory check-own
-	signoff run signoff/oatmeal_stb.toml --release --out $(SIGNOFF_OUT)/oatmeal_stb
+	$(SIGNOFF_RUN) signoff/oatmeal_stb.toml --out $(SIGNOFF_OUT)/oatmeal_stb
 	@$(MAKE) --no-print-directory path-report PATH_REPORT_SIGNOFF=$(SIGNOFF_OUT)/oatmeal_stb
+
+signoff-eco:
 	@$(MAKE) --no-print-directory check-eco
-	signoff run signoff/oatmeal_stb_eco.toml --release --out $(SIGNOFF_OUT)/oatmeal_stb_eco
+	$(SIGNOFF_RUN) signoff/oatmeal_stb_eco.toml --out $(SIGNOFF_OUT)/oatmeal_stb_eco
+
+signoff-flush:
 	@$(MAKE) --no-print-directory check-flush-eco
 	@$(MAKE) --no-print-directory equivalence-flush
 	@$(MAKE) --no-print-directory four-state-flush
-	signoff run signoff/oatmeal_stb_flush.toml --release --out $(SIGNOFF_OUT)/oatmeal_stb_flush
+	$(SIGNOFF_RUN) signoff/oatmeal_stb_flush.toml --out $(SIGNOFF_OUT)/oatmeal_stb_flush
+
+signoff-grade:
 	@$(MAKE) --no-print-directory check-grade
 	@$(MAKE) --no-print-directory equivalence-grade
-	signoff run signoff/oatmeal_stb_1g2.toml --release --out $(SIGNOFF_OUT)/oatmeal_stb_1g2
+	$(SIGNOFF_RUN) signoff/oatmeal_stb_1g2.toml --out $(SIGNOFF_OUT)/oatmeal_stb_1g2
+
+signoff-views:
 	@$(MAKE) --no-print-directory handoff
 	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=frozen SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb
 	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=eco SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb_eco
