@@ -83,13 +83,16 @@ The views of each grade are listed below.
 Grade               Core clock  Views                    Sign-off
 ==================  ==========  =======================  ========================
 Release 1.1         900 ps      ``build/handoff/flush/`` run 15
-Release 2.0         833 ps      ``build/handoff/grade/`` run 20 (not signed off)
+Release 2.0         833 ps      ``build/handoff/grade/`` run 22 (run 20 recorded)
 ==================  ==========  =======================  ========================
 
 The grade's SDC files give ``clk_core`` a period of 833 ps. Its timing
 models were written on the extraction of run 20, and ``make check-views``
 found no arc more than 0.2 ps optimistic against that run at SS and FF,
-with both bad cases rejected.
+with both bad cases rejected. In the clean-clone run of ``make signoff``
+(run 22) the views of all four databases were written again on their
+release runs' extractions, and none was more than 0.6 ps optimistic (0.2
+ps for the grade).
 
 The grade's clocks, read from the clocks group of run 20, are listed below
 in the terms of section `Clocks`_. There are 1920 port registers on
@@ -114,11 +117,9 @@ release 1.1. The grid is release 1.1's, M9 stripes included. Drops of
 stacked levels share the 3% limit, so at 1.2 GHz the chip grid's drop up to
 the M9 pins must stay within 0.13%, against 0.25% for release 1.1.
 
-Release 2.0 is not signed off. Its whole sign-off passes every layout,
-timing, logic and drawn check, but the testbench's ``test=flush_cases`` run
-fails at 833 ps on a bound of the testbench (Oatmeal-STB design review,
-finding G6), and the coverage, mutant and fault checks that need that run
-are open with it.
+Release 2.0 is signed off at 833 ps: its release run passed with nothing
+pending (run 22), after the testbench patch took up the fix of finding G6
+of the Oatmeal-STB design review (run 21).
 
 Pins
 ====

@@ -31,6 +31,8 @@ Run  Stage reached             WNS (ps)  TNS (ps)  Hold (ps)  GR overflow  DRC  
 18   kit write check           none      none      none       none         none     none    none
 19   grade trial 6, routed     +21.9     0         +8.2       40 edges     0        79,260  14,716
 20   grade, sign-off           +36.3     0         +9.5       40 edges     0        79,244  14,716
+21   grade, testbench fix      none      none      none       none         none     79,244  14,716
+22   release, four sign-offs   +36.3     0         +9.5       40 edges     0        79,244  14,716
 ===  ========================  ========  ========  =========  ===========  =======  ======  ==========
 
 From run 06 on, the overflow is the router's last count of gcell edges over
@@ -79,3 +81,10 @@ whose only failing checks come from the locked testbench's
 the grade's netlist (run 20 takes the sign-off's count). Records:
 ``18_kit_update_writes.rst``, ``19_grade_trials.rst``,
 ``20_grade_signoff.rst``.
+
+Run 21 is the fix of the testbench's wait after a reset in the flush cases
+(design review finding G6): the testbench runs, coverage and mutants of the
+grade, with no layout run. Run 22 is ``make signoff`` from a clean clone,
+whose release runs of all four configurations pass (figures of release
+2.0, the layout of run 20). Records: ``21_flush_wait_fix.rst``,
+``22_release_2_0.rst``.

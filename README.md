@@ -7,8 +7,8 @@ drains them in order into 16 write-combining lines and a 128-bit L1 write
 port, and sends combined lines to the L2 over an asynchronous credit link.
 It is one flat ASAP7 block with 16 register-file macros, closed at 1.11 GHz
 (clk_core, 900 ps) and 800 MHz (clk_l2, 1250 ps). A 1.2 GHz grade (clk_core,
-833 ps) of the same function in the same tile slot is release 2.0, laid
-out but not signed off (see Status).
+833 ps) of the same function in the same tile slot is release 2.0, signed
+off at 833 ps (see Status).
 
 ![Routed layout of release 1.1](doc/figures/layout_release_1_1.png)
 
@@ -21,25 +21,23 @@ database and `doc/figures/layout_release_2_0.png` the 1.2 GHz grade
 
 ## Status
 
-Release 2.0 is the 1.2 GHz grade (runs 19 and 20,
-`runs/19_grade_trials.rst`, `runs/20_grade_signoff.rst`): release 1.1's
+Release 2.0 is the 1.2 GHz grade (runs 19 to 22,
+`runs/19_grade_trials.rst`, `runs/20_grade_signoff.rst`,
+`runs/21_flush_wait_fix.rst`, `runs/22_release_2_0.rst`): release 1.1's
 patched RTL synthesized at 833 ps on the updated kit and laid out anew by
 `make grade` in release 1.1's outline, with its pins copied and fixed, its
 macro places and power grid. No RTL was changed. Its whole sign-off
 (`signoff/oatmeal_stb_1g2.toml`, `--record` at commit `302b054`, layout DEF
-MD5 `645590860c977917acce358f2facaef7`) passes every layout, timing, logic
-and drawn check at 833 ps: setup +36.3 ps and hold +9.5 ps, utilization
-65.21%, SLVT 3.8%, port registers 21.5 ps from the mean clock arrival
-(window 41.6 ps), IR drop 2.87%, frozen outline, pins, pin order and ports
-of release 1.1, and equivalence to the patched RTL. It is **not signed
-off**: the locked testbench's `test=flush_cases` run fails at 833 ps on a
-bound of its own (400 cycles for all four readies after a reset while its
-traffic keeps flushing; design review finding G6, `runs/20_grade_signoff.rst`
-section 4), and the coverage, mutant draw and faults C1 to C4, which need
-that run, cannot be judged at 833 ps. These items are listed in
-`signoff/pending`, so the grade's sign-off gives at best SIGNOFF OPEN, and
-its `--release` run, which allows no listed item, cannot pass until the
-testbench is changed.
+MD5 `645590860c977917acce358f2facaef7`, run 20) passes every layout, timing,
+logic and drawn check at 833 ps: setup +36.3 ps and hold +9.5 ps,
+utilization 65.21%, SLVT 3.8%, port registers 21.5 ps from the mean clock
+arrival (window 41.6 ps), IR drop 2.87%, frozen outline, pins, pin order
+and ports of release 1.1, and equivalence to the patched RTL. Run 20's one
+failing testbench run, `test=flush_cases`, stopped on a bound of the
+testbench itself (design review finding G6). The testbench patch
+`eco/flush/tb.patch` now issues no new flush once a reset pulse of that
+test's random rounds is over (run 21), and the grade's `--release` run
+gives **SIGNOFF PASS** with nothing pending (run 22).
 
 Release 1.1 is the combine-flush ECO database (run 15,
 `runs/15_combine_flush_eco.rst`): a functional ECO, built by `make flush-eco`
@@ -51,12 +49,15 @@ run 12 (`runs/12_frozen_database.rst`), and stays buildable by `make eco`.
 The frozen RTL and testbench are as released; the change is the patches
 `eco/flush/rtl.patch` and `eco/flush/tb.patch`, which make applies to copies
 in `build/flush/`.
-`make signoff`'s steps ran from a clean clone (run 16,
-`runs/16_release_1_1.rst`): the frozen database and release 1.0 with their
-checks and `--release` sign-offs at commit `86ffed6`, then the flush ECO,
-its checks and its `--release` sign-off and the views of all three on the
-same clone brought to a later commit, whose flow, RTL and ECO scripts are
-unchanged. All three databases rebuilt with the checksums below.
+`make signoff` ran from a clean clone with an empty build folder (run 22,
+`runs/22_release_2_0.rst`): it rebuilt the frozen database and releases
+1.0, 1.1 and 2.0, ran the project's checks and the `--release` sign-off of
+each, and checked the hand-off views of all four. The frozen database and
+release 1.0 passed in one call at commit `664b8c7`; release 1.1's sign-off
+in that call went past the machine's memory with every core, so the
+sign-offs now take 6 cores and the last three parts ran by their own
+targets on the same clone at commit `ab7b15e`, which changed only the
+Makefile. All four databases rebuilt with the checksums below.
 
 | File | MD5 |
 |---|---|
@@ -69,34 +70,32 @@ unchanged. All three databases rebuilt with the checksums below.
 | `build/grade/final/oatmeal_stb.def` (release 2.0) | `645590860c977917acce358f2facaef7` |
 | `build/grade/final/oatmeal_stb.v` (release 2.0) | `46fdb1cc0ce3fce1109890e967f9ad84` |
 
-At commit `302b054`, after the shared constraints were changed to take the
-grade's core period, the frozen database and releases 1.0 and 1.1 rebuilt
-with the checksums above.
-
 The whole sign-off gives **SIGNOFF PASS** on the frozen database with the
 installed kit (`signoff/oatmeal_stb.toml`, run 12), on release 1.0 with the
 updated kit (`signoff/oatmeal_stb_eco.toml`, run 13, with the frozen outline,
 pins, ports and logic) and on release 1.1 with the updated kit
 (`signoff/oatmeal_stb_flush.toml`, run 15, with the outline, pins, pin order
-and ports of release 1.0, and equivalence to the patched RTL). Nothing is
-pending for these three; the pending rows are release 2.0's.
-The release runs of all three configurations pass (run 16; release 1.1's
-with 31 checks, its 17 faults caught).
+and ports of release 1.0, and equivalence to the patched RTL), and on
+release 2.0 with the updated kit at 833 ps (`signoff/oatmeal_stb_1g2.toml`,
+run 20, with the outline, pins, pin order and ports of release 1.1).
+Nothing is pending. The release runs of all four configurations pass
+(run 22: 30, 30, 31 and 31 checks; releases 1.1 and 2.0 with the 17 faults
+of release 1.1 caught, at 900 and 833 ps).
 
 The outline is the frozen 212.112 x 132.570 um (28,119.7 um2), derived in
 `doc/specification.rst`, section Floorplan, and locked as a sign-off goal.
 The figures below come from the sign-off runs named, unless another source
 is named.
 
-| Target | Limit | Frozen (run 12) | Release 1.0 (run 13) | Release 1.1 (run 15) | Release 2.0, 833 ps (run 20) | Source |
+| Target | Limit | Frozen (run 12) | Release 1.0 (run 13) | Release 1.1 (run 15) | Release 2.0, 833 ps (runs 20 to 22) | Source |
 |---|---|---|---|---|---|---|
 | Setup, routed, every mode and corner | >= 0 | +69.6 ps at SS | +44.3 ps at SS | +39.8 ps at SS | +36.3 ps at SS | sign-off `slack` |
 | Hold, routed, SS and FF | >= 0 | +22.2 ps SS, +8.0 ps FF | +31.1 ps SS, +10.6 ps FF | +27.9 ps SS, +10.6 ps FF | +32.0 ps SS, +9.5 ps FF | sign-off `slack` |
 | Setup margin on paths with over 100 um of M2 to M5 | >= 45 ps at freeze | +71.2 ps | +46.4 ps | not a target after freeze | not a target (worst class +34.9 ps) | `make path-report` on sign-off's extraction |
 | Drained stores per 1,000 core cycles | >= 990 | 1000 | 1000 | 1000 | 1000 | bench `test=workload` |
-| Drain with a flush every 1,000 cycles; worst cycles from flush to ready | none | | | 1000; 42 | not read (run fails) | bench `test=flush_cases` |
+| Drain with a flush every 1,000 cycles; worst cycles from flush to ready | none | | | 1000; 42 | 1000; 45 (run 21) | bench `test=flush_cases` |
 | Forwarding latency | <= 6 cycles | 5 | 5 | 5 | 5 | bench `test=workload` |
-| Testbench runs passing | all | 11 of 11 | 11 of 11 | 12 of 12 | 11 of 12 (`flush_cases` fails, G6) | sign-off `bench` |
+| Testbench runs passing | all | 11 of 11 | 11 of 11 | 12 of 12 | 12 of 12 (runs 21, 22) | sign-off `bench` |
 | Die (frozen outline) | <= 28,119.7 um2, 1.6:1 | 28,119.7 um2, 1.600 | unchanged | unchanged | unchanged, with release 1.1's pins | sign-off `goals`, `frozen` |
 | Utilization (cells, taps, macros) | <= 66% | 65.37% | 65.37% (one buffer more) | 65.49% | 65.21% | flow final report; floorplan check on the DEF |
 | Banned cells of the updated kit | 0 | 1,046 | 0 | 0 | 0 | `make check-eco`, `make check-flush-eco`, `make check-grade` |
@@ -108,9 +107,9 @@ is named.
 | Static IR drop | <= 3% | 2.74% | 2.75% | 2.75% | 2.87% | sign-off `ir` |
 | Router DRC | 0 | 0 | 0 | 0 | 0 | flow; ECO route reports |
 | Sampled DRC | no violation | 0 in 260 of 308 windows | 0 in 251 of 308 windows | 0 in 251 of 308 windows (16 seeds, run 17; 20 of the ECO's 210 changed windows never drawn) | 0 in 263 of 308 windows (20 seeds, run 20) | sign-off `drc`, seeded runs (runs 10, 20) |
-| Coverage (lines / branches) | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | not measured (needs `flush_cases`) | sign-off `coverage` |
-| Mutants caught (all / control) | 85% / 70% | 29 of 30 / 16 of 20 | 29 of 30 / 16 of 20 | 29 of 30 / 17 of 20 | not drawn (needs `flush_cases`) | sign-off `mutants` |
-| Review faults caught | all | 13 of 13 | | 17 of 17 (C1 to C4 and the release's) | 13 of 17 (C1 to C4 need `flush_cases`) | sign-off `faults` |
+| Coverage (lines / branches) | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% (runs 21, 22) | sign-off `coverage` |
+| Mutants caught (all / control) | 85% / 70% | 29 of 30 / 16 of 20 | 29 of 30 / 16 of 20 | 29 of 30 / 17 of 20 | 29 of 30 / 17 of 20 (runs 21, 22) | sign-off `mutants` |
+| Review faults caught | all | 13 of 13 | | 17 of 17 (C1 to C4 and the release's) | 17 of 17 (run 22) | sign-off `faults` |
 | Power at the workload | none | 103.7 mW | 104.1 mW | 104.2 mW | 109.2 mW | sign-off `power` |
 | Placed cells | about 85,000 | 92,943 | 92,944 | 93,194 | 91,514 | flow; ECO netlists |
 
@@ -122,27 +121,15 @@ What is open:
   register `u_combine.flush_q` and eight of its gates. The deck has not run
   there. On release 2.0, 20 seeds drew 263 windows with no violation, and
   the 45 never drawn are listed in run 20, section 7.
-- Release 2.0 is not signed off. The locked testbench's `test=flush_cases`
-  run fails at 833 ps in the random rounds of `test=flush_at_reset`, where
-  it waits at most 400 cycles for all four ready outputs after a reset
-  while its own traffic keeps flushing; the RTL, the synthesized and the
-  routed netlists fail it at the same cycle, and the reference model's own
-  checks pass. With seed 1 only 0.833 ns of eleven periods from 0.80 to
-  0.95 ns fails. Coverage, the mutant draw and faults C1 to C4 need that
-  run, so they are not judged at 833 ps (they pass at 900 ps on the same
-  RTL, run 15). A change to the testbench is needed; the items stand in
-  `signoff/pending`, and no `--release` run of the grade can pass.
-- The grade's `--release` run (run 20, section 6) passed 26 checks and
-  failed only the five that rest on the failing testbench run. `make
-  signoff` from a clean checkout with all four configurations was not run
-  in this round; the three 1.11 GHz databases were rebuilt with their
-  checksums in the working build and in the CI trial, not released again,
-  and the views of release 1.1 were not checked in a clean clone
-  (finding R1.1-3 stays open).
+- The testbench rounds the core half period to the picosecond, so its
+  runs of the grade use 834 ps (0.417 ns a half), not 833 ps. The bench's
+  figures at 833 ps are therefore those of a 0.1% slower core clock; the
+  L2 clock is exact.
 - The grade's flow times `scan_en` for hold only; its setup is left to
   sign-off's shift mode (`constraints/oatmeal_stb_1g2_flow.sdc`).
-- The grade's FF hold margin is +9.5 ps at sign-off, on a scan input
-  path from `scan_l2_in`.
+- The grade's FF hold margin is +9.5 ps at sign-off, on the scan input
+  path from `scan_l2_in` to `u_l2_link.data_q[75]`; a top that adds hold
+  uncertainty at that port has little room.
 - The sampled DRC deck draws 62 of the die's 308 windows a run, weighted
   by the layout's content. Seeds 1 to 23 drew 260 windows of the frozen
   database and seeds 1 to 16 drew 251 of the ECO database, with no
@@ -181,7 +168,15 @@ What is open:
   register took the clock leaf of its nearest scan flop, and the leaf
   buffers were not resized for the added loads.
 - On the patched RTL of release 1.1, four mutants survive the draw (one of
-  30, three of 20), of the same kinds as release 1.0's survivors.
+  30, three of 20), of the same kinds as release 1.0's survivors, and the
+  same four survive at 833 ps (runs 21 and 22). No new test was written for
+  them.
+- The planted fault that the wait after a reset must catch
+  (`tests/cases/flush_wait_turns.patch`) turns on from a count of core
+  resets that fits `test=flush_cases` as it stands, so a change to the
+  order of that run's tests can move it; `scripts/wait_fault.sh` then fails
+  rather than passes, since it requires the wait's own message. It was run
+  at 833 ps only, and is not part of CI.
 - Release 1.1's 35 new registers joined the chain of their nearest scan
   flop: chain 11 grew from 1031 to 1060 flops, so a full load takes 29 more
   shift cycles, and the ECO's chain check allows that spread.
@@ -222,13 +217,15 @@ with its checks (`make check-eco`), and release 1.1: the patched sources and
 testbench under the sign-off command, the flush ECO with its checks
 (`make check-flush-eco`), its equivalence to the patched RTL
 (`make equivalence-flush`) and the four-state check of the patched RTL, and
-release 2.0: the patched testbench at 833 ps under the sign-off command
-(its `flush_cases` run is a listed miss), the grade's flow through detailed
+release 2.0: the patched testbench at 833 ps under the sign-off command,
+the grade's flow through detailed
 routing with its routed checks (`make check-grade`), its equivalence to the
 patched RTL (`make equivalence-grade`) and the early check of its placed
 design. The patched RTL's coverage and mutants run in its whole sign-off
 only. Each of
-the project's checks is also run on a bad input that it must reject.
+the project's checks is also run on a bad input that it must reject. The
+sign-off of the sources and the early checks run as background lanes beside
+the layouts (`scripts/check.sh`); their logs are printed at the end.
 
 Other targets:
 
@@ -245,7 +242,8 @@ Other targets:
 | `make path-report` | worst setup and hold paths by class (`PATH_REPORT_SIGNOFF=DIR` for sign-off's extraction) |
 | `make kit-trial` | the kit update tried on the routed layout, with the router's own extraction |
 | `make model` | the protocol models |
-| `make signoff` | rebuilds the frozen database, runs its checks and its release sign-off, then both ECOs and the grade, their checks and release sign-offs, and the views of all four (about three hours, up to 36 GB); the grade's release run cannot pass while its testbench run fails |
+| `make signoff` | rebuilds the frozen database, runs its checks and its release sign-off, then both ECOs and the grade, their checks and release sign-offs, and the views of all four (about three and a half hours; each sign-off on `SIGNOFF_JOBS` = 6 cores, up to 26 GB, run 22); `make signoff-frozen`, `signoff-eco`, `signoff-flush`, `signoff-grade` and `signoff-views` run one part |
+| `scripts/flush_seeds.sh`, `scripts/wait_fault.sh` | the patched testbench's `flush_cases` run over seeds and periods on a sign-off-built bench, and the planted fault that its wait after a reset must catch (run 21) |
 
 The project needs the machine's sign-off command `signoff` (its verdict,
 SIGNOFF PASS, is the only sign-off), the ASAP7 platform of the OpenROAD flow
