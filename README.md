@@ -226,6 +226,7 @@ only. Each of
 the project's checks is also run on a bad input that it must reject. The
 sign-off of the sources and the early checks run as background lanes beside
 the layouts (`scripts/check.sh`); their logs are printed at the end.
+Alone on a fresh clone, `.ci/run` took 26 minutes (`tools/README.rst`).
 
 Other targets:
 
