@@ -76,9 +76,15 @@ update_hash = mkdir -p $(@D); \
     sha256sum $(1) | sha256sum > $@.new; \
     if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Runs a command and appends its wall time to the run record
+# Runs a command and appends its wall time to the run record. A failing
+# stage prints the end of its log (the third argument, where it has one) and
+# the build's free disk space, since the log stays in the build folder.
 timed = start=$$(date +%s); $(2); status=$$?; \
-    echo "$(1) $$(( $$(date +%s) - start )) s" >> $(RUN_TIMES); exit $$status
+    echo "$(1) $$(( $$(date +%s) - start )) s" >> $(RUN_TIMES); \
+    if [ $$status -ne 0 ]; then \
+        echo "$(1) failed with exit code $$status"; \
+        $(if $(3),tail -n 30 $(3);) df -h $(BUILD) | tail -n 1; \
+    fi; exit $$status
 
 $(STAMPS)/synth.hash: FORCE
 	@$(call update_hash,$(SYNTH_INPUTS))
@@ -108,7 +114,7 @@ $(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
 $(NETLIST): $(STAMPS)/synth.hash
 	@mkdir -p $(SYNTH_DIR)
 	@$(call timed,synth,$(SYNTH_RUN) $(SYNTH_DIR) $(SDC_FILE) $(THREADS) $(RTL_FILES) \
-	    > $(SYNTH_DIR)/synth.log 2>&1)
+	    > $(SYNTH_DIR)/synth.log 2>&1,$(SYNTH_DIR)/synth.log)
 	@grep -A4 '^cells ' $(SYNTH_DIR)/synth.log
 
 # ----------------------------------------------------------------------------
@@ -118,7 +124,7 @@ $(NETLIST): $(STAMPS)/synth.hash
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 	rm -rf $(FLOW_WORK)
 	@mkdir -p $(FLOW_WORK)
-	@$(call timed,floorplan,$(LAYOUT_FLOORPLAN) > $(BUILD)/floorplan.log 2>&1)
+	@$(call timed,floorplan,$(LAYOUT_FLOORPLAN) > $(BUILD)/floorplan.log 2>&1,$(BUILD)/floorplan.log)
 	@cat $(FLOW_WORK)/reports/asap7/oatmeal_stb/base/floorplan_size.txt
 	touch $@
 
@@ -128,9 +134,9 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 
 $(STAMPS)/place.done: $(STAMPS)/place.hash
 	@mkdir -p $(PLACE_DIR)
-	@$(call timed,place,$(LAYOUT_PLACE) > $(BUILD)/place.log 2>&1)
+	@$(call timed,place,$(LAYOUT_PLACE) > $(BUILD)/place.log 2>&1,$(BUILD)/place.log)
 	@$(call timed,place_report,$(LAYOUT_SCRIPT)$(CURDIR)/flow/place_report.tcl \
-	    PLACED_DEF=$(abspath $(PLACED_DEF)) > $(BUILD)/place_report.log 2>&1)
+	    PLACED_DEF=$(abspath $(PLACED_DEF)) > $(BUILD)/place_report.log 2>&1,$(BUILD)/place_report.log)
 	@head -9 $(FLOW_WORK)/reports/asap7/oatmeal_stb/base/place_timing.rpt
 	@mkdir -p $(SCAN_DIR)
 	cp $(REPORTS)/scan_chains.txt $(REPORTS)/scan_order.txt $(SCAN_DIR)/
@@ -144,7 +150,7 @@ check-floorplan:
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash
-	@$(call timed,cts,$(LAYOUT_CTS) > $(BUILD)/cts.log 2>&1)
+	@$(call timed,cts,$(LAYOUT_CTS) > $(BUILD)/cts.log 2>&1,$(BUILD)/cts.log)
 	@head -4 $(REPORTS)/summary_cts.txt
 	touch $@
 
@@ -153,12 +159,12 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.hash
-	@$(call timed,grt,$(LAYOUT_GLOBAL_ROUTE) > $(BUILD)/grt.log 2>&1)
+	@$(call timed,grt,$(LAYOUT_GLOBAL_ROUTE) > $(BUILD)/grt.log 2>&1,$(BUILD)/grt.log)
 	@head -4 $(REPORTS)/summary_grt.txt
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash
-	@$(call timed,route,$(LAYOUT_DETAIL_ROUTE) > $(BUILD)/route.log 2>&1)
+	@$(call timed,route,$(LAYOUT_DETAIL_ROUTE) > $(BUILD)/route.log 2>&1,$(BUILD)/route.log)
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -166,8 +172,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash
-	@$(call timed,final,$(LAYOUT_FINISH) > $(BUILD)/final.log 2>&1)
-	@$(call timed,stream,$(LAYOUT_STREAM) > $(BUILD)/stream.log 2>&1)
+	@$(call timed,final,$(LAYOUT_FINISH) > $(BUILD)/final.log 2>&1,$(BUILD)/final.log)
+	@$(call timed,stream,$(LAYOUT_STREAM) > $(BUILD)/stream.log 2>&1,$(BUILD)/stream.log)
 	@mkdir -p $(FINAL_DIR)
 	cp $(RESULTS)/6_final.odb $(FINAL_DIR)/oatmeal_stb.odb
 	cp $(RESULTS)/6_final.def $(FINAL_DIR)/oatmeal_stb.def
@@ -178,7 +184,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash
 
 $(FINAL_DIR)/oatmeal_stb.png: $(STAMPS)/final.done scripts/layout_picture.tcl
 	@$(call timed,picture,LAYOUT_DEF=$(FINAL_DIR)/oatmeal_stb.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1)
+	    openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1,$(BUILD)/picture.log)
 
 check-final:
 	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/oatmeal_stb.def --config flow/config.mk \
@@ -407,7 +413,7 @@ $(ECO_DIR)/oatmeal_stb.odb: $(ECO_STAGES)/oatmeal_stb_routed.odb
 $(ECO_DIR)/oatmeal_stb.gds: $(ECO_DIR)/oatmeal_stb.odb
 	@mkdir -p $(ECO_RESULTS)
 	cp $(ECO_DIR)/oatmeal_stb.def $(ECO_RESULTS)/6_final.def
-	@$(call timed,eco_stream,$(LAYOUT_ECO_STREAM) > $(ECO_DIR)/eco_stream.log 2>&1)
+	@$(call timed,eco_stream,$(LAYOUT_ECO_STREAM) > $(ECO_DIR)/eco_stream.log 2>&1,$(ECO_DIR)/eco_stream.log)
 	cp $(ECO_RESULTS)/6_final.gds $@
 
 eco: $(ECO_DIR)/oatmeal_stb.gds
@@ -480,7 +486,7 @@ $(FLUSH_DIR)/rtl.hash: FORCE
 $(FLUSH_NETLIST): $(FLUSH_DIR)/rtl.hash $(SDC_FILE) tools/synth.tcl | $(FLUSH_DIR)/sources.done
 	@mkdir -p $(FLUSH_SYNTH)
 	@$(call timed,flush_synth,$(SYNTH_RUN) $(FLUSH_SYNTH) $(SDC_FILE) $(THREADS) \
-	    $$(ls $(FLUSH_RTL)/*.sv | sort) > $(FLUSH_SYNTH)/synth.log 2>&1)
+	    $$(ls $(FLUSH_RTL)/*.sv | sort) > $(FLUSH_SYNTH)/synth.log 2>&1,$(FLUSH_SYNTH)/synth.log)
 	@grep -A4 '^cells ' $(FLUSH_SYNTH)/synth.log
 
 # Registers that the frozen netlist lacks, and their fan-in cones down to
@@ -514,7 +520,7 @@ $(FLUSH_DIR)/oatmeal_stb.odb: $(FLUSH_STAGES)/oatmeal_stb_routed.odb
 $(FLUSH_DIR)/oatmeal_stb.gds: $(FLUSH_DIR)/oatmeal_stb.odb
 	@mkdir -p $(FLUSH_RESULTS)
 	cp $(FLUSH_DIR)/oatmeal_stb.def $(FLUSH_RESULTS)/6_final.def
-	@$(call timed,flush_stream,$(LAYOUT_FLUSH_STREAM) > $(FLUSH_DIR)/flush_stream.log 2>&1)
+	@$(call timed,flush_stream,$(LAYOUT_FLUSH_STREAM) > $(FLUSH_DIR)/flush_stream.log 2>&1,$(FLUSH_DIR)/flush_stream.log)
 	cp $(FLUSH_RESULTS)/6_final.gds $@
 
 flush-eco: $(FLUSH_DIR)/oatmeal_stb.gds

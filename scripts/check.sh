@@ -25,6 +25,22 @@ SOURCE_JOBS=4
 mkdir -p "$LANE_DIR"
 START=$(date +%s)
 
+# The checks write about 11 GB into the build folder, the largest files
+# last (the grade's final database and stream). They stop here when the
+# folder's disk has less than CHECK_MIN_FREE_GB free, rather than in a late
+# stage with a truncated file.
+CHECK_MIN_FREE_GB=${CHECK_MIN_FREE_GB:-20}
+free_gb=$(df -Pk build/ | awk 'NR == 2 { print int($4 / 1048576) }')
+if ! [[ "$free_gb" =~ ^[0-9]+$ ]]; then
+    echo "check: the free space of build/ could not be read"
+    exit 1
+fi
+if (( free_gb < CHECK_MIN_FREE_GB )); then
+    echo "check: build/ has $free_gb GB free, under the $CHECK_MIN_FREE_GB GB that the checks need"
+    exit 1
+fi
+echo "check: build/ has $free_gb GB free"
+
 # Shared inputs of both lanes, written before they start
 make flush-sources
 make kit-update
