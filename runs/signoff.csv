@@ -16,7 +16,7 @@ oatmeal_stb,timed_endpoints,71506
 oatmeal_stb,wire_length_um,859927
 oatmeal_stb_1g2,bench_drain_per_kcycle,1000
 oatmeal_stb_1g2,bench_flush_drain_per_kcycle,1000
-oatmeal_stb_1g2,bench_flush_ready_cycles,45
+oatmeal_stb_1g2,bench_flush_ready_cycles,44
 oatmeal_stb_1g2,bench_fwd_latency_cycles,5
 oatmeal_stb_1g2,cell_area_um2,13489
 oatmeal_stb_1g2,core_area_um2,26649.3
