@@ -1446,7 +1446,7 @@ Power at the workload, TT (mW)       104.2         109.2
 Drained stores per 1,000 cycles      1000          1000
 Forwarding latency (cycles)          5             5
 Drain with a flush per 1,000 cycles  1000          1000
-Worst cycles from flush to ready     42            45
+Worst cycles from flush to ready     42            44
 Testbench runs passing               12 of 12      12 of 12
 Coverage, lines and branches         100%, 100%    100%, 100%
 Mutants caught, all and control      29/30, 17/20  29/30, 17/20
@@ -1457,8 +1457,9 @@ The slack, clock, drop and power figures are from the sign-off run, the
 utilization from the floorplan check on the routed DEF and the SLVT share
 from the routed-design check. The testbench figures at 833 ps are those of
 the testbench patch with the fix of finding G6 of the Oatmeal-STB design review
-(run 21): the flush figures from its recorded bench run, coverage and
-mutants from its coverage and mutant run, and the faults from the release
-run of the grade (run 22). Run 20's testbench patch failed its
+(run 21), whose core clock is exactly 833 ps from run 23 (416 ps high, 417
+ps low; before, two rounded halves gave 834 ps): the flush figures from its
+recorded bench run, and the runs, coverage, mutants and faults from the
+release run of the grade (run 23). Run 20's testbench patch failed its
 ``test=flush_cases`` run at 833 ps on a bound of the testbench itself, and
 these figures were then not measured.

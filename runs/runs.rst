@@ -33,6 +33,7 @@ Run  Stage reached             WNS (ps)  TNS (ps)  Hold (ps)  GR overflow  DRC  
 20   grade, sign-off           +36.3     0         +9.5       40 edges     0        79,244  14,716
 21   grade, testbench fix      none      none      none       none         none     79,244  14,716
 22   release, four sign-offs   +36.3     0         +9.5       40 edges     0        79,244  14,716
+23   bench clock, 2 sign-offs  +36.3     0         +9.5       40 edges     0        79,244  14,716
 ===  ========================  ========  ========  =========  ===========  =======  ======  ==========
 
 From run 06 on, the overflow is the router's last count of gcell edges over
@@ -88,3 +89,9 @@ grade, with no layout run. Run 22 is ``make signoff`` from a clean clone,
 whose release runs of all four configurations pass (figures of release
 2.0, the layout of run 20). Records: ``21_flush_wait_fix.rst``,
 ``22_release_2_0.rst``.
+
+Run 23 finds the likely cause of a failed CI run (a disk with 9.1 GB free
+against the checks' 11 GB), runs a sign-off beside repeated kit writes,
+and makes the testbench patch's core clock exactly 833 ps; the release runs
+of the grade and release 1.1 pass again on unchanged layouts (figures of
+release 2.0). Record: ``23_ci_disk_and_bench_clock.rst``.

@@ -21,7 +21,7 @@ database and `doc/figures/layout_release_2_0.png` the 1.2 GHz grade
 
 ## Status
 
-Release 2.0 is the 1.2 GHz grade (runs 19 to 22,
+Release 2.0 is the 1.2 GHz grade (runs 19 to 23,
 `runs/19_grade_trials.rst`, `runs/20_grade_signoff.rst`,
 `runs/21_flush_wait_fix.rst`, `runs/22_release_2_0.rst`): release 1.1's
 patched RTL synthesized at 833 ps on the updated kit and laid out anew by
@@ -37,7 +37,12 @@ failing testbench run, `test=flush_cases`, stopped on a bound of the
 testbench itself (design review finding G6). The testbench patch
 `eco/flush/tb.patch` now issues no new flush once a reset pulse of that
 test's random rounds is over (run 21), and the grade's `--release` run
-gives **SIGNOFF PASS** with nothing pending (run 22).
+gives **SIGNOFF PASS** with nothing pending (run 22). From run 23
+(`runs/23_ci_disk_and_bench_clock.rst`) the patch also runs the core clock
+at exactly 833 ps (416 ps high, 417 ps low), where two rounded half
+periods had made it 834 ps. The grade's `--release` run at commit
+`1349c48` passed again with the same layout: 31 checks, nothing pending,
+12 of 12 testbench runs, 17 of 17 faults.
 
 Release 1.1 is the combine-flush ECO database (run 15,
 `runs/15_combine_flush_eco.rst`): a functional ECO, built by `make flush-eco`
@@ -57,7 +62,10 @@ release 1.0 passed in one call at commit `664b8c7`; release 1.1's sign-off
 in that call went past the machine's memory with every core, so the
 sign-offs now take 6 cores and the last three parts ran by their own
 targets on the same clone at commit `ab7b15e`, which changed only the
-Makefile. All four databases rebuilt with the checksums below.
+Makefile. All four databases rebuilt with the checksums below. The
+testbench patch changed after it (run 23, the clock at exactly 833 ps);
+the release runs of the grade and release 1.1 were then made again in the
+project's own build folder, not from a clean clone.
 
 | File | MD5 |
 |---|---|
@@ -80,7 +88,12 @@ release 2.0 with the updated kit at 833 ps (`signoff/oatmeal_stb_1g2.toml`,
 run 20, with the outline, pins, pin order and ports of release 1.1).
 Nothing is pending. The release runs of all four configurations pass
 (run 22: 30, 30, 31 and 31 checks; releases 1.1 and 2.0 with the 17 faults
-of release 1.1 caught, at 900 and 833 ps).
+of release 1.1 caught, at 900 and 833 ps). After the testbench patch's
+clock change, the release runs of release 1.1 and release 2.0 passed
+again at commit `1349c48`, 31 checks each (run 23). In the same run, a
+sign-off of release 1.1's power and IR drop passed beside seven
+`make kit-update` calls and a `make handoff-flush`, and the kit's files
+kept their size, time and inode, so the race of run 16 did not recur.
 
 The outline is the frozen 212.112 x 132.570 um (28,119.7 um2), derived in
 `doc/specification.rst`, section Floorplan, and locked as a sign-off goal.
@@ -93,9 +106,9 @@ is named.
 | Hold, routed, SS and FF | >= 0 | +22.2 ps SS, +8.0 ps FF | +31.1 ps SS, +10.6 ps FF | +27.9 ps SS, +10.6 ps FF | +32.0 ps SS, +9.5 ps FF | sign-off `slack` |
 | Setup margin on paths with over 100 um of M2 to M5 | >= 45 ps at freeze | +71.2 ps | +46.4 ps | not a target after freeze | not a target (worst class +34.9 ps) | `make path-report` on sign-off's extraction |
 | Drained stores per 1,000 core cycles | >= 990 | 1000 | 1000 | 1000 | 1000 | bench `test=workload` |
-| Drain with a flush every 1,000 cycles; worst cycles from flush to ready | none | | | 1000; 42 | 1000; 45 (run 21) | bench `test=flush_cases` |
+| Drain with a flush every 1,000 cycles; worst cycles from flush to ready | none | | | 1000; 42 | 1000; 44 (run 23, at exactly 833 ps) | bench `test=flush_cases` |
 | Forwarding latency | <= 6 cycles | 5 | 5 | 5 | 5 | bench `test=workload` |
-| Testbench runs passing | all | 11 of 11 | 11 of 11 | 12 of 12 | 12 of 12 (runs 21, 22) | sign-off `bench` |
+| Testbench runs passing | all | 11 of 11 | 11 of 11 | 12 of 12 | 12 of 12 (runs 21 to 23) | sign-off `bench` |
 | Die (frozen outline) | <= 28,119.7 um2, 1.6:1 | 28,119.7 um2, 1.600 | unchanged | unchanged | unchanged, with release 1.1's pins | sign-off `goals`, `frozen` |
 | Utilization (cells, taps, macros) | <= 66% | 65.37% | 65.37% (one buffer more) | 65.49% | 65.21% | flow final report; floorplan check on the DEF |
 | Banned cells of the updated kit | 0 | 1,046 | 0 | 0 | 0 | `make check-eco`, `make check-flush-eco`, `make check-grade` |
@@ -107,9 +120,9 @@ is named.
 | Static IR drop | <= 3% | 2.74% | 2.75% | 2.75% | 2.87% | sign-off `ir` |
 | Router DRC | 0 | 0 | 0 | 0 | 0 | flow; ECO route reports |
 | Sampled DRC | no violation | 0 in 260 of 308 windows | 0 in 251 of 308 windows | 0 in 251 of 308 windows (16 seeds, run 17; 20 of the ECO's 210 changed windows never drawn) | 0 in 263 of 308 windows (20 seeds, run 20) | sign-off `drc`, seeded runs (runs 10, 20) |
-| Coverage (lines / branches) | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% (runs 21, 22) | sign-off `coverage` |
-| Mutants caught (all / control) | 85% / 70% | 29 of 30 / 16 of 20 | 29 of 30 / 16 of 20 | 29 of 30 / 17 of 20 | 29 of 30 / 17 of 20 (runs 21, 22) | sign-off `mutants` |
-| Review faults caught | all | 13 of 13 | | 17 of 17 (C1 to C4 and the release's) | 17 of 17 (run 22) | sign-off `faults` |
+| Coverage (lines / branches) | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% (runs 21 to 23) | sign-off `coverage` |
+| Mutants caught (all / control) | 85% / 70% | 29 of 30 / 16 of 20 | 29 of 30 / 16 of 20 | 29 of 30 / 17 of 20 | 29 of 30 / 17 of 20 (runs 21 to 23) | sign-off `mutants` |
+| Review faults caught | all | 13 of 13 | | 17 of 17 (C1 to C4 and the release's) | 17 of 17 (runs 22, 23) | sign-off `faults` |
 | Power at the workload | none | 103.7 mW | 104.1 mW | 104.2 mW | 109.2 mW | sign-off `power` |
 | Placed cells | about 85,000 | 92,943 | 92,944 | 93,194 | 91,514 | flow; ECO netlists |
 
@@ -121,10 +134,6 @@ What is open:
   register `u_combine.flush_q` and eight of its gates. The deck has not run
   there. On release 2.0, 20 seeds drew 263 windows with no violation, and
   the 45 never drawn are listed in run 20, section 7.
-- The testbench rounds the core half period to the picosecond, so its
-  runs of the grade use 834 ps (0.417 ns a half), not 833 ps. The bench's
-  figures at 833 ps are therefore those of a 0.1% slower core clock; the
-  L2 clock is exact.
 - The grade's flow times `scan_en` for hold only; its setup is left to
   sign-off's shift mode (`constraints/oatmeal_stb_1g2_flow.sdc`).
 - The grade's FF hold margin is +9.5 ps at sign-off, on the scan input
@@ -190,9 +199,6 @@ What is open:
   run, which the testbench covers.
 - The patched RTL's coverage and mutants run in its whole sign-off, not in
   CI, which runs its testbench alone to stay near 30 minutes.
-- The kit update now writes a file only when its content changes (run 18),
-  but no sign-off has been run beside an ECO or hand-off target since to
-  show the race of run 16 gone.
 - The project's clock script reads the installed kit only, so the clock
   figures of the ECO database come from sign-off alone. The scan shift of
   the ECO netlist (`make scan-shift-eco`, part of `make check-eco`) uses the
@@ -226,7 +232,10 @@ only. Each of
 the project's checks is also run on a bad input that it must reject. The
 sign-off of the sources and the early checks run as background lanes beside
 the layouts (`scripts/check.sh`); their logs are printed at the end.
-Alone on a fresh clone, `.ci/run` took 26 minutes (`tools/README.rst`).
+Alone on a fresh clone, `.ci/run` took 27 minutes (`tools/README.rst`,
+run 23). The checks write about 11 GB into `build/` and stop at their start
+when its disk has less than 20 GB free (`CHECK_MIN_FREE_GB`); a failing
+stage prints the end of its log and the free space.
 
 Other targets:
 
