@@ -11,7 +11,7 @@ build/grade/stamps/final.done] Error 2``). The stage writes its output to
 ``build/final.log`` and ``build/stream.log`` of the grade's build folder,
 and the CI output held no line of either, so the cause was not read from
 a log. Alone on a fresh clone (commit ``ab7b15e``), the same checks had
-passed and left an 11 GB build folder. When this run started, the
+passed and left an 11 GB build folder. At 02:25, after the CI run, the
 machine's disk, which CI shares, had 9.1 GB free, because old build
 folders were still kept under ``/var/cache/oatmeal-stb``. The grade's
 final database and stream are among the last and largest files that the
@@ -34,10 +34,14 @@ Changes:
   stage that wrote one line and exited 3 printed all three, and make
   failed.
 
-CI trial (commit ``cf0d77d``, which holds both changes): a fresh clone with
-an empty build folder and an empty HOME, ``.ci/run`` run alone from 02:35.
-It passed in 1,649 s (27 min 29 s), and ``scripts/check.sh`` reported
-``checks passed after 1647 s``.
+CI trials, each on a fresh clone with an empty build folder and an empty
+HOME:
+
+* Commit ``cf0d77d`` (both changes), from 02:31, beside section 2's
+  sign-off on 2 cores with its kit-update loop and section 3's first
+  bench run on 4 cores: passed in 1,649 s (27 min 29 s).
+* Commit ``78a357e`` (this run's records), from 04:49, alone: passed in
+  1,526 s (25 min 26 s); ``checks passed after 1523 s``.
 
 2. Kit writes beside a sign-off
 ===============================

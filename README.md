@@ -232,7 +232,7 @@ only. Each of
 the project's checks is also run on a bad input that it must reject. The
 sign-off of the sources and the early checks run as background lanes beside
 the layouts (`scripts/check.sh`); their logs are printed at the end.
-Alone on a fresh clone, `.ci/run` took 27 minutes (`tools/README.rst`,
+Alone on a fresh clone, `.ci/run` took 25 minutes (`tools/README.rst`,
 run 23). The checks write about 11 GB into `build/` and stop at their start
 when its disk has less than 20 GB free (`CHECK_MIN_FREE_GB`); a failing
 stage prints the end of its log and the free space.
