@@ -23,8 +23,9 @@ RUN_TIMES  := $(BUILD)/run_times.txt
 
 # Layout settings, and inputs that a speed grade adds to synthesis and the
 # floorplan (its kit)
-LAYOUT_CONFIG ?= flow/config.mk
-GRADE_INPUTS  ?=
+LAYOUT_CONFIG      ?= flow/config.mk
+GRADE_INPUTS       ?=
+PLACE_EXTRA_INPUTS ?=
 
 include tools/flow.mk
 include tools/checks.mk
@@ -34,7 +35,7 @@ include tools/eco.mk
         check-final check-flow path-report equivalence four-state scan-shift scan-shift-eco check-own model bench reordered signoff kit-update kit-trial eco check-eco handoff flush-sources flush-eco \
         check-flush-eco scan-shift-flush four-state-flush equivalence-flush flush-paths \
         handoff-frozen handoff-eco handoff-flush check-views grade check-grade equivalence-grade path-report-grade \
-        signoff-frozen signoff-eco signoff-flush signoff-grade signoff-views clean FORCE
+        signoff-frozen signoff-eco signoff-flush signoff-grade signoff-views spare metal-sources metal equivalence-spare equivalence-metal check-spares check-base check-metal clean FORCE
 
 all: route
 
@@ -63,7 +64,7 @@ FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) tools/flow.mk flow/config.mk $(LAYOUT_
                    flow/die_size.tcl flow/scan_swap.tcl flow/macro_place.tcl \
                    flow/pdn.tcl flow/layer_rc.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/pin_place.tcl flow/place_report.tcl flow/port_buffers.tcl \
-                   flow/scan_stitch.tcl
+                   flow/scan_stitch.tcl $(PLACE_EXTRA_INPUTS)
 CTS_INPUTS       = $(STAMPS)/place.hash flow/cts_prepare.tcl flow/cts_finish.tcl \
                    flow/stage_summary.tcl
 GRT_INPUTS       = $(STAMPS)/cts.hash flow/grt_prepare.tcl flow/grt_summary.tcl
@@ -654,6 +655,197 @@ equivalence-grade: grade
 	@$(call timed,equivalence_grade,SYNTH_KIT_DIR=$(abspath $(KIT_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD) \
 	    $(EQUIVALENCE) $(GRADE_DIR) $(GRADE_FINAL)/oatmeal_stb.v $(CHECK_THREADS) $(EQUIVALENCE_BUDGET) \
 	    equivalence $(FLUSH_RTL) $(GRADE_DIR)/synth/oatmeal_stb.v)
+
+# ----------------------------------------------------------------------------
+# The 2.1 base: the grade laid out again with spare cells
+# ----------------------------------------------------------------------------
+
+# Release 2.0's netlist and settings in a build folder of their own, with
+# the spare stage after global placement (flow/spare.mk). make spare-STAGE
+# runs one stage target of that build.
+SPARE_DIR    := $(BUILD)/spare
+SPARE_FINAL  := $(SPARE_DIR)/final
+SPARE_MAKE    = $(MAKE) --no-print-directory BUILD=$(SPARE_DIR) LAYOUT_CONFIG=flow/spare.mk \
+    GRADE_KIT_DIR=$(abspath $(KIT_DIR)) SYNTH_KIT_DIR=$(abspath $(KIT_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD) \
+    PORT_WINDOW_PS=41.6 \
+    GRADE_INPUTS="$(SPARE_DIR)/kit.hash constraints/oatmeal_stb_1g2_flow.sdc flow/pin_copy.tcl flow/grade.mk \
+    $(FLUSH_DIR)/oatmeal_stb.def" RTL_FILES="$$(echo $(FLUSH_RTL)/*.sv)" \
+    PLACE_EXTRA_INPUTS="flow/spare_stage.tcl flow/spare_cells.tcl flow/spare_grid.py"
+
+$(SPARE_DIR)/kit.hash: kit-update
+	@$(call update_hash,$(KIT_DIR)/banned_cells.txt $(KIT_DIR)/*.tcl $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/lib/*)
+
+spare: flush-sources $(SPARE_DIR)/kit.hash $(FLUSH_DIR)/oatmeal_stb.gds
+	@$(SPARE_MAKE) route
+
+spare-%: flush-sources $(SPARE_DIR)/kit.hash $(FLUSH_DIR)/oatmeal_stb.gds
+	@$(SPARE_MAKE) $*
+
+# Spare groups of the placed and the routed base (count, distance, area,
+# ties, outputs, clocks, chains, dont_touch), then one bad input a check,
+# each of which must fail the check named after it
+SPARE_RESULTS := $(SPARE_DIR)/flow/results/asap7/oatmeal_stb/base
+SPARE_CASES   := $(BUILD)/check_spares/cases
+SPARE_CHECK    = python3 scripts/check_floorplan.py --config flow/config.mk --spares --layout-tool "$(LAYOUT_TCL)"
+SPARE_FAULTS   = drop:distance incomplete:complete tie:tie output:outputs clock:clocks \
+                 chain:chains enable:chains area:area touch:dont_touch
+
+check-spares: spare
+	$(SPARE_CHECK) --def $(SPARE_DIR)/place/oatmeal_stb.def --layout-db $(SPARE_RESULTS)/3_place.odb \
+	    --spare-work $(BUILD)/check_spares/place
+	$(SPARE_CHECK) --def $(SPARE_FINAL)/oatmeal_stb.def --layout-db $(SPARE_FINAL)/oatmeal_stb.odb \
+	    --chain-table $(BUILD)/check_spares/chains_final.txt --spare-work $(BUILD)/check_spares/final
+	@mkdir -p $(SPARE_CASES)
+	@for case in $(SPARE_FAULTS); do \
+	    fault=$${case%%:*}; def=$(SPARE_FINAL)/oatmeal_stb.def; db=$(SPARE_FINAL)/oatmeal_stb.odb; \
+	    if [ $$fault = touch ]; then \
+	        python3 tests/cases/spoil_spares.py $$db $(SPARE_CASES)/touch.odb --fault touch --group 00 \
+	            --layout-tool "$(LAYOUT_TCL)" > $(SPARE_CASES)/touch_make.log 2>&1 || exit 1; \
+	        db=$(SPARE_CASES)/touch.odb; \
+	    else \
+	        python3 tests/cases/spoil_spares.py $$def $(SPARE_CASES)/$$fault.def --fault $$fault || exit 1; \
+	        def=$(SPARE_CASES)/$$fault.def; \
+	    fi; \
+	    if $(SPARE_CHECK) --def $$def --layout-db $$db --spare-work $(SPARE_CASES)/$$fault \
+	            > $(SPARE_CASES)/$$fault.log 2>&1; then \
+	        echo "FAIL  bad case $$fault passed the spare checks"; exit 1; \
+	    fi; \
+	    line=$$(grep -m1 -E "^FAIL  spare [a-z ]*$${case#*:}" $(SPARE_CASES)/$$fault.log) \
+	        || { echo "FAIL  bad case $$fault not rejected by the $${case#*:} check"; exit 1; }; \
+	    echo "pass  bad case $$fault rejected: $$(printf "%s\n" "$$line" | cut -c7-)"; \
+	done
+
+# Routed checks of the base at the grade's period and port window, no
+# banned cell, registered ports, scan shift through every chain traced from
+# its DEF, and the spare checks
+SPARE_CHECK_DIR := $(BUILD)/check/spare
+
+check-base: check-spares
+	@$(SPARE_MAKE) check-flow
+	python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt --netlist $(SPARE_FINAL)/oatmeal_stb.v
+	python3 scripts/check_port_registers.py --netlist $(SPARE_FINAL)/oatmeal_stb.v --ports $(FLUSH_PORTS)
+	@mkdir -p $(SPARE_CHECK_DIR)
+	python3 tests/cases/gate_commit_pin.py $(SPARE_FINAL)/oatmeal_stb.v $(SPARE_CHECK_DIR)/gated.v \
+	    'commit0_mask[2]' commit0_valid
+	@$(call rejects,check_port_registers,python3 scripts/check_port_registers.py \
+	    --netlist $(SPARE_CHECK_DIR)/gated.v --ports $(FLUSH_PORTS),$(SPARE_CHECK_DIR)/gated)
+	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" SCAN_SHIFT_NETLIST=$$(realpath $(SPARE_FINAL))/oatmeal_stb.v \
+	    SCAN_SHIFT_CHAINS=$$(realpath $(SPARE_DIR)/scan/chains_final.txt) \
+	    SCAN_SHIFT_DIR=$$(realpath $(BUILD))/scan_shift_spare scripts/scan_shift_check.sh
+	@echo "check-base: the 2.1 base's routed checks pass, and each bad input is rejected"
+
+# ----------------------------------------------------------------------------
+# Release 2.1: combine timeout of 32 after a core reset
+# ----------------------------------------------------------------------------
+
+# The change is a patch pair of its own on top of release 1.1's patched
+# sources, applied to copies in build/metal; rtl/, tb/ and both flush
+# patches stay as released
+METAL_DIR      := $(BUILD)/metal
+METAL_RTL      := $(METAL_DIR)/rtl
+METAL_TB       := $(METAL_DIR)/tb
+METAL_PATCHES   = eco/metal/rtl.patch eco/metal/tb.patch
+
+$(METAL_DIR)/sources.hash: FORCE
+	@$(call update_hash,$(RTL_FILES) tb/*.sv tb/runs.txt $(FLUSH_PATCHES) $(METAL_PATCHES) tests/faults/flush/*.patch)
+
+$(METAL_DIR)/sources.done: $(METAL_DIR)/sources.hash $(FLUSH_DIR)/sources.done
+	rm -rf $(METAL_RTL) $(METAL_TB)
+	cp -r $(FLUSH_RTL) $(METAL_RTL)
+	cp -r $(FLUSH_TB) $(METAL_TB)
+	patch -s -p1 -d $(METAL_RTL) < eco/metal/rtl.patch
+	patch -s -p1 -d $(METAL_TB) < eco/metal/tb.patch
+	rm -rf $(METAL_DIR)/faults
+	mkdir -p $(METAL_DIR)/faults
+	for fault in tests/faults/flush/*.patch; do \
+	    sed 's#/build/flush/rtl/#/build/metal/rtl/#' $$fault > $(METAL_DIR)/faults/$$(basename $$fault); \
+	done
+	touch $@
+
+metal-sources: $(METAL_DIR)/sources.done
+
+# The patched RTL synthesized as the grade's
+METAL_SYNTH   := $(METAL_DIR)/synth
+METAL_NETLIST := $(METAL_SYNTH)/oatmeal_stb.v
+
+$(METAL_DIR)/rtl.hash: FORCE
+	@$(call update_hash,$(RTL_FILES) eco/flush/rtl.patch eco/metal/rtl.patch)
+
+$(METAL_NETLIST): $(METAL_DIR)/rtl.hash $(SDC_FILE) tools/synth.tcl $(SPARE_DIR)/kit.hash | $(METAL_DIR)/sources.done
+	@mkdir -p $(METAL_SYNTH)
+	@$(call timed,metal_synth,SYNTH_KIT_DIR=$(abspath $(KIT_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD) \
+	    $(SYNTH_RUN) $(METAL_SYNTH) $(SDC_FILE) $(THREADS) $$(ls $(METAL_RTL)/*.sv | sort) \
+	    > $(METAL_SYNTH)/synth.log 2>&1,$(METAL_SYNTH)/synth.log)
+	@grep -A4 '^cells ' $(METAL_SYNTH)/synth.log
+
+# Registers whose value under the core-domain reset differs between the
+# base's netlist and the patched one, each with the gate in front of its D
+# in the routed base and that gate's reset input
+METAL_RESET_REGISTER := u_core_reset.delay2_q$$_DFF_P_
+
+$(METAL_DIR)/reset_changes.txt: $(METAL_NETLIST) $(SPARE_FINAL)/oatmeal_stb.odb eco/metal/reset_changes.py
+	python3 eco/metal/reset_changes.py --lib-dir $(KIT_DIR)/lib --reset-register '$(METAL_RESET_REGISTER)' \
+	    --base $(SPARE_DIR)/synth/oatmeal_stb.v --patched $(METAL_NETLIST) \
+	    --layout $(SPARE_FINAL)/oatmeal_stb.v --out $@
+
+# The ECO on the routed base in saved stages: the edit on spare cells, a
+# scratch routing session of the changed nets and stubs on M2 to M5 with
+# every other net held as special wires, the splice of those routes into
+# the edited DEF, and the final database
+METAL_STAGES  := $(METAL_DIR)/stages
+METAL_RESULTS := $(METAL_DIR)/flow/results/asap7/oatmeal_stb/base
+
+metal_stage = $(LAYOUT_METAL_ECO)$(CURDIR)/eco/metal/metal_eco.tcl METAL_STAGE=$(1) \
+    METAL_DIR=$(abspath $(METAL_DIR)) LAYOUT_FILE=$(abspath $(SPARE_FINAL)/oatmeal_stb.odb) \
+    METAL_CHANGES=$(abspath $(METAL_DIR)/reset_changes.txt) \
+    > $(METAL_DIR)/metal_eco_$(1).log 2>&1 || { tail -n 30 $(METAL_DIR)/metal_eco_$(1).log; exit 1; }
+
+$(METAL_STAGES)/oatmeal_stb_edited.def: $(METAL_DIR)/reset_changes.txt eco/metal/metal_eco.tcl
+	@mkdir -p $(METAL_STAGES)
+	@$(call timed,metal_edit,$(call metal_stage,edit))
+	@cat $(METAL_DIR)/metal_eco.rpt
+
+$(METAL_STAGES)/oatmeal_stb_scratch.def: $(METAL_STAGES)/oatmeal_stb_edited.def
+	@$(call timed,metal_route,$(call metal_stage,route))
+
+$(METAL_STAGES)/oatmeal_stb_spliced.def: $(METAL_STAGES)/oatmeal_stb_scratch.def eco/metal/splice_def.py
+	python3 eco/metal/splice_def.py --edited $(METAL_STAGES)/oatmeal_stb_edited.def \
+	    --scratch $(METAL_STAGES)/oatmeal_stb_scratch.def --nets $(METAL_STAGES)/changed_nets.txt --out $@
+
+$(METAL_DIR)/oatmeal_stb.odb: $(METAL_STAGES)/oatmeal_stb_spliced.def
+	@$(call timed,metal_final,$(call metal_stage,final))
+
+$(METAL_DIR)/oatmeal_stb.gds: $(METAL_DIR)/oatmeal_stb.odb
+	@mkdir -p $(METAL_RESULTS)
+	cp $(METAL_DIR)/oatmeal_stb.def $(METAL_RESULTS)/6_final.def
+	@$(call timed,metal_stream,$(LAYOUT_METAL_STREAM) > $(METAL_DIR)/metal_stream.log 2>&1,$(METAL_DIR)/metal_stream.log)
+	cp $(METAL_RESULTS)/6_final.gds $@
+
+metal: spare metal-sources
+	@$(MAKE) --no-print-directory $(METAL_DIR)/oatmeal_stb.gds
+
+# Release 2.1's netlist: no banned cell, registered ports, and scan shift
+# through the base's chains, which the ECO keeps
+check-metal: metal
+	python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt --netlist $(METAL_DIR)/oatmeal_stb.v
+	python3 scripts/check_port_registers.py --netlist $(METAL_DIR)/oatmeal_stb.v --ports $(FLUSH_PORTS)
+	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" SCAN_SHIFT_NETLIST=$$(realpath $(METAL_DIR))/oatmeal_stb.v \
+	    SCAN_SHIFT_CHAINS=$$(realpath $(SPARE_DIR)/scan/chains_final.txt) \
+	    SCAN_SHIFT_DIR=$$(realpath $(BUILD))/scan_shift_metal scripts/scan_shift_check.sh
+	@echo "check-metal: release 2.1's netlist checks pass"
+
+# The base's routed netlist against release 2.0's RTL, and release 2.1's
+# against the patched RTL. Like make equivalence, they take the built
+# netlists as they are, so that they can run beside other make calls.
+equivalence-spare:
+	@$(call timed,equivalence_spare,SYNTH_KIT_DIR=$(abspath $(KIT_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD) \
+	    $(EQUIVALENCE) $(SPARE_DIR) $(SPARE_FINAL)/oatmeal_stb.v $(CHECK_THREADS) $(EQUIVALENCE_BUDGET) \
+	    equivalence $(FLUSH_RTL) $(SPARE_DIR)/synth/oatmeal_stb.v)
+
+equivalence-metal:
+	@$(call timed,equivalence_metal,SYNTH_KIT_DIR=$(abspath $(KIT_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD) \
+	    $(EQUIVALENCE) $(METAL_DIR) $(METAL_DIR)/oatmeal_stb.v $(CHECK_THREADS) $(EQUIVALENCE_BUDGET) \
+	    equivalence $(METAL_RTL) $(METAL_NETLIST))
 
 # ----------------------------------------------------------------------------
 # Neutrally reordered synthesis input

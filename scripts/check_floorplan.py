@@ -8,7 +8,10 @@ import fnmatch
 import glob
 import os
 import re
+import shlex
+import subprocess
 import sys
+import tempfile
 
 MACRO = "fakeregfile_64x64"
 
@@ -38,6 +41,23 @@ LEAST_CHANNEL_UM = 14.0
 
 # Fill and decap cells count neither as placed cells nor in utilization
 FILL_CELLS = ("FILLER", "DECAP")
+
+# Spare-cell groups of the 2.1 base: the masters of each member, by the
+# suffix of its name spare_gNN_<member>
+SPARE_NAME = re.compile(r"^spare_g(\d{2,})_(\w+)$")
+SPARE_MEMBERS = {
+    "inv0": r"INVx2",     "inv1": r"INVx2",
+    "buf0": r"BUFx2",     "buf1": r"BUFx2",
+    "nand0": r"NAND2x1",  "nand1": r"NAND2x1",
+    "nor0": r"NOR2x1",    "nor1": r"NOR2x1",
+    "aoi": r"AOI22x1",    "oai": r"OAI22x1",
+    "xor": r"XOR2x1|XNOR2x1",
+    "flop": r"SDFHx\d",
+    "tie": r"TIELOx1",
+}
+
+# Cells left out of the distance to the nearest spare group
+NOT_LOGIC = (MACRO, "TAPCELL", "FILLER", "DECAP", "TIEHI", "TIELO")
 
 
 class Report:
@@ -76,6 +96,30 @@ def read_lef_sizes(paths):
                     sizes[name] = (float(words[1]), float(words[3]))
                     name = None
     return sizes
+
+
+def read_lef_pins(paths):
+    pins = {}
+    for path in paths:
+        name = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                    pins[name] = {}
+                elif name and words[:1] == ["PIN"]:
+                    pin = words[1]
+                    pins[name][pin] = {"direction": None, "use": "SIGNAL"}
+                elif name and pin and words[:1] == ["DIRECTION"]:
+                    pins[name][pin]["direction"] = words[1]
+                elif name and pin and words[:1] == ["USE"]:
+                    pins[name][pin]["use"] = words[1]
+                elif name and words[:2] == ["END", pin]:
+                    pin = None
+                elif name and words[:2] == ["END", name]:
+                    name = None
+    return pins
 
 
 def read_def(path):
@@ -164,36 +208,22 @@ def scan_chains(design, core_chains):
     return chains
 
 
-def check_chains(design, report, core_chains, excluded, spread=1):
-    components = design["components"]
-    nets = design["nets"]
+def pin_nets(design):
     pin_net = {}
-    for net, terms in nets.items():
+    for net, terms in design["nets"].items():
         for term in terms:
             pin_net[term] = net
-    chains = scan_chains(design, core_chains)
-    out_ports = {out_port for _, out_port, _ in chains}
+    return pin_net
+
+
+# Clock port reached from a flop's clock pin back through the clock cells
+def clock_tracer(design, pin_net):
+    components = design["components"]
+    nets = design["nets"]
+    domains = {}
 
     def master(inst):
         return components.get(inst, {}).get("master", "")
-
-    # Scan inputs and scan output ports reached from a net through buffers
-    # and inverters, each with the number of inverters passed
-    def reached(net):
-        found = []
-        pending = [(net, 0)]
-        while pending:
-            net, inversions = pending.pop()
-            for inst, pin in nets.get(net, []):
-                if inst == "PIN" and pin in out_ports:
-                    found.append((inst, pin, inversions))
-                elif pin == "SI" and master(inst).startswith("SDFH"):
-                    found.append((inst, pin, inversions))
-                elif pin == "A" and master(inst).startswith(PASS_CELLS) and (inst, "Y") in pin_net:
-                    pending.append((pin_net[(inst, "Y")], inversions + master(inst).startswith(("INV", "CKINV"))))
-        return found
-
-    domains = {}
 
     def domain(inst):
         net = pin_net.get((inst, "CLK"))
@@ -216,6 +246,37 @@ def check_chains(design, report, core_chains, excluded, spread=1):
         for net in visited:
             domains[net] = found
         return found
+
+    return domain
+
+
+def check_chains(design, report, core_chains, excluded, spread=1):
+    components = design["components"]
+    nets = design["nets"]
+    pin_net = pin_nets(design)
+    chains = scan_chains(design, core_chains)
+    out_ports = {out_port for _, out_port, _ in chains}
+
+    def master(inst):
+        return components.get(inst, {}).get("master", "")
+
+    # Scan inputs and scan output ports reached from a net through buffers
+    # and inverters, each with the number of inverters passed
+    def reached(net):
+        found = []
+        pending = [(net, 0)]
+        while pending:
+            net, inversions = pending.pop()
+            for inst, pin in nets.get(net, []):
+                if inst == "PIN" and pin in out_ports:
+                    found.append((inst, pin, inversions))
+                elif pin == "SI" and master(inst).startswith("SDFH"):
+                    found.append((inst, pin, inversions))
+                elif pin == "A" and master(inst).startswith(PASS_CELLS) and (inst, "Y") in pin_net:
+                    pending.append((pin_net[(inst, "Y")], inversions + master(inst).startswith(("INV", "CKINV"))))
+        return found
+
+    domain = clock_tracer(design, pin_net)
 
     scan_flops = {name for name, part in components.items() if part["master"].startswith("SDFH")}
     membership = {}
@@ -270,7 +331,7 @@ def check_chains(design, report, core_chains, excluded, spread=1):
     report.check(max(core_lengths) - min(core_lengths) <= spread, "scan chain balance",
                  f"clk_core chains of {min(core_lengths)} to {max(core_lengths)} flops, clk_l2 chain of {lengths['scan_l2_in']}")
     report.check(not first_stage_ends, "scan chain ends", f"{len(first_stage_ends)} end on a synchronizer first stage")
-    return polarity
+    return polarity, membership
 
 
 def write_chain_table(path, polarity):
@@ -279,6 +340,253 @@ def write_chain_table(path, polarity):
         for number, (in_port, (out_port, clock, length, inverted)) in enumerate(polarity.items()):
             handle.write(f"{number:<6} {in_port:<18} {out_port:<18} {clock:<9} {length:>7}  "
                          f"{'inverting' if inverted else 'non-inverting'}\n")
+
+
+# ----------------------------------------------------------------------------
+# Spare-cell groups
+# ----------------------------------------------------------------------------
+
+# Instance name, master and dont_touch of every spare cell in the database
+SPARE_FACTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "spare_facts.tcl")
+
+
+def read_spare_facts(layout_tool, database, work, keep):
+    if not layout_tool:
+        return None, "no layout tool given"
+    if not database:
+        return None, "no layout database given"
+    if not os.path.isfile(database):
+        return None, f"no layout database {database}"
+    facts_path = os.path.join(work, "spare_facts.txt")
+    log_path = os.path.join(work, "spare_facts.log")
+    if os.path.exists(facts_path):
+        os.remove(facts_path)
+    environment = dict(os.environ, LAYOUT_FILE=os.path.abspath(database), FACTS_FILE=facts_path)
+    try:
+        with open(log_path, "w") as log:
+            status = subprocess.run(shlex.split(layout_tool) + [SPARE_FACTS], stdout=log, stderr=subprocess.STDOUT,
+                                    env=environment, timeout=1800).returncode
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return None, f"layout tool did not run: {error}"
+    with open(log_path, errors="replace") as log:
+        errors = [line.strip() for line in log if "error" in line.lower()]
+    where = f", log {log_path}" if keep else ""
+    if status != 0:
+        return None, f"layout tool exit {status}{where} {errors[-1:]}"
+    if not os.path.isfile(facts_path):
+        return None, f"no facts written{where}"
+    facts = {}
+    ended = False
+    with open(facts_path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["spare"] and len(words) == 4:
+                facts[words[1]] = {"master": words[2], "dont_touch": words[3] == "1"}
+            elif words == ["end"]:
+                ended = True
+    if not ended:
+        return None, f"facts cut short{where}"
+    return facts, None
+
+
+def scan_enable_source(design, pin_net, inst):
+    components = design["components"]
+    net = pin_net.get((inst, "SE"))
+    inversions = 0
+    for _ in range(64):
+        if net is None:
+            return None
+        terms = design["nets"].get(net, [])
+        if ("PIN", "scan_en") in terms:
+            return inversions % 2 == 0
+        drivers = [owner for owner, pin in terms if owner != "PIN" and pin == "Y"]
+        if not drivers or not components.get(drivers[0], {}).get("master", "").startswith(PASS_CELLS):
+            return None
+        inversions += components[drivers[0]]["master"].startswith(("INV", "CKINV"))
+        net = pin_net.get((drivers[0], "A"))
+    return None
+
+
+def check_spares(design, report, sizes, pins, core_area, membership, arguments):
+    components = design["components"]
+    nets = design["nets"]
+    dbu = design["dbu"]
+    pin_net = pin_nets(design)
+    domain = clock_tracer(design, pin_net)
+
+    def pins_of(inst, direction):
+        return [pin for pin, facts in pins.get(components[inst]["master"], {}).items()
+                if facts["direction"] == direction and facts["use"] not in ("POWER", "GROUND")]
+
+    # Groups by number, and any spare name outside the scheme
+    groups = {}
+    strays = []
+    for name in components:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if match and match.group(2) in SPARE_MEMBERS and match.group(1) == f"{int(match.group(1)):02d}":
+            groups.setdefault(match.group(1), {})[match.group(2)] = name
+        else:
+            strays.append(name)
+    numbers = sorted(int(number) for number in groups)
+    gaps = sorted(set(range(numbers[-1] + 1)) - set(numbers)) if numbers else []
+    report.check(groups and not gaps and not strays, "spare groups",
+                 f"{len(groups)} groups" + (f" numbered {numbers[0]:02d} to {numbers[-1]:02d}" if groups else "") +
+                 (f", {len(gaps)} numbers missing {[f'{gap:02d}' for gap in gaps[:3]]}" if gaps else "") +
+                 (f", {len(strays)} other spare names {strays[:2]}" if strays else ""))
+
+    incomplete = []
+    centres = {}
+    for number, members in sorted(groups.items(), key=lambda group: int(group[0])):
+        problems = [f"no {member}" for member in SPARE_MEMBERS if member not in members]
+        for member, inst in members.items():
+            if not re.fullmatch(rf"(?:{SPARE_MEMBERS[member]})_ASAP7_75t_(?:L|R|SL)", components[inst]["master"]):
+                problems.append(f"{member} is {components[inst]['master']}")
+            if components[inst]["location"] is None:
+                problems.append(f"{member} unplaced")
+        if problems:
+            incomplete.append(f"g{number}: {', '.join(problems[:3])}")
+        boxes = []
+        for inst in members.values():
+            if components[inst]["location"] is not None:
+                width, height = sizes.get(components[inst]["master"], (0.0, 0.0))
+                x, y = components[inst]["location"]
+                boxes.append((x / dbu, y / dbu, x / dbu + width, y / dbu + height))
+        if boxes:
+            centres[number] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                               (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+    report.check(groups and not incomplete, "spare groups complete",
+                 f"{len(groups) - len(incomplete)} of {len(groups)} with all {len(SPARE_MEMBERS)} cells, placed "
+                 f"{incomplete[:2]}")
+
+    # ------------------------------------------------------------------
+    # Reach and area
+    # ------------------------------------------------------------------
+
+    # Every placed logic cell counts, clock and port buffers included
+    worst = (0.0, None, None)
+    counted = 0
+    for name, part in components.items():
+        if name.startswith("spare_") or part["location"] is None or part["master"].startswith(NOT_LOGIC):
+            continue
+        width, height = sizes.get(part["master"], (0.0, 0.0))
+        x = part["location"][0] / dbu + width / 2
+        y = part["location"][1] / dbu + height / 2
+        counted += 1
+        nearest = min(((abs(x - centre_x) + abs(y - centre_y), number)
+                       for number, (centre_x, centre_y) in centres.items()), default=(float("inf"), None))
+        if nearest[0] > worst[0]:
+            worst = (nearest[0], name, nearest[1])
+    distance, cell, number = worst
+    reach = f"worst {distance:.2f} um from {cell} to group {number}" if centres else "no group placed"
+    report.check(centres and distance <= arguments.spare_distance, "spare group distance",
+                 f"{reach}, bar {arguments.spare_distance:g} um, {counted} cells (no macros, taps, fill, decaps, ties)")
+
+    spare_area = sum(sizes.get(components[name]["master"], (0.0, 0.0))[0] *
+                     sizes.get(components[name]["master"], (0.0, 0.0))[1]
+                     for name in components if name.startswith("spare_"))
+    share = 100 * spare_area / core_area
+    report.check(spare_area > 0 and share <= arguments.spare_area, "spare area",
+                 f"{spare_area:.2f} um2, {share:.3f}% of the {core_area:.0f} um2 core, limit {arguments.spare_area:g}%")
+
+    # ------------------------------------------------------------------
+    # Tie nets, outputs, clocks and scan
+    # ------------------------------------------------------------------
+
+    tie_faults = []
+    tie_groups = set()
+    output_faults = []
+    outputs = 0
+    clock_faults = []
+    scan_faults = []
+    for number, members in sorted(groups.items(), key=lambda group: int(group[0])):
+        tie_net = f"spare_g{number}_low"
+        expected = set()
+        for member, inst in members.items():
+            if member == "tie":
+                expected.update((inst, pin) for pin in pins_of(inst, "OUTPUT"))
+            elif member == "flop":
+                expected.add((inst, "D"))
+            else:
+                expected.update((inst, pin) for pin in pins_of(inst, "INPUT"))
+        on_net = set(nets.get(tie_net, []))
+        faults_before = len(tie_faults)
+        if tie_net not in nets:
+            tie_faults.append(f"no net {tie_net}")
+        elif "tie" in members and not any(inst == members["tie"] for inst, _ in on_net):
+            tie_faults.append(f"{tie_net} not driven by its tie cell")
+        off = sorted(expected - on_net)
+        other = sorted(on_net - expected)
+        if tie_net in nets and off:
+            tie_faults.append(f"{' '.join(off[0])} off {tie_net}")
+        if other:
+            tie_faults.append(f"{' '.join(other[0])} on {tie_net}")
+        if len(tie_faults) > faults_before:
+            tie_groups.add(number)
+
+        for member, inst in members.items():
+            if member in ("flop", "tie"):
+                continue
+            for pin in pins_of(inst, "OUTPUT"):
+                outputs += 1
+                net = pin_net.get((inst, pin))
+                if net is not None and len(nets[net]) > 1:
+                    output_faults.append(f"{inst} {pin} on {net}")
+
+        flop = members.get("flop")
+        if flop is None:
+            continue
+        clock = domain(flop)
+        if clock != "clk_core":
+            clock_faults.append(f"{flop} CLK on {pin_net.get((flop, 'CLK'))}, clock {clock}")
+        chains = membership.get(flop, [])
+        if len(chains) != 1:
+            scan_faults.append(f"{flop} in {len(chains)} chains")
+        elif not scan_enable_source(design, pin_net, flop):
+            scan_faults.append(f"{flop} SE not from scan_en")
+    flops = sum("flop" in members for members in groups.values())
+
+    report.check(groups and not tie_faults, "spare tie nets",
+                 f"{len(groups) - len(tie_groups)} of {len(groups)} groups with "
+                 f"every gate input and flop D on their own tie net alone {tie_faults[:2]}")
+    report.check(groups and not output_faults, "spare outputs unconnected",
+                 f"{outputs - len(output_faults)} of {outputs} gate outputs on no net {output_faults[:2]}")
+    report.check(flops and not clock_faults, "spare flop clocks",
+                 f"{flops - len(clock_faults)} of {flops} spare flops on the clk_core tree {clock_faults[:2]}")
+    report.check(flops and not scan_faults, "spare flops on scan chains",
+                 f"{flops - len(scan_faults)} of {flops} in one chain, scan enable from scan_en {scan_faults[:2]}")
+
+    # ------------------------------------------------------------------
+    # Dont-touch marks, from the database
+    # ------------------------------------------------------------------
+
+    # DEF carries no dont_touch, so the marks are read from the database in
+    # the layout tool. A failed read fails the check.
+    with tempfile.TemporaryDirectory(prefix="spare_facts_") as scratch:
+        work = arguments.spare_work or scratch
+        os.makedirs(work, exist_ok=True)
+        facts, problem = read_spare_facts(arguments.layout_tool, arguments.layout_db, work, arguments.spare_work)
+    if facts is None:
+        report.check(False, "spare dont_touch", f"not read: {problem}")
+        return
+    in_def = {inst for members in groups.values() for inst in members.values()} | set(strays)
+    missing = sorted(in_def - set(facts))
+    extra = sorted(set(facts) - in_def)
+    touched = []
+    free = []
+    for members in groups.values():
+        for member, inst in members.items():
+            if inst not in facts:
+                continue
+            if member == "flop" and facts[inst]["dont_touch"]:
+                touched.append(inst)
+            elif member != "flop" and not facts[inst]["dont_touch"]:
+                free.append(inst)
+    kept = sum(len(members) - ("flop" in members) for members in groups.values())
+    report.check(facts and not missing and not extra and not touched and not free, "spare dont_touch",
+                 f"{kept - len(free)} of {kept} gates and ties marked, {flops - len(touched)} of {flops} flops free, "
+                 f"{len(missing)} not in the database, {len(extra)} only there {(free + touched + missing + extra)[:2]}")
 
 
 def main():
@@ -290,6 +598,13 @@ def main():
                         help="allowed spread of the clk_core chain lengths, in flops")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
+    parser.add_argument("--spares", action="store_true", help="also checks the spare-cell groups")
+    parser.add_argument("--spare-distance", type=float, default=25.0,
+                        help="farthest Manhattan distance from a cell to a group centre, in um")
+    parser.add_argument("--spare-area", type=float, default=0.4, help="most spare-cell area, in %% of the core")
+    parser.add_argument("--layout-db", help="database of the same layout, for the dont_touch marks")
+    parser.add_argument("--layout-tool", help="command that runs a Tcl script in the layout tool")
+    parser.add_argument("--spare-work", help="keeps the layout tool's facts and log here")
     arguments = parser.parse_args()
 
     for path in (arguments.def_path, arguments.config):
@@ -488,9 +803,16 @@ def main():
     # Scan chains
     # ------------------------------------------------------------------
 
-    polarity = check_chains(design, report, int(settings["SCAN_CORE_CHAINS"]), excluded, arguments.chain_spread)
+    polarity, membership = check_chains(design, report, int(settings["SCAN_CORE_CHAINS"]), excluded, arguments.chain_spread)
     if arguments.chain_table:
         write_chain_table(arguments.chain_table, polarity)
+
+    # ------------------------------------------------------------------
+    # Spare-cell groups
+    # ------------------------------------------------------------------
+
+    if arguments.spares:
+        check_spares(design, report, sizes, read_lef_pins(lefs), core_area, membership, arguments)
 
     print("\n".join(report.lines))
     if report.failures:
