@@ -35,7 +35,7 @@ include tools/eco.mk
         check-final check-flow path-report equivalence four-state scan-shift scan-shift-eco check-own model bench reordered signoff kit-update kit-trial eco check-eco handoff flush-sources flush-eco \
         check-flush-eco scan-shift-flush four-state-flush equivalence-flush flush-paths \
         handoff-frozen handoff-eco handoff-flush check-views grade check-grade equivalence-grade path-report-grade \
-        signoff-frozen signoff-eco signoff-flush signoff-grade signoff-views spare metal-sources metal equivalence-spare equivalence-metal check-spares check-base check-metal clean FORCE
+        signoff-frozen signoff-eco signoff-flush signoff-grade signoff-views spare metal-sources metal equivalence-spare equivalence-metal check-spares check-base check-metal signoff-spare signoff-metal checksums metal-paths handoff-spare handoff-metal clean FORCE
 
 all: route
 
@@ -244,9 +244,10 @@ equivalence:
 HANDOFF_DIR := $(BUILD)/handoff
 
 # The frozen database, the kit-update ECO database (release 1.0), the
-# combine-flush ECO database (release 1.1) and the 1.2 GHz grade (release
-# 2.0), whose views carry the grade's core period
-HANDOFF_SOURCE ?= frozen eco flush grade
+# combine-flush ECO database (release 1.1), the 1.2 GHz grade (release 2.0),
+# the 2.1 base and the metal-only ECO on it (release 2.1); the last three
+# carry the grade's core period
+HANDOFF_SOURCE ?= frozen eco flush grade spare metal
 HANDOFF_SESSIONS := slow fast func scan_shift
 
 # Layout folder, parasitics, kit library folder, layer RC and sign-off run of
@@ -276,6 +277,20 @@ handoff_rc_grade       = $(abspath $(KIT_DIR))/layer_rc.tcl
 handoff_signoff_grade  = $(SIGNOFF_OUT)/oatmeal_stb_1g2
 handoff_period_grade   = $(GRADE_PERIOD)
 
+handoff_layout_spare   = $(SPARE_FINAL)
+handoff_spef_spare     = $(SPARE_DIR)/flow/results/asap7/oatmeal_stb/base/6_final.spef
+handoff_kit_spare      = $(abspath $(KIT_DIR))/lib
+handoff_rc_spare       = $(abspath $(KIT_DIR))/layer_rc.tcl
+handoff_signoff_spare  = $(SIGNOFF_OUT)/oatmeal_stb_spare
+handoff_period_spare   = $(GRADE_PERIOD)
+
+handoff_layout_metal   = $(METAL_DIR)
+handoff_spef_metal     = $(METAL_DIR)/oatmeal_stb.spef
+handoff_kit_metal      = $(abspath $(KIT_DIR))/lib
+handoff_rc_metal       = $(abspath $(KIT_DIR))/layer_rc.tcl
+handoff_signoff_metal  = $(SIGNOFF_OUT)/oatmeal_stb_metal
+handoff_period_metal   = $(GRADE_PERIOD)
+
 handoff: $(addprefix handoff-,$(HANDOFF_SOURCE))
 
 handoff-frozen: $(STAMPS)/final.done
@@ -286,6 +301,10 @@ handoff-flush: $(FLUSH_DIR)/oatmeal_stb.gds
 
 handoff-grade: grade
 
+handoff-spare: spare
+
+handoff-metal: metal
+
 # The timing models are written on the sign-off run's own extraction, but
 # only where its report records the DEF of this very layout. The stream is
 # no proof, since it carries the time it was written.
@@ -295,7 +314,7 @@ same_layout = python3 -c 'import hashlib, json, sys; \
 
 # The flow's own log folder stays untouched, so each session logs beside
 # the views
-handoff-frozen handoff-eco handoff-flush handoff-grade: handoff-%:
+handoff-frozen handoff-eco handoff-flush handoff-grade handoff-spare handoff-metal: handoff-%:
 	@for file in $(handoff_layout_$*)/oatmeal_stb.odb $(handoff_layout_$*)/oatmeal_stb.gds \
 	        $(handoff_layout_$*)/oatmeal_stb.def $(handoff_layout_$*)/oatmeal_stb.v $(handoff_spef_$*) \
 	        $(handoff_rc_$*); do \
@@ -328,9 +347,9 @@ VIEWS_SOURCE   ?= frozen
 SIGNOFF_TIMING ?=
 
 VIEWS_WORK     = $(BUILD)/check_views/$(VIEWS_SOURCE)
-VIEWS_CHECK    = $(if $(filter grade,$(VIEWS_SOURCE)),CORE_PERIOD_PS=$(GRADE_PERIOD)) python3 scripts/check_views.py --views $(HANDOFF_DIR)/$(VIEWS_SOURCE) \
+VIEWS_CHECK    = $(if $(filter grade spare metal,$(VIEWS_SOURCE)),CORE_PERIOD_PS=$(GRADE_PERIOD)) python3 scripts/check_views.py --views $(HANDOFF_DIR)/$(VIEWS_SOURCE) \
     $(if $(SIGNOFF_TIMING),--signoff $(SIGNOFF_TIMING)) --layout-tool "$(LAYOUT_TCL)" \
-    $(if $(filter eco flush grade,$(VIEWS_SOURCE)),--kit-lib $(abspath $(KIT_DIR))/lib) --work $(VIEWS_WORK)
+    $(if $(filter eco flush grade spare metal,$(VIEWS_SOURCE)),--kit-lib $(abspath $(KIT_DIR))/lib) --work $(VIEWS_WORK)
 
 # Each bad case must be rejected by the comparison named, with a run folder
 # of its own: an abstract with one pin renamed, and a slow model whose early
@@ -796,7 +815,7 @@ METAL_STAGES  := $(METAL_DIR)/stages
 METAL_RESULTS := $(METAL_DIR)/flow/results/asap7/oatmeal_stb/base
 
 metal_stage = $(LAYOUT_METAL_ECO)$(CURDIR)/eco/metal/metal_eco.tcl METAL_STAGE=$(1) \
-    METAL_DIR=$(abspath $(METAL_DIR)) LAYOUT_FILE=$(abspath $(SPARE_FINAL)/oatmeal_stb.odb) \
+    METAL_DIR=$(abspath $(METAL_DIR)) LAYOUT_FILE=$(abspath $(SPARE_FINAL)/oatmeal_stb.odb) KIT_DIR=$(abspath $(KIT_DIR)) \
     METAL_CHANGES=$(abspath $(METAL_DIR)/reset_changes.txt) \
     > $(METAL_DIR)/metal_eco_$(1).log 2>&1 || { tail -n 30 $(METAL_DIR)/metal_eco_$(1).log; exit 1; }
 
@@ -823,6 +842,21 @@ $(METAL_DIR)/oatmeal_stb.gds: $(METAL_DIR)/oatmeal_stb.odb
 
 metal: spare metal-sources
 	@$(MAKE) --no-print-directory $(METAL_DIR)/oatmeal_stb.gds
+
+# Worst setup paths at SS and hold paths at FF through the spare gates in
+# use and into the changed registers, on a sign-off run's extraction
+METAL_PATHS_SIGNOFF ?= $(SIGNOFF_OUT)/oatmeal_stb_metal
+METAL_PATHS_DIR     := $(METAL_DIR)/paths
+
+metal-paths: $(METAL_DIR)/oatmeal_stb.gds
+	@mkdir -p $(METAL_PATHS_DIR)
+	@CORE_PERIOD_PS=$(GRADE_PERIOD) $(LAYOUT_METAL_ECO)$(CURDIR)/eco/metal/new_paths.tcl KIT_DIR=$(abspath $(KIT_DIR)) \
+	    METAL_ODB=$(abspath $(METAL_DIR)/oatmeal_stb.odb) METAL_PATHS_DIR=$(abspath $(METAL_PATHS_DIR)) \
+	    METAL_CHANGES=$(abspath $(METAL_DIR)/reset_changes.txt) \
+	    METAL_SPEF_SLOW=$(abspath $(METAL_PATHS_SIGNOFF))/parasitics/SS.spef \
+	    METAL_SPEF_FAST=$(abspath $(METAL_PATHS_SIGNOFF))/parasitics/FF.spef \
+	    > $(METAL_PATHS_DIR)/paths.log 2>&1 || { tail -n 20 $(METAL_PATHS_DIR)/paths.log; exit 1; }
+	@cat $(METAL_PATHS_DIR)/new_paths.txt
 
 # Release 2.1's netlist: no banned cell, registered ports, and scan shift
 # through the base's chains, which the ECO keeps
@@ -888,9 +922,10 @@ SIGNOFF_RUN   = signoff run -j $(SIGNOFF_JOBS) --release
 signoff:
 	@$(MAKE) --no-print-directory signoff-frozen
 	@$(MAKE) --no-print-directory signoff-eco
-	@$(MAKE) --no-print-directory signoff-flush
-	@$(MAKE) --no-print-directory signoff-grade
+	@$(MAKE) --no-print-directory signoff-spare
+	@$(MAKE) --no-print-directory signoff-metal
 	@$(MAKE) --no-print-directory signoff-views
+	@$(MAKE) --no-print-directory checksums
 
 signoff-frozen: route
 	@$(MAKE) --no-print-directory check-flow
@@ -903,23 +938,62 @@ signoff-eco:
 	@$(MAKE) --no-print-directory check-eco
 	$(SIGNOFF_RUN) signoff/oatmeal_stb_eco.toml --out $(SIGNOFF_OUT)/oatmeal_stb_eco
 
+# Releases 1.1 and 2.0 keep sign-off targets of their own, each with its
+# views
 signoff-flush:
 	@$(MAKE) --no-print-directory check-flush-eco
 	@$(MAKE) --no-print-directory equivalence-flush
 	@$(MAKE) --no-print-directory four-state-flush
 	$(SIGNOFF_RUN) signoff/oatmeal_stb_flush.toml --out $(SIGNOFF_OUT)/oatmeal_stb_flush
+	@$(MAKE) --no-print-directory handoff-flush
+	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=flush SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb_flush
 
 signoff-grade:
 	@$(MAKE) --no-print-directory check-grade
 	@$(MAKE) --no-print-directory equivalence-grade
 	$(SIGNOFF_RUN) signoff/oatmeal_stb_1g2.toml --out $(SIGNOFF_OUT)/oatmeal_stb_1g2
+	@$(MAKE) --no-print-directory handoff-grade
+	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=grade SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb_1g2
+
+# The 2.1 base and release 2.1, each with its checks and equivalence; the
+# release's new paths are timed on its sign-off's extraction
+signoff-spare:
+	@$(MAKE) --no-print-directory check-base
+	@$(MAKE) --no-print-directory equivalence-spare
+	$(SIGNOFF_RUN) signoff/oatmeal_stb_spare.toml --out $(SIGNOFF_OUT)/oatmeal_stb_spare
+
+signoff-metal:
+	@$(MAKE) --no-print-directory check-metal
+	@$(MAKE) --no-print-directory equivalence-metal
+	$(SIGNOFF_RUN) signoff/oatmeal_stb_metal.toml --out $(SIGNOFF_OUT)/oatmeal_stb_metal
+	@$(MAKE) --no-print-directory metal-paths
+
+SIGNOFF_VIEWS ?= frozen eco spare metal
+signoff_run_frozen = oatmeal_stb
+signoff_run_eco    = oatmeal_stb_eco
+signoff_run_spare  = oatmeal_stb_spare
+signoff_run_metal  = oatmeal_stb_metal
 
 signoff-views:
-	@$(MAKE) --no-print-directory handoff
-	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=frozen SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb
-	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=eco SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb_eco
-	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=flush SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb_flush
-	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=grade SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb_1g2
+	@$(MAKE) --no-print-directory handoff HANDOFF_SOURCE="$(SIGNOFF_VIEWS)"
+	@for source in $(SIGNOFF_VIEWS); do \
+	    case $$source in \
+	        frozen) run=$(signoff_run_frozen) ;; eco) run=$(signoff_run_eco) ;; \
+	        spare) run=$(signoff_run_spare) ;; metal) run=$(signoff_run_metal) ;; \
+	        *) echo "signoff-views: no sign-off run for $$source"; exit 1 ;; \
+	    esac; \
+	    $(MAKE) --no-print-directory check-views VIEWS_SOURCE=$$source SIGNOFF_TIMING=$(SIGNOFF_OUT)/$$run || exit 1; \
+	done
+
+# Every database built, against the checksums that the README gives, and a
+# wrong checksum rejected
+CHECKSUM_CASES := $(BUILD)/check/checksums
+
+checksums:
+	python3 scripts/check_checksums.py --readme README.md
+	@mkdir -p $(CHECKSUM_CASES)
+	python3 tests/cases/wrong_checksum.py README.md $(CHECKSUM_CASES)/README.md
+	@$(call rejects,check_checksums,python3 scripts/check_checksums.py --readme $(CHECKSUM_CASES)/README.md,$(CHECKSUM_CASES)/wrong)
 
 four-state:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state_check.sh

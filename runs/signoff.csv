@@ -65,3 +65,20 @@ oatmeal_stb_flush,setup_slack_ns,0.039823
 oatmeal_stb_flush,synth_cells,79386
 oatmeal_stb_flush,timed_endpoints,71646
 oatmeal_stb_flush,wire_length_um,863732
+oatmeal_stb_spare,bench_drain_per_kcycle,1000
+oatmeal_stb_spare,bench_flush_drain_per_kcycle,1000
+oatmeal_stb_spare,bench_flush_ready_cycles,44
+oatmeal_stb_spare,bench_fwd_latency_cycles,5
+oatmeal_stb_spare,cell_area_um2,13619.6
+oatmeal_stb_spare,core_area_um2,26649.3
+oatmeal_stb_spare,die_area_um2,28119.7
+oatmeal_stb_spare,excepted_endpoints,296
+oatmeal_stb_spare,exceptions,17
+oatmeal_stb_spare,hold_slack_ns,0.009165
+oatmeal_stb_spare,max_delays_ns,0.833
+oatmeal_stb_spare,period_ns,0.833
+oatmeal_stb_spare,power_mw,109.507
+oatmeal_stb_spare,setup_slack_ns,0.031423
+oatmeal_stb_spare,synth_cells,79244
+oatmeal_stb_spare,timed_endpoints,71746
+oatmeal_stb_spare,wire_length_um,855803

@@ -397,4 +397,9 @@ if {$stage eq "final"} {
     }
     write_verilog -remove_cells $physical [file join $metal_dir oatmeal_stb.v]
     file copy -force $spliced_def [file join $metal_dir oatmeal_stb.def]
+
+    # Parasitics on the updated kit's rules, for the hand-off views
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [file join $::env(KIT_DIR) rcx_patterns.rules]
+    write_spef [file join $metal_dir oatmeal_stb.spef]
 }
