@@ -65,6 +65,23 @@ oatmeal_stb_flush,setup_slack_ns,0.039823
 oatmeal_stb_flush,synth_cells,79386
 oatmeal_stb_flush,timed_endpoints,71646
 oatmeal_stb_flush,wire_length_um,863732
+oatmeal_stb_metal,bench_drain_per_kcycle,1000
+oatmeal_stb_metal,bench_flush_drain_per_kcycle,1000
+oatmeal_stb_metal,bench_flush_ready_cycles,44
+oatmeal_stb_metal,bench_fwd_latency_cycles,5
+oatmeal_stb_metal,cell_area_um2,13619.6
+oatmeal_stb_metal,core_area_um2,26649.3
+oatmeal_stb_metal,die_area_um2,28119.7
+oatmeal_stb_metal,excepted_endpoints,296
+oatmeal_stb_metal,exceptions,17
+oatmeal_stb_metal,hold_slack_ns,0.009165
+oatmeal_stb_metal,max_delays_ns,0.833
+oatmeal_stb_metal,period_ns,0.833
+oatmeal_stb_metal,power_mw,109.507
+oatmeal_stb_metal,setup_slack_ns,0.031424
+oatmeal_stb_metal,synth_cells,79760
+oatmeal_stb_metal,timed_endpoints,71746
+oatmeal_stb_metal,wire_length_um,855832
 oatmeal_stb_spare,bench_drain_per_kcycle,1000
 oatmeal_stb_spare,bench_flush_drain_per_kcycle,1000
 oatmeal_stb_spare,bench_flush_ready_cycles,44

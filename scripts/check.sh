@@ -9,6 +9,8 @@ cd "$(dirname "$0")/.."
 CONFIG=signoff/oatmeal_stb.toml
 FLUSH_CONFIG=signoff/oatmeal_stb_flush.toml
 GRADE_CONFIG=signoff/oatmeal_stb_1g2.toml
+SPARE_CONFIG=signoff/oatmeal_stb_spare.toml
+METAL_CONFIG=signoff/oatmeal_stb_metal.toml
 PLACED_DEF=build/place/oatmeal_stb.def
 BAD_FLOORPLAN=build/check/floorplan_macro_turned.def
 
@@ -19,8 +21,9 @@ SOURCE_JOBS=4
 # and in the background the sign-off of the sources (testbenches, coverage
 # and mutants, which read only the RTL, the testbench and their patched
 # copies) and the early checks of each placed design once it is written.
-# Only the foreground lane runs make, so that no two make calls share the
-# build's stamps. Each background lane's log and exit code are printed at
+# Only the foreground lane runs make targets with prerequisites, so that no
+# two make calls share the build's stamps; the equivalence targets read the
+# built netlists alone and may run beside it. Each background lane's log and exit code are printed at
 # the end, and any failure fails the script.
 mkdir -p "$LANE_DIR"
 START=$(date +%s)
@@ -43,15 +46,18 @@ echo "check: build/ has $free_gb GB free"
 
 # Shared inputs of both lanes, written before they start
 make flush-sources
+make metal-sources
 make kit-update
 
 source_lane() {
     # Sign-off of the sources, testbench, coverage and mutants
     signoff run "$CONFIG" --only lock,design,bench,coverage,mutants -j "$SOURCE_JOBS" --out build/signoff_sources
-    # The patched bench at 900 ps (release 1.1) and at 833 ps (the grade).
-    # The patched RTL's coverage and mutants run in the whole sign-offs.
+    # The patched bench at 900 ps (release 1.1), at 833 ps (the grade and
+    # the 2.1 base), and release 2.1's. The patched RTL's coverage and
+    # mutants run in the whole sign-offs.
     signoff run "$FLUSH_CONFIG" --only lock,design,bench -j "$SOURCE_JOBS" --out build/signoff_flush_sources
     signoff run "$GRADE_CONFIG" --only lock,design,bench -j "$SOURCE_JOBS" --out build/signoff_grade_sources
+    signoff run "$METAL_CONFIG" --only lock,design,bench -j "$SOURCE_JOBS" --out build/signoff_metal_sources
 }
 
 # Background lanes: a name, then a command; each writes LANE_DIR/NAME.log
@@ -111,11 +117,20 @@ make check-flush-eco
 make equivalence-flush
 make four-state-flush
 
-# The 1.2 GHz grade: its flow through detailed routing with its routed
-# checks, and its netlist against the patched RTL
-make check-grade
-start_lane grade_early signoff run "$GRADE_CONFIG" --early build/grade/place/oatmeal_stb.def --out build/signoff_grade_early
-make equivalence-grade
+# The 2.1 base, which runs the grade's flow with the spare stage, in place
+# of the grade's own layout (make signoff-grade keeps that): its flow
+# through detailed routing with the spare and routed checks, and its
+# netlist against the patched RTL beside the rest
+make check-base
+start_lane spare_early signoff run "$SPARE_CONFIG" --early build/spare/place/oatmeal_stb.def --out build/signoff_spare_early
+start_lane spare_equivalence make equivalence-spare CHECK_THREADS=3
+
+# Release 2.1: the metal-only ECO on the base with its netlist checks, the
+# sign-off's frozen check of its held layers, and its netlist against the
+# patched RTL
+make check-metal
+start_lane metal_equivalence make equivalence-metal CHECK_THREADS=3
+start_lane metal_frozen signoff run "$METAL_CONFIG" --only frozen -j 2 --out build/signoff_metal_frozen
 
 # The floorplan check must reject a known bad layout
 mkdir -p build/check
