@@ -35,7 +35,7 @@ include tools/eco.mk
         check-final check-flow path-report equivalence four-state scan-shift scan-shift-eco check-own model bench reordered signoff kit-update kit-trial eco check-eco handoff flush-sources flush-eco \
         check-flush-eco scan-shift-flush four-state-flush equivalence-flush flush-paths \
         handoff-frozen handoff-eco handoff-flush check-views grade check-grade equivalence-grade path-report-grade \
-        signoff-frozen signoff-eco signoff-flush signoff-grade signoff-views spare metal-sources metal equivalence-spare equivalence-metal check-spares check-base check-metal signoff-spare signoff-metal checksums metal-paths handoff-spare handoff-metal clean FORCE
+        signoff-frozen signoff-eco signoff-flush signoff-grade signoff-views spare metal-sources metal equivalence-spare equivalence-metal check-spares check-base check-metal signoff-spare signoff-metal checksums metal-paths handoff-spare handoff-metal picture-metal clean FORCE
 
 all: route
 
@@ -868,6 +868,13 @@ check-metal: metal
 	    SCAN_SHIFT_DIR=$$(realpath $(BUILD))/scan_shift_metal scripts/scan_shift_check.sh
 	@echo "check-metal: release 2.1's netlist checks pass"
 
+# Picture of release 2.1 with the spare groups marked
+$(METAL_DIR)/oatmeal_stb.png: $(METAL_DIR)/oatmeal_stb.gds scripts/layout_picture.tcl
+	@$(call timed,metal_picture,LAYOUT_DEF=$(METAL_DIR)/oatmeal_stb.def PICTURE=$@ PICTURE_HIGHLIGHT='spare_g*' \
+	    QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(METAL_DIR)/picture.log 2>&1,$(METAL_DIR)/picture.log)
+
+picture-metal: $(METAL_DIR)/oatmeal_stb.png
+
 # The base's routed netlist against release 2.0's RTL, and release 2.1's
 # against the patched RTL. Like make equivalence, they take the built
 # netlists as they are, so that they can run beside other make calls.
@@ -956,8 +963,10 @@ signoff-grade:
 	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=grade SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb_1g2
 
 # The 2.1 base and release 2.1, each with its checks and equivalence; the
-# release's new paths are timed on its sign-off's extraction
+# base's frozen check starts from release 2.0, which is built first, and
+# the release's new paths are timed on its sign-off's extraction
 signoff-spare:
+	@$(MAKE) --no-print-directory grade
 	@$(MAKE) --no-print-directory check-base
 	@$(MAKE) --no-print-directory equivalence-spare
 	$(SIGNOFF_RUN) signoff/oatmeal_stb_spare.toml --out $(SIGNOFF_OUT)/oatmeal_stb_spare

@@ -453,3 +453,108 @@ than the design. It is listed below with its fix in the testbench patch.
        one passes seeds 1 to 32 at 833 and 900 ps, and a planted fault
        with readies by turns fails the wait (``scripts/wait_fault.sh``);
        run 22: the grade's release run
+
+Release 2.1, spare cells and a metal-only change
+================================================
+
+The plan of release 2.1 (section Release 2.1 of the specification) was
+reviewed once, by reading, against the requirements and the plans before
+it. Its findings, and the findings of the review of release 2.0 that this
+release fixes, are listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A 20 um rule needs a grid of about 77 points, of which 24 fall on
+       the macro rows. Dropping those leaves a cell at the foot of the
+       combining pair's channel 37.5 um from a group, and the smallest grid
+       on standard-cell area that meets 20 um has 101 groups (0.56% of the
+       core), with utilization at 65.77%.
+     - High
+     - A 25 um rule. Grid points on a macro or halo move to the nearest
+       channel or gap, the count is the smallest regular grid that meets
+       the rule on the placed base, and the spare area is at most 0.4%.
+     - ``make check-spares`` on the placed and routed base (50 groups,
+       worst 23.14 um, 74.36 um2 or 0.279%, utilization 65.70%), with a
+       bad input for each check (a region's groups dropped: 44.01 um);
+       run 24
+   * - M2
+     - The stitcher traces every scan flop's clock pin to a port, so a
+       spare flop with an open clock pin stops it.
+     - Medium
+     - Each spare flop's clock pin is on ``clk_core`` when it is created,
+       and the tree builder puts it on a leaf that no gate drives.
+     - Scan stitch of the base (17 chains, 1,036 to 1,037 flops), scan
+       shift through every chain of the base and of release 2.1, the
+       spare check of flop clocks and chains; sign-off ``clocks`` (run 24)
+   * - M3
+     - An L2 reset alone does not reset the core domain, so a testbench
+       that writes T = 100, pulses ``rst_l2_n`` alone and expects 32 fails
+       on correct RTL.
+     - Medium
+     - The testbench expects 32 after a core reset and after both resets
+       together, and the previous value after an L2 reset alone.
+     - ``test=reset_timeout_cases`` (``timeout_core_reset``,
+       ``timeout_joint_reset``, ``timeout_l2_reset``); the planted old value
+       (``tests/faults/metal/timeout_reset_64.patch``) fails it in sign-off
+       ``faults``
+   * - M4
+     - CI takes about 25 minutes alone, and another full layout with its
+       ECO and equivalence brings it to 32 to 35 minutes.
+     - Medium
+     - The grade's own routing leaves CI, since the base runs the same flow
+       there, and ``make signoff-grade`` keeps it. The equivalence runs of
+       the base and release 2.1 run beside the layout.
+     - CI timed alone on a clean clone, in the tools notes (run 24)
+   * - M5
+     - The ECO taps nets whose base wiring uses M6 or M7. Routing such a net
+       again whole changes M6 and V5 and fails the held layers.
+     - Medium
+     - Every tapped net keeps its old wiring and gains a stub. The stubs and
+       changed nets are routed on M2 to M5 in a session in which every
+       other net is a special net with special wires.
+     - Sign-off ``frozen`` with the specification's keep list and held
+       layers: 0 cells added, removed, resized or moved, 10 nets rerouted,
+       no change on M6 to M9 or V5 to V9 (run 24)
+   * - M6
+     - Wording: the new value does not halve the time to the L2, the reset
+       value is stated in the interface's section Configuration packets,
+       and release 1.1 was built on release 1.0.
+     - Low
+     - Corrected in the plan.
+     - Specification, section Release 2.1
+   * - R2.0-1
+     - The README had grown to 281 lines, most of it release history and a
+       long list of open items.
+     - Low
+     - The README keeps the design, one picture, the targets by release,
+       the current release with its commit, run and checksums, the open
+       items in short and the build. The history and the full open-item
+       list are in the release notes.
+     - ``README.md``, ``doc/release_notes.rst``
+   * - R2.0-2
+     - ``make signoff`` last ran from a clean clone at ``ab7b15e``. The
+       testbench patch changed at ``1349c48``, after which the release runs
+       of releases 1.1 and 2.0 were made in the working build only.
+     - Medium
+     - A clean-checkout run of ``make signoff`` with release 2.1, and
+       ``make signoff-flush signoff-grade`` from the same clone.
+     - Open: not yet run (release notes, section Open items)
+   * - R2.0-3
+     - The planted wait fault acted from the 24th core reset, a count that a
+       change to the order of ``test=flush_cases`` moves, and ran at 833 ps
+       only, outside CI.
+     - Low
+     - The fault is armed by both load ports presenting at a core reset,
+       which only the random rounds of ``test_flush_at_reset`` do, and
+       ``scripts/wait_fault.sh`` runs it at 833 and 900 ps. It stays out of
+       CI, whose aim of about 30 minutes it would pass by 9 to 10 minutes.
+     - ``scripts/wait_fault.sh``: both periods fail on the wait's own
+       message (282 s and 266 s at 4 cores); a wrong fault is rejected

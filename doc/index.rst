@@ -14,6 +14,8 @@ are listed below.
   their fixes and the tests that cover them.
 * `Oatmeal-STB integration notes <integration.html>`_ give the pins, clocks,
   resets, scan, supply and hand-off views for a chip team.
+* `Oatmeal-STB release notes <release_notes.html>`_ give each release with its
+  runs, checksums and sign-off, the checks and targets, and the open items.
 
 .. toctree::
    :hidden:
@@ -23,3 +25,4 @@ are listed below.
    interface
    design_review
    integration
+   release_notes

@@ -77,17 +77,9 @@ other. The port delays of the Oatmeal-STB interface are absolute and stand
 for both grades, and the crossing and reset bound is one core period, 833
 ps, in the grade's constraints.
 
-The views of each grade are listed below.
-
-==================  ==========  =======================  ========================
-Grade               Core clock  Views                    Sign-off
-==================  ==========  =======================  ========================
-Release 1.1         900 ps      ``build/handoff/flush/`` run 15
-Release 2.0         833 ps      ``build/handoff/grade/`` run 22 (run 20 recorded)
-==================  ==========  =======================  ========================
-
-The grade's SDC files give ``clk_core`` a period of 833 ps. Its timing
-models were written on the extraction of run 20, and ``make check-views``
+The grade's views are in ``build/handoff/grade/`` and those of release 1.1
+in ``build/handoff/flush/`` (section `Files`_). The grade's SDC files give
+``clk_core`` a period of 833 ps. Its timing models were written on the extraction of run 20, and ``make check-views``
 found no arc more than 0.2 ps optimistic against that run at SS and FF,
 with both bad cases rejected. In the clean-clone run of ``make signoff``
 (run 22) the views of all four databases were written again on their
@@ -120,6 +112,82 @@ the M9 pins must stay within 0.13%, against 0.25% for release 1.1.
 Release 2.0 is signed off at 833 ps: its release run passed with nothing
 pending (run 22), after the testbench patch took up the fix of finding G6
 of the Oatmeal-STB design review (run 21).
+
+Release 2.1 and metal fixes
+===========================
+
+In release 2.1 a core reset sets the combine timeout T to 32
+cycles in it, instead of 64, and that is its only change of function from
+release 2.0 (Oatmeal-STB interface, section Configuration packets). A top whose
+firmware writes T sees the difference only before its first write. The
+release is made in two databases, both at 833 ps with release 2.0's
+outline, pins, pin order, ports, macro places and power grid, so the pin
+and supply sections below hold for them as well.
+
+* The 2.1 base is release 2.0 laid out again with groups of spare cells.
+  Its function is that of release 2.0.
+* Release 2.1 is a metal-only ECO on the routed base, which builds the new
+  reset value from spare gates.
+
+The same way of working serves any later fix that the spares can carry. A
+fix made in metal changes the masks of M1 to M5 and V1 to V4 at most, and
+the base layers and the upper metal are reused.
+
+Spare cells
+-----------
+
+The base holds 50 groups of 13 spare cells on a 10 by 5 grid over the core,
+with every standard cell within 25 um (Manhattan distance) of a group's
+centre. Each group has two each of INVx2, BUFx2, NAND2x1 and NOR2x1, and
+one each of AOI22x1, OAI22x1, XOR2x1, SDFHx1 and TIELOx1. The
+number of groups, their area and their cost are given in the Oatmeal-STB
+specification, section Spare-cell groups.
+
+The spare inputs are tied low through the group's tie cell, and the spare
+gates are held against repair and removal. Each spare flop is clocked by
+``clk_core`` on a leaf that no clock gate drives, and sits on the scan
+chain of its region with its D input tied. The scan chains of the base
+therefore count the spare flops, and a fix that uses one leaves the chains
+and their order as they are. No spare flop is clocked by ``clk_l2``, so a
+fix that needs a new register in the L2 domain cannot be made in metal.
+
+Held layers
+-----------
+
+A metal fix may change only the wiring on M1 to M5 and V1 to V4. M6 to
+M9 and V5 to V9 are held, V5 with them because it lies between M5 and M6,
+and every cell keeps its place, master and orientation (Oatmeal-STB
+specification, section Metal-only ECO). The flow draws no metal fill, so a
+fix needs no fill change on the layers that it touches. The power grid and
+the pins stay as in the base on every layer.
+
+Making a metal fix
+------------------
+
+A metal fix on the 2.1 base is made in the steps below.
+
+1. The RTL change is written as a patch of its own on the sources of the
+   release that it fixes, and the patched RTL is synthesized.
+2. The cone that differs from the base netlist is mapped onto spare cells
+   of the groups nearest to the flops that it drives. A new state bit
+   takes a group's spare flop. Release 2.1's change is a new reset value,
+   which ``eco/metal/reset_changes.py`` finds by evaluating every
+   register's D input under the core reset in both netlists; the ECO puts
+   an inverter and a NAND2 or NOR2 in front of each changed flop.
+3. In the routed base, nets are connected and disconnected, and the tie
+   connection of every spare input that the cone uses is released.
+4. Only the new stubs are routed, on M2 to M5. Every tapped net keeps its
+   old wiring, and the held nets are made special wires in the routing
+   session.
+5. The fixed database must have no instance added, removed, resized or
+   moved and no change on the held layers, with the filler cells as
+   placed.
+6. Equivalence must prove the ECO netlist equal to the patched RTL, and
+   the fix must pass a sign-off of its own at 833 ps with the base as the
+   start of its frozen check.
+
+A fix whose cone needs more cells than the nearby groups hold, or a
+register on ``clk_l2``, cannot be made in metal and needs a new layout.
 
 Pins
 ====
@@ -307,12 +375,26 @@ Files
 -----
 
 ``make handoff`` writes the views of each database into a folder of its
-own, ``build/handoff/grade/`` for release 2.0 (the 1.2 GHz grade),
-``build/handoff/flush/`` for release 1.1, ``build/handoff/eco/`` for
-release 1.0 and ``build/handoff/frozen/`` for the frozen database of run 12.
-The chip team takes the views of release 1.1 for the 1.11 GHz part, and
-those of release 2.0 for the 1.2 GHz part once it is signed off.
-The files of each folder are listed below.
+own under ``build/handoff/``. The folders are listed below. The views of the
+2.1 base and of release 2.1 are not written yet.
+
+================  ==========  ===========================  ========================
+Database          Core clock  Views                        Sign-off
+================  ==========  ===========================  ========================
+Frozen database   900 ps      ``build/handoff/frozen/``    run 12
+Release 1.0       900 ps      ``build/handoff/eco/``       run 13
+Release 1.1       900 ps      ``build/handoff/flush/``     run 15
+Release 2.0       833 ps      ``build/handoff/grade/``     run 22 (run 20 recorded)
+2.1 base          833 ps      ``build/handoff/spare/``     not yet run
+Release 2.1       833 ps      ``build/handoff/metal/``     not yet run
+================  ==========  ===========================  ========================
+
+The chip team takes the views of release 1.1 for the 1.11 GHz part and
+those of release 2.0 for the 1.2 GHz part. Release 2.1 has no views yet,
+and only its own views will serve it once it is signed off, because its
+layout differs from release 2.0's inside the outline. The views of the
+2.1 base describe the database that a metal fix starts from. The files of
+each folder are listed below.
 
 ==============================  =================================================
 File                            Contents

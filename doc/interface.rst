@@ -10,8 +10,10 @@ Conventions
 
 This interface is that of release 1.1, which adds the flush (section
 `Flush`_) to release 1.0. Release 1.0, the frozen base of release 1.1, has no
-flush and ignores mask bit 2 of a configuration packet. The ports are the
-same in both.
+flush and ignores mask bit 2 of a configuration packet. Release 2.0 has the
+interface of release 1.1 with ``clk_core`` at 833 ps, and release 2.1
+differs from release 2.0 only in the value of T after a core reset (section
+`Configuration packets`_). The ports are the same in all of them.
 
 Cycle *n* of a clock lies between its rising edges E(*n*) and E(*n* + 1). A pin
 value in cycle *n* is sampled at E(*n* + 1). A handshake in cycle *n* means
@@ -141,9 +143,12 @@ Register     Range     Reset  Use
 ===========  ========  =====  =======================================
 W0 (weight)  1 to 4    4      Refusals of thread 0 before it must win
 W1 (weight)  1 to 4    4      Refusals of thread 1 before it must win
-T (timeout)  0 to 255  64     Line timeout in cycles, 0 means 256
+T (timeout)  0 to 255  32     Line timeout in cycles, 0 means 256
 Credits      0 to 4    4      L2 lines that may be started
 ===========  ========  =====  =======================================
+
+The reset value of T is that of release 2.1. In releases up to 2.0 it is
+64.
 
 The credit count starts at ``L2_LINE_CREDITS`` after an L2 reset and never
 exceeds it.
@@ -202,6 +207,14 @@ Mask bit               Register written  Value
 A packet accepted in cycle *n* governs the decisions from cycle *n* + 2 on. A
 decision in cycle *n* + 1 may use the old or the new value. When both threads
 write T in one cycle, the value of thread 1 is kept.
+
+A core reset, alone or together with the L2 reset, sets W0 and W1 to 4 and
+T to 32 cycles in release 2.1. In releases up to 2.0 it sets T to 64. An
+L2 reset alone leaves W0, W1 and T as they are, because it does not reset
+the core domain. A line that opens before any packet has written T
+therefore times out 32 cycles after the grant that opened it in release
+2.1, and 64 cycles after it in releases up to 2.0, unless it fills or a
+flush closes it first.
 
 A combining line is opened by the grant of the store that allocates it. When
 that grant is in cycle *g*, the line is allocated at E(*g* + 1) and its age

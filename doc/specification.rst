@@ -40,10 +40,12 @@ release 1.0 database by a functional ECO, and keeps its pins, outline and
 macros. The RTL was frozen after the first full layout, together with the
 outline (section `Floorplan`_), and the flush is a patch to a copy of the
 frozen RTL. Release 2.0, the 1.2 GHz grade of release 1.1, is set out in
-section `Release 2.0, the 1.2 GHz grade`_. The ports, their handshakes and
-the outcome of requests that meet on one address or resource are specified
-in the Oatmeal-STB interface, and cycles and edges are counted as in its
-section Conventions.
+section `Release 2.0, the 1.2 GHz grade`_, and release 2.1, a metal-only
+change of the combine timeout after a core reset on a new layout of the
+grade with spare cells, in section `Release 2.1`_. The ports, their
+handshakes and the outcome of requests that meet on one address or resource
+are specified in the Oatmeal-STB interface, and cycles and edges are
+counted as in its section Conventions.
 
 Clocks and modes
 ================
@@ -369,16 +371,18 @@ Configuration packets
 A commit handshake with ``commit{t}_config`` high is a configuration packet. It
 takes no queue entry, and its fields are decoded as below.
 
-=====================  ==========================  =================  =====
+=====================  ==========================  =================  ===============================
 Mask bit               Field written               Value              Reset
-=====================  ==========================  =================  =====
+=====================  ==========================  =================  ===============================
 ``commit{t}_mask[0]``  Drain weight W of thread t  ``data[1:0]`` + 1  4
-``commit{t}_mask[1]``  Combine timeout T (shared)  ``data[15:8]``     64
+``commit{t}_mask[1]``  Combine timeout T (shared)  ``data[15:8]``     32 (64 up to release 2.0)
 ``commit{t}_mask[2]``  Flush, no field             none               none
-=====================  ==========================  =================  =====
+=====================  ==========================  =================  ===============================
 
-Mask bits 15 to 3 and all other bits of the packet are ignored. Release 1.0
-ignores mask bit 2 as well. A packet accepted in cycle *n* governs the
+The reset values are set by a core reset, alone or with the L2 reset. An L2
+reset alone leaves them as they are, because it does not reset the core
+domain. Mask bits 15 to 3 and all other bits of the packet are ignored.
+Release 1.0 ignores mask bit 2 as well. A packet accepted in cycle *n* governs the
 decisions from cycle *n* + 2 on, and a decision in cycle *n* + 1 may use either
 value.
 When both threads write T in one cycle, the value of thread 1 is kept.
@@ -1463,3 +1467,203 @@ recorded bench run, and the runs, coverage, mutants and faults from the
 release run of the grade (run 23). Run 20's testbench patch failed its
 ``test=flush_cases`` run at 833 ps on a bound of the testbench itself, and
 these figures were then not measured.
+
+Release 2.1
+===========
+
+Release 2.1 changes the combine timeout that a core reset sets, from 64 to
+32 cycles, by a metal-only ECO. It is built in two steps. The 2.1 base is
+the grade of release 2.0 laid out again with groups of spare cells spread
+over the core, with release 2.0's function. Release 2.1 is then the ECO on
+the routed base, which builds the new reset value from spare gates and
+changes wiring alone. Both databases keep the grade's targets at 833 ps
+(section `Targets`_) and release 2.0's outline, pins, pin order, ports,
+macro places and power grid.
+
+The change is an RTL patch of its own, applied with the testbench patch of
+the release to copies of the patched sources of release 1.1, which was
+built on release 1.0. The frozen sources and both flush patches stay as
+released.
+
+Timeout after a core reset
+--------------------------
+
+A core reset, alone or together with the L2 reset, sets T to 32 cycles. In
+releases up to 2.0 it set T to 64. An L2 reset alone leaves T as it was,
+because it does not reset the core domain. The configuration registers are
+reset by the core domain's internal reset, which is the synchronized core
+reset or the joint clear request, and that request is raised only during a
+core reset (section `Both together`_). A configuration packet still writes
+T from ``data[15:8]``, with 0 selecting 256, and a core reset still sets W0
+and W1 to 4. The reset values are stated in the Oatmeal-STB interface,
+section Configuration packets.
+
+The change shortens the default wait for partial lines from tiles whose
+firmware never writes T. Such a line now closes 32 cycles after the grant
+that opened it, unless it fills or a flush closes it first, where it closed
+after 64. It therefore reaches write-out and leaves for the L2 about 32 core
+cycles (26.7 ns at 833 ps) sooner. Write-out and the crossing take as long
+as before, so the time from the opening store to the L2 falls by those 32
+cycles and is not halved. A tile whose firmware writes T sees no change
+after its first write.
+
+The timeout register (``u_combine.timeout_q``, 9 bits) is reset
+synchronously, so its reset value is logic in front of its flops. For 64
+the reset sets bit 6 and clears bit 5, and for 32 it sets bit 5 and clears
+bit 6. The ECO exchanges that logic on the two bits and builds it from
+spare gates. The other seven bits are cleared by the reset in both
+releases.
+
+Spare-cell groups
+-----------------
+
+The spare cells stand in groups of 13, each group set on one row.
+Every group holds the cells below, with the use that each is kept for.
+
+==================  =====  =================================================
+Cell                Count  Use
+==================  =====  =================================================
+INVx2               2      Polarity, small buffering
+BUFx2               2      Hold or slew fix on a rewired net
+NAND2x1             2      General logic
+NOR2x1              2      General logic
+AOI22x1             1      Two-level logic in one cell
+OAI22x1             1      Two-level logic in one cell
+XOR2x1              1      Compare and parity fixes
+SDFHx1              1      A new state bit, the scan swap's flop
+TIELOx1             1      Low level for the group's unused inputs
+==================  =====  =================================================
+
+The groups are placed on a regular grid over the core. A grid point that
+falls on a macro or its halo moves to the nearest channel or gap between
+macros. Every standard cell must lie within 25 um (Manhattan distance) of
+a group's centre, and the count is the smallest that meets this rule. A
+script measures the distance over every cell of the placed base.
+
+On a core without macros, an *m* by *n* grid leaves a worst distance of
+half its column pitch plus half its row pitch. The smallest grid that
+meets the rule is set out below. The macro rows move grid points into the
+channels, so the base takes more groups than this bound.
+
+=============================================  ==================
+Quantity                                       Value
+=============================================  ==================
+Core, 207.792 x 128.250 um                     26,649 um2
+Grid, 9 columns by 5 rows                      23.09 x 25.65 um
+Worst distance, 11.54 + 12.83 um               24.37 um
+Groups, 9 x 5                                  45
+Spare area, 45 x 1.487 um2                     66.9 um2 (0.25%)
+=============================================  ==================
+
+The spare area may take at most 0.4% of the core area, about 107 um2 or
+some 70 groups. Release 2.0 used 65.21% of the core, which leaves 0.79%
+under the 66% bar, and the grade's repair trials reached 66.30% (run 19).
+The spares therefore take about half of the room, and the rest is kept for
+the repair of the new layout.
+
+The spare stage runs after global placement and chooses the grid on the
+free rows, where a cell could stand, with 1 um kept for the legalizer, so
+its bar is 24 um. The smallest grid that meets it is 10 by 5 (worst 24.0 um
+on the rows), and the 7 by 7 grid of 49 groups misses it at 24.5 um. Each
+group is set on whole sites of one row, clear of taps, and fixed there,
+because an unconnected cell has no pull of its own and the detailed
+placer's later passes moved unfixed groups by up to 45 um in a trial. The
+routed base (run 24) holds the figures below.
+
+=============================================  ==================
+Quantity                                       Value
+=============================================  ==================
+Groups, 10 x 5                                 50
+Spare area, 50 x 1.487 um2                     74.36 um2 (0.279%)
+Worst distance, 91,182 standard cells          23.14 um
+Utilization (cells, taps, macros)              65.70%
+Spare flops on the clk_core chains             50, chains of 1,036 to 1,037
+=============================================  ==================
+
+Every input of a spare gate is tied low through the tie cell of its group.
+The spare gates are marked ``dont_touch``, so that repair neither resizes
+nor removes them. The spare flops are not, because the clock-tree builder
+must take them. Each spare flop has its clock pin on ``clk_core`` from its
+creation and sits on a leaf that no clock gate drives. It joins the scan
+chain of its region with its D input tied, so a spare flop that a fix uses
+is already scanned. SDFHx1 has only the QN output, so a fix that needs the
+true value takes a spare inverter as well.
+
+A spare flop on ``clk_l2`` is out of reach. A fix that needs a new state
+bit in the L2 domain cannot be made in metal, and needs a new layout.
+
+Cost of the spares
+------------------
+
+The cost of one group is estimated below from the updated kit's TT Liberty
+of the LVT cells, the flow's first threshold flavour. The leakage is the
+Liberty's state-independent figure, summed over the 13 cells. The totals
+are given for the base's 50 groups.
+
+=====================================  ===============  ==============
+Quantity                               One group        50 groups
+=====================================  ===============  ==============
+Cell area                              1.487 um2        74.4 um2
+Row length at a 0.27 um row height     5.5 um           275 um
+Leakage at TT                          16.2 nW          0.81 uW
+Spare flop clock pin                   0.49 fF          24.6 fF
+Flops added to the scan chains         1                50
+=====================================  ===============  ==============
+
+The leakage is far below the 109.2 mW of the grade's workload. The clock
+pins of the spare flops are the only part of the spares that switches in
+normal operation. A full scan load grows only as much as the longest chain
+does.
+
+Metal-only ECO
+--------------
+
+Release 2.1 changes no cell of the base. Every cell keeps its place, master
+and orientation, and only the wiring on M1 to M5 and V1 to V4 changes. A
+fix therefore costs at most the masks of those layers. The layers are held
+as below.
+
+==========  ==========  =============================================
+Layers      ECO         Note
+==========  ==========  =============================================
+M1 to M5    may change  New signal stubs are routed on M2 to M5
+V1 to V4    may change  Vias of the new stubs
+V5          held        Lies between M5 and M6
+M6 to M9    held
+V6 to V9    held
+==========  ==========  =============================================
+
+The power grid, the pins and the wiring of every net that the ECO does not
+tap stay as in the base on every layer. The flow has no metal fill, so no
+fill shape needs to be redrawn on the changed layers.
+
+The ECO is a scripted stage on the routed base (``make metal``), in the
+order below:
+
+1. The patched RTL is synthesized.
+2. Each register's D input is evaluated with the core-domain reset
+   asserted and every other register unknown, in the base's netlist and in
+   the patched one. The registers whose value differs are the changed
+   cone: ``timeout_q[5]`` (0 to 1) and ``timeout_q[6]`` (1 to 0), and no
+   other.
+3. In the routed base, the two-input gate in front of each such D holds it
+   at the old value through one reset input. The new D is the old D
+   forced to the new value by that input, which takes an inverter and a
+   NAND2 (bit 5) or a NOR2 (bit 6) of the nearest spare group with both
+   free.
+4. The nets are connected and disconnected in the routed database, and the
+   tie connection of every spare input used is released. The old D nets,
+   the new nets and the group's tie net are routed again whole, and each
+   must have had no wire on a held layer. The reset nets that are tapped
+   keep their wiring, which reaches M6 and M7, and gain a stub to the
+   nearest of their old pins.
+5. In a routing session of its own, read from the edited DEF, every other
+   net is made special with its wires as special wires, so that the router
+   cannot move them, and the changed nets and stubs are routed on M2 to M5
+   alone. Their routes are spliced into the edited DEF.
+6. No instance is added, removed, resized or moved, and the filler cells
+   are not placed again.
+
+Equivalence proves the ECO netlist equal to the patched RTL. Release 2.1
+has its own sign-off configuration, whose frozen check starts from the
+base.

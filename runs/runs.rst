@@ -95,3 +95,11 @@ against the checks' 11 GB), runs a sign-off beside repeated kit writes,
 and makes the testbench patch's core clock exactly 833 ps; the release runs
 of the grade and release 1.1 pass again on unchanged layouts (figures of
 release 2.0). Record: ``23_ci_disk_and_bench_clock.rst``.
+
+Run 24 builds release 2.1: the 2.1 base, the grade laid out again with 50
+spare groups (worst distance 23.14 um, 0.279% of the core, utilization
+65.70%), and the metal-only ECO on it that sets the combine timeout to 32
+after a core reset from two spare inverters, a NAND2 and a NOR2, with no
+cell added or moved and nothing changed on M6 to M9 or V5 to V9; both are
+recorded with SIGNOFF PASS. The wait fault is armed by port activity at a
+reset and runs at 833 and 900 ps. Record: ``24_release_2_1.rst``.

@@ -20,5 +20,10 @@ gui::show {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Nets/Signal" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
+
+    # Instances to mark, such as the spare groups
+    if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+        select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+    }
     save_image -width 800 $::env(PICTURE)
 } false
