@@ -28,8 +28,8 @@ SOURCE_JOBS=4
 mkdir -p "$LANE_DIR"
 START=$(date +%s)
 
-# The checks write about 11 GB into the build folder, the largest files
-# last (the grade's final database and stream). They stop here when the
+# The checks write about 14 GB into the build folder, the largest files
+# last (the databases and streams of the 2.1 base and release 2.1). They stop here when the
 # folder's disk has less than CHECK_MIN_FREE_GB free, rather than in a late
 # stage with a truncated file.
 CHECK_MIN_FREE_GB=${CHECK_MIN_FREE_GB:-20}

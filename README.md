@@ -116,14 +116,18 @@ The test command, which CI calls, is
     make check
 
 It runs the sign-off command's source checks, the frozen flow through
-detailed routing with its checks, both ECOs and the grade's flow with their
+detailed routing with its checks, both ECOs of releases 1.0 and 1.1, the
+2.1 base with its spare checks and release 2.1's metal ECO, with their
 checks and equivalence, and each of the project's checks on a bad input
-that it must reject. Alone on a fresh clone, `.ci/run` took 25 minutes
-(`tools/README.rst`, run 23). The checks write about 11 GB into `build/`
+that it must reject. Release 2.0's own layout is left to `make
+signoff-grade`. Alone on a fresh clone, `.ci/run` took 30 min 39 s
+(`tools/README.rst`, run 24). The checks write about 14 GB into `build/`
 and stop at their start when it has less than 20 GB free
-(`CHECK_MIN_FREE_GB`). `make signoff` rebuilds every database with its
-checks, `--release` sign-off and hand-off views. The checks of each release
-and the other targets are listed in the release notes.
+(`CHECK_MIN_FREE_GB`). `make signoff` rebuilds every database, signs off
+the frozen database, release 1.0, the 2.1 base and release 2.1 with
+`--release`, writes and judges their views and compares the checksums
+above. The checks of each release and the other targets are listed in the
+release notes.
 
 The project needs the machine's sign-off command `signoff` (its verdict,
 SIGNOFF PASS, is the only sign-off), the ASAP7 platform of the OpenROAD flow
