@@ -385,8 +385,8 @@ Frozen database   900 ps      ``build/handoff/frozen/``    run 12
 Release 1.0       900 ps      ``build/handoff/eco/``       run 13
 Release 1.1       900 ps      ``build/handoff/flush/``     run 15
 Release 2.0       833 ps      ``build/handoff/grade/``     run 22 (run 20 recorded)
-2.1 base          833 ps      ``build/handoff/spare/``     not yet run
-Release 2.1       833 ps      ``build/handoff/metal/``     not yet run
+2.1 base          833 ps      ``build/handoff/spare/``     run 24
+Release 2.1       833 ps      ``build/handoff/metal/``     run 24
 ================  ==========  ===========================  ========================
 
 The chip team takes the views of release 1.1 for the 1.11 GHz part and

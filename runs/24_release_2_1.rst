@@ -164,7 +164,25 @@ No ``--release`` run of either was made in this run.
 5. CI
 =====
 
-The CI trial of this run is recorded in the tools notes.
+``scripts/check.sh`` now builds the 2.1 base (``make check-base``, with
+the spare checks and their bad inputs) and release 2.1 (``make
+check-metal``) where it built the grade, and runs the equivalence of both
+and release 2.1's sign-off ``frozen`` as background lanes. The grade's own
+layout stays in ``make signoff-grade``. Alone on a fresh clone of commit
+``85a6131``, with an empty build folder and an empty HOME, ``.ci/run``
+passed in 1,839 s (30 min 39 s), against 1,526 s in run 23:
+
+::
+
+    layout lane done after 1632 s
+    ---- lane metal_equivalence, exit 0, done by 1673 s
+    ---- lane metal_frozen, exit 0, done by 1837 s
+    checks passed after 1837 s
+
+The frozen check starts only after ``make check-metal`` and ends the run,
+205 s later. The build folder held 14 GB. Every DEF and netlist that the
+trial built, from the frozen database to release 2.1, had the MD5 that the
+README gives.
 
 6. The wait fault
 =================
