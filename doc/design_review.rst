@@ -546,7 +546,7 @@ release fixes, are listed below with the test or run that covers each.
      - Medium
      - A clean-checkout run of ``make signoff`` with release 2.1, and
        ``make signoff-flush signoff-grade`` from the same clone.
-     - Open: not yet run (release notes, section Open items)
+     - Run 24: from a clean clone, ``make signoff-spare signoff-metal``, views and ``make checksums`` pass. Open: the frozen and release 1.0 sign-offs and ``make signoff-flush signoff-grade`` were not run from it
    * - R2.0-3
      - The planted wait fault acted from the 24th core reset, a count that a
        change to the order of ``test=flush_cases`` moves, and ran at 833 ps

@@ -63,7 +63,7 @@ File                                   MD5
 ``build/metal/oatmeal_stb.v``          ``f483737178c73714f80a2f0d9b934d3e``
 =====================================  ====================================
 
-No ``--release`` run of either has been made yet.
+A clean clone, built at commit ``85a6131`` by the CI trial and brought to ``d687c10`` (documents and make targets only), ran ``make signoff-spare signoff-metal``, the views of both and ``make checksums``: **SIGNOFF PASS** with ``--release`` for the base and for release 2.1, 31 checks each with the record, both views within the 5 ps bar, and every database with the README's checksum (run 24).
 
 Release 2.0
 ===========
@@ -348,11 +348,12 @@ Release 2.1
 * ``make signoff`` has not run from a clean checkout with the 2.1 base and
   release 2.1 (finding R2.0-2), and ``make signoff-flush signoff-grade``
   has not run from a clean clone since the testbench patch changed at
-  ``1349c48``. The ``--release`` runs of the base and release 2.1 have not been made.
+  ``1349c48``. The clean clone of run 24 ran the targets of the base and release 2.1 and rebuilt the frozen database and release 1.0 with matching checksums, but did not run their ``--release`` sign-offs, which last ran from a clean clone at ``ab7b15e``.
 * Release 2.1's ECO changed the shapes of three DRC windows (``c15r09``,
-  ``c16r09``, ``c16r10``), and nine more hold a rerouted or tapped net.
-  The recorded run drew ``c15r09`` and ``c16r10`` with no violation;
-  ``c16r09`` has never been drawn.
+  ``c16r09``, ``c16r10``), and nine more hold a part of a tapped net whose
+  shapes did not change. The recorded run and seeds 1 to 3 drew all three
+  with no violation; ``c15r11``, ``c16r11`` and ``c15r12`` were never
+  drawn.
 * FF hold on the base and release 2.1 is +9.2 ps, from the scan output of
   the spare flop ``spare_g06_flop`` into the next flop of its chain.
 * The hand-off views of release 2.1 need its sign-off run: timed on the

@@ -159,7 +159,18 @@ its report, so its models were timed on the ECO's own single extraction,
 and the check failed by up to 24.5 ps (``l1_addr[10]``). Run again after
 the sign-off, it passed.
 
-No ``--release`` run of either was made in this run.
+The CI trial's clone (commit ``85a6131``, brought to ``d687c10``, whose changes are documents and make targets) then ran ``make signoff-spare``, ``make signoff-metal``, ``make signoff-views SIGNOFF_VIEWS="spare metal"`` and ``make checksums`` one after the other. Each rebuilt nothing that the trial had built but release 2.0, which the base's frozen check starts from.
+
+==============================  ============  ==========  =============
+Target                          Verdict       Checks      Time
+==============================  ============  ==========  =============
+``make signoff-spare``          SIGNOFF PASS  31, record  4,006 s
+``make signoff-metal``          SIGNOFF PASS  31, record  4,217 s
+==============================  ============  ==========  =============
+
+The views of both passed ``make check-views`` with both bad cases rejected, and ``make checksums`` matched the 12 DEFs and netlists of the README and rejected a copy with one digit changed.
+
+DRC seeds 1 to 3 on release 2.1 (``--only drc --seed N -j 2``) passed with no violation (1,341, 1,409 and 1,404 s); seed 4 was stopped to give the release run its cores. With the recorded run they drew all three windows whose shapes changed (``c15r09`` and ``c16r10`` in the recorded run, ``c15r09`` and ``c16r09`` in the seeds), as ``scripts/eco_windows.py`` counts them; ``c15r11``, ``c16r11`` and ``c15r12``, which hold only unchanged parts of the tapped nets, were never drawn.
 
 5. CI
 =====
@@ -201,7 +212,8 @@ minutes.
 7. Not run
 ==========
 
-* ``make signoff`` from a clean checkout through all four sign-offs, and
-  ``make signoff-flush signoff-grade`` from a clean clone.
-* DRC seeds on the ECO's window ``c16r09``.
+* The ``--release`` sign-offs of the frozen database and release 1.0 from
+  a clean clone (last at ``ab7b15e``; their inputs have not changed since),
+  and ``make signoff-flush signoff-grade`` from a clean clone.
+* DRC seed 4 on release 2.1, stopped to give the release run its cores.
 * A staggered spare grid.

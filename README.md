@@ -34,7 +34,7 @@ Both were recorded at 833 ps on the updated kit (run 24): the base with
 2.1 with `signoff/oatmeal_stb_metal.toml` (ECO of commit `f6f106f`), each
 **SIGNOFF PASS**, 30 checks. Release 2.1's frozen check with the held
 layers M6 to M9 and V5 to V9 passes: 0 cells added, removed, resized or
-moved, 10 nets rerouted. No `--release` run of either has been made yet.
+moved, 10 nets rerouted. From a clean clone (built at `85a6131`, run at `d687c10`), `make signoff-spare signoff-metal` gave **SIGNOFF PASS** with `--release` for both, 31 checks each, record included, their views passed `make check-views`, and `make checksums` matched every database below (run 24).
 
 `make checksums` compares every database built with the table below.
 
@@ -83,7 +83,7 @@ sign-off runs named, unless another source is named.
 | Clock-pin slew at TT | <= 60 ps | 28.8 ps | 29.1 ps | 51.9 ps | 29.2 ps | 28.8 ps | 28.8 ps | sign-off `clocks` |
 | Static IR drop | <= 3% | 2.74% | 2.75% | 2.75% | 2.87% | 2.87% | 2.87% | sign-off `ir` |
 | Router DRC | 0 | 0 | 0 | 0 | 0 | 0 | 0 in sign-off `routing` | flow; ECO route reports |
-| Sampled DRC | no violation | 0 in 260 of 308 windows | 0 in 251 of 308 windows | 0 in 251 of 308 windows (16 seeds, run 17; 20 of the ECO's 210 changed windows never drawn) | 0 in 263 of 308 windows (20 seeds, run 20) | 0 in 62 of 308 windows | 0 in 62 of 308 windows (2 of the 3 windows whose shapes changed) | sign-off `drc`, seeded runs (runs 10, 20) |
+| Sampled DRC | no violation | 0 in 260 of 308 windows | 0 in 251 of 308 windows | 0 in 251 of 308 windows (16 seeds, run 17; 20 of the ECO's 210 changed windows never drawn) | 0 in 263 of 308 windows (20 seeds, run 20) | 0 in 62 of 308 windows | 0 in 62 of 308 windows; the 3 windows whose shapes changed drawn in 4 runs, 0 violations | sign-off `drc`, seeded runs (runs 10, 20) |
 | Coverage (lines / branches) | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% (runs 21 to 23) | 100% / 100% | 100% / 100% | sign-off `coverage` |
 | Mutants caught (all / control) | 85% / 70% | 29 of 30 / 16 of 20 | 29 of 30 / 16 of 20 | 29 of 30 / 17 of 20 | 29 of 30 / 17 of 20 (runs 21 to 23) | 29 of 30 / 17 of 20 | 29 of 30 / 17 of 20 | sign-off `mutants` |
 | Review faults caught | all | 13 of 13 |  | 17 of 17 (C1 to C4 and the release's) | 17 of 17 (runs 22, 23) | 17 of 17 | 18 of 18 (with the old timeout) | sign-off `faults` |
@@ -96,10 +96,10 @@ The full list is in the release notes, section Open items.
 
 - `make signoff` has not run from a clean checkout with release 2.1, and
   `make signoff-flush signoff-grade` not from a clean clone since the
-  testbench patch changed at `1349c48`. The `--release` runs of the base and release 2.1 have not been made.
-- Sampled DRC has not drawn every window: one of the three windows whose
-  shapes release 2.1 changed, 45 of release 2.0's and 20 that release
-  1.1's ECO changed were never drawn.
+  testbench patch changed at `1349c48`. Of the targets of `make signoff`, the clean clone ran those of the base and release 2.1; the frozen database and release 1.0 were rebuilt there with matching checksums, but their `--release` sign-offs last ran from a clean clone at `ab7b15e`.
+- Sampled DRC has not drawn every window: 45 of release 2.0's and 20 that
+  release 1.1's ECO changed were never drawn. The three windows whose
+  shapes release 2.1 changed were drawn, with no violation.
 - FF hold is +9.2 ps on the base and release 2.1 (a spare flop's scan
   output into the next chain flop) and +9.5 ps on release 2.0.
 - The macros have a typical view only, so their paths, power and IR drop
