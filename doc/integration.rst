@@ -281,19 +281,29 @@ Oatmeal-STB interface, section Reset behaviour at the ports.
 ==============  =========  ==================================  ========================================
 Pin             Domain     Minimum length                      Release
 ==============  =========  ==================================  ========================================
-``rst_core_n``  clk_core   16 ``clk_l2`` cycles (20 ns)        ready outputs high from cycle *r* + 5
-``rst_l2_n``    clk_l2     16 ``clk_l2`` cycles (20 ns)        L2 side leaves reset about 3 ``clk_l2``
-                                                               and 4 ``clk_core`` cycles after its own
+``rst_core_n``  clk_core   16 cycles of the slower clock       ready outputs high from cycle *r* + 5,
+                           (20 ns)                             or after a joint reset from the fourth
+                                                               ``clk_core`` edge after the sixth
+                                                               ``clk_l2`` edge after ``rst_l2_n``
+                                                               rises if that is later (within 13.25
+                                                               ns of that rise)
+``rst_l2_n``    clk_l2     16 cycles of the slower clock       L2 side leaves reset about 3 ``clk_l2``
+                           (20 ns)                             and 4 ``clk_core`` cycles after its own
                                                                synchronizer releases
 ==============  =========  ==================================  ========================================
 
-The minimum holds for either reset alone and for both together, and it
-assumes the functional clocks. With a clock at the scan rate it is 16 cycles
-of the slower clock. Each pin is constrained by a maximum delay of 900 ps to
-its synchronizer, with no hold check, and the timing models carry that bound
-as a setup arc of the pin against its own clock. The ready outputs may rise
-one cycle later (*r* + 6) when the release falls within the synchronizer's
-resolution window.
+The minimum holds for either reset alone and for both together, at any clock
+rate, and it is 20 ns at the functional clocks. Each pin is constrained by a
+maximum delay of 900 ps to its synchronizer, with no hold check, and the
+timing models carry that bound as a setup arc of the pin against its own
+clock. The ready outputs may rise one cycle later (*r* + 6) when the release
+falls within the synchronizer's resolution window.
+
+The FIFO pointers have no reset, and only a joint reset clears them. At
+power-up both pins must be low together for at least the minimum length, with
+both clocks running, or the L2 link sends lines of random address and content.
+After an L2 reset the L2 must return no credit for a line that it received
+before the reset, because the link restarts with ``L2_LINE_CREDITS`` credits.
 
 Scan
 ====

@@ -15,6 +15,11 @@ interface of release 1.1 with ``clk_core`` at 833 ps, and release 2.1
 differs from release 2.0 only in the value of T after a core reset (section
 `Configuration packets`_). The ports are the same in all of them.
 
+The function holds with ``clk_core`` at its rated period (900 ps, or 833 ps
+from release 2.0 on) or slower and ``clk_l2`` at 1250 ps or slower, in any
+ratio and phase, because the crossing depends on no clock ratio. Times given
+in ns assume the rated periods.
+
 Cycle *n* of a clock lies between its rising edges E(*n*) and E(*n* + 1). A pin
 value in cycle *n* is sampled at E(*n* + 1). A handshake in cycle *n* means
 that valid and ready are both high in cycle *n*.
@@ -160,7 +165,8 @@ A commit transfer takes place in a cycle in which ``commit{t}_valid`` and
 ``commit{t}_ready`` are both high. With ``commit{t}_config`` low it is a store,
 which is committed at the edge that ends the handshake cycle. Stores of one
 thread are ordered by handshake cycle. Between threads the earlier handshake is
-older, and in one cycle thread 0 is older.
+older, and in one cycle thread 0 is older. ``commit{t}_valid`` may fall, and
+the other commit fields may change, in any cycle without a transfer.
 
 ``commit{t}_ready`` is low while the core domain is in reset, while the
 thread's flush is outstanding (section `Completion`_) and whenever the
@@ -174,8 +180,22 @@ stores per 1000 cycles (``FIGURE drain_per_kcycle``), and the
 worst forwarding latency (``FIGURE fwd_latency_cycles``) is 5, against a bound
 of 6.
 
+In that workload each thread offers a store in every cycle. Each store writes
+8 bytes (mask ``16'h00ff``, then ``16'hff00``), so eight consecutive stores of
+a thread fill one 64-byte line in address order, and the thread then moves on
+to the next of its own 512 lines. Both load ports offer a load in every cycle,
+for either thread at random, to one of that thread's 16 latest store
+addresses (60%) or to a chunk of one of its eight latest lines, with a full
+(40%), low-half, high-half or random (20% each) mask. ``l1_ready`` is held
+high, and the L2 raises ``l2_credit`` for each line 2 to 4 ``clk_l2`` cycles
+after its ``l2_last`` cycle. The drain is counted over 4000 cycles after 400
+cycles of warm-up, with W0 at 4, W1 at 4, then 3, then 4, and T at 96, then
+80. Both threads together fill one line per 8 core cycles (6.7 ns at 833 ps),
+so the link, at 5.0 ns per line, keeps up.
+
 A store with an all-zero mask is legal. It takes an entry, leaves on the L1
-port with mask 0 and writes no combining bytes.
+port with mask 0 and writes no combining bytes. It opens or merges into a
+combining line like any other store, so a line may leave with mask 0.
 
 The cycle table below shows thread 0 offering store A in cycle 1 and store B in
 cycles 2 and 3, with the queue briefly unable to promise an entry.
@@ -311,6 +331,8 @@ A load transfer takes place in a cycle *m* in which ``load{p}_valid`` and
 otherwise, because the pipeline never stalls. The response is given in cycle
 *m* + 5 with ``fwd{p}_valid`` high, once for each accepted load. Responses on a
 port keep the order of its loads, and the two ports are independent.
+``load{p}_valid`` may fall, and the other load fields may change, in any cycle
+without a transfer.
 
 The load sees exactly the stores of thread ``load{p}_thread`` whose commit
 handshake was in a cycle before *m* and whose L1 transfer is in a cycle after
@@ -364,10 +386,16 @@ Cycle                 1    2    3    4    5    6
 
 Whether cycles 1 and 2 are allowed depends on ``l1_ready`` before cycle 1.
 ``l1_thread``, ``l1_addr``, ``l1_mask`` and ``l1_data`` carry the store in the
-transfer cycle. The stores of one thread leave in commit order. Between threads
+transfer cycle. Bytes of ``l1_data`` whose ``l1_mask`` bit is 0 are
+don't-care. The stores of one thread leave in commit order. Between threads
 the order is the grant order, which is age order except where the refusal bound
 makes the younger head win. The transfer cycle is the store's release, which
 ends its visibility to loads.
+
+A store committed in cycle *n* is granted in cycle *n* + 2 at the earliest. A
+store granted in cycle *g* is presented in the first permitted cycle from
+*g* + 3 on that no earlier-granted store takes, which is cycle *g* + 3 while
+``l1_ready`` is held high.
 
 L2 link
 =======
@@ -376,11 +404,14 @@ A line leaves in four beats on four consecutive ``clk_l2`` cycles. ``l2_valid``
 is high on all four and ``l2_last`` on the fourth. ``l2_addr`` holds the line
 address [45:6] on all four beats. Beat *i* carries chunk *i* of the line, with
 ``l2_data`` as bytes 16\ *i* to 16\ *i* + 15 and ``l2_mask`` as their
-byte-valid bits. A line with no valid byte is sent with mask 0.
+byte-valid bits. Bytes of ``l2_data`` whose ``l2_mask`` bit is 0 are
+don't-care. A line with no valid byte is sent with mask 0.
 
 A line is started only while a credit is held. Each ``clk_l2`` cycle with
 ``l2_credit`` high returns one credit, and the L2 must never return more
-credits than lines received. Lines can follow back to back, with beat 0 of the
+credits than lines received. After an L2 reset the L2 returns no credit for a
+line that it received before the reset, because the count restarts at
+``L2_LINE_CREDITS``. Lines can follow back to back, with beat 0 of the
 next line in the cycle after ``l2_last``, and a gap between lines is allowed.
 The cycle table below shows two lines back to back.
 
@@ -400,8 +431,9 @@ Reset behaviour at the ports
 ============================
 
 Each reset pin asserts asynchronously and is active low. The minimum length of
-either reset, alone or with the other, is 16 cycles of ``clk_l2`` (20 ns), as
-derived in the Oatmeal-STB specification, section Resets. If the pin of a
+either reset, alone or with the other, is 16 cycles of the slower clock at any
+clock rate, which is 16 cycles of ``clk_l2`` (20 ns) at the functional clocks,
+as derived in the Oatmeal-STB specification, section Resets. If the pin of a
 domain falls in cycle *n* of its clock and rises in cycle *r*, the ports behave
 as listed below.
 
@@ -414,8 +446,12 @@ as listed below.
    * - ``commit{t}_ready``, ``load{p}_ready``
      - Low from the fall of ``rst_core_n`` (asynchronous clear), so no transfer
        takes place in cycle *n*. High again from cycle *r* + 5, or *r* + 6 when
-       the rise falls within the synchronizer's resolution window, or later
-       while a joint clear holds the core in reset.
+       the rise falls within the synchronizer's resolution window. After a
+       joint clear they are high only from the fourth ``clk_core`` edge after
+       the sixth ``clk_l2`` edge after ``rst_l2_n`` rises, if that is later,
+       with one edge more on either count when its synchronizer resolves
+       late. That is about 10 ns, and at most 13.25 ns, after ``rst_l2_n``
+       rises.
    * - ``fwd{p}_valid``, ``l1_valid``
      - May be high in cycles *n* to *n* + 2 (to *n* + 3 when the fall is within
        the resolution window) with complete, correct transfers. Low from then
@@ -445,6 +481,21 @@ keeps all core-side stores and lines. A joint reset also empties the FIFO, so
 its unsent lines are discarded. The first cycle after a reset ends is the first
 cycle in which the ready outputs are high, and a transfer in it is accepted
 normally.
+
+The core decides a joint clear from the L2 reset state that it sees through
+two flops. The L2 synchronizer releases within 5 ``clk_l2`` cycles after
+``rst_l2_n`` rises, and the decision still sees the L2 reset up to the third
+``clk_core`` edge after that release. It sees a core reset from the third
+``clk_core`` edge after the core pin falls. A core reset whose pin falls
+within 5 x 1.25 + 0.9 = 7.15 ns after ``rst_l2_n`` rises (7.1 ns at 833 ps)
+may therefore act as a joint reset and empty the FIFO, though the pins do not
+overlap. Both pointers are still cleared together.
+
+The FIFO pointers have no reset, and only a joint reset clears them. At
+power-up both pins must be low together for at least the minimum length, with
+both clocks running. After one pin alone, or the two pulsed one after the
+other, the pointers can keep random values, and the L2 link then sends lines
+of random address and content.
 
 A flush that is pending when ``rst_core_n`` falls is dropped with the
 combining lines, and ``commit{t}_ready`` follows the reset rule above. An L2
@@ -549,7 +600,9 @@ below. Where the order is free, the testbench must accept either order.
        stores that has not been transferred, including those waiting.
    * - Core reset alone
      - As in section `Reset behaviour at the ports`_. The L2 link goes on
-       sending the published lines.
+       sending the published lines. A core reset whose pin falls within 7.15
+       ns after ``rst_l2_n`` rises may act as a joint reset and empty the
+       FIFO.
    * - L2 reset alone
      - ``l2_valid`` falls, the credits restart and the line in flight is sent
        again from beat 0. The core side keeps running, and write-out waits once
@@ -557,12 +610,13 @@ below. Where the order is free, the testbench must accept either order.
    * - Flush pending at a reset
      - As in section `Reset behaviour at the ports`_. A core reset drops it,
        and an L2 reset alone leaves it acting.
-   * - Both resets together, each at least the minimum length
+   * - Both pins low together for at least the minimum length
      - Both FIFO pointers are cleared and the FIFO is empty after the reset.
        Each domain leaves reset only after the clear handshake ends.
    * - Both resets overlapping briefly
      - Both FIFO pointers are cleared, or neither. Neither pointer is ever
-       cleared alone.
+       cleared alone. The same holds for a core reset whose pin falls within
+       7.15 ns after ``rst_l2_n`` rises with no overlap, which may clear both.
    * - First cycle after each reset ends
      - The ready outputs are high, and a commit or load in that cycle is
        accepted normally. A load then sees no store from before the reset.

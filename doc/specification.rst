@@ -51,7 +51,10 @@ Clocks and modes
 ================
 
 The two clocks are asynchronous to each other, and paths between them exist
-only at the crossings of section `Crossing and credits`_.
+only at the crossings of section `Crossing and credits`_. The function holds
+with either clock at its period below (833 ps for ``clk_core`` from release
+2.0 on) or slower, in any ratio and phase, because no crossing depends on the
+clock ratio.
 
 ========  =======  =====  ==========  =========  ===================
 Clock     Period   Scan   Setup unc.  Hold unc.  Contents
@@ -236,7 +239,7 @@ release.
 Write-out
 ---------
 
-Write-out starts on the oldest closing line whose in-flight count is zero, when
+Write-out takes the oldest closing line once its in-flight count is zero, when
 the FIFO has a free slot. It registers the line at E(*a* + 1) and writes the
 slot header (line address and byte mask) at the next edge. It reads one
 combining row per edge from E(*a* + 2) to E(*a* + 5) and writes each beat into
@@ -910,11 +913,15 @@ The longest term is the joint clear at 11.1 ns. The minimum length of either
 reset, alone or together, is therefore set at 16 cycles of ``clk_l2`` (20 ns,
 about 22 core cycles), which covers it with 8.9 ns to spare. Once the L2 side
 has seen the request, both domains are held by the clear itself and the pins
-may rise. The rest of the handshake (two cycles to the acknowledge, three core
-cycles to see it, one to drop the request, three L2 cycles to see that and one
-to drop the acknowledge) ends within 22.2 ns of the fall, and the domains leave
-reset only after it. The figures assume the functional clocks. With a clock at
-the scan rate, the minimum is 16 cycles of the slower clock.
+may rise. The acknowledge is held low while the L2 synchronizer is asserted,
+so the rest of the handshake runs only after ``rst_l2_n`` rises, and the core
+leaves reset about 6 ``clk_l2`` and 4 ``clk_core`` cycles after that rise
+(section `Release`_).
+
+Counted in cycles, no term exceeds 10 cycles of the slower clock. The largest
+is the joint clear, 6 L2 and 4 core cycles. At any clock rate the minimum
+length is therefore 16 cycles of the slower clock, which is 20 ns at the
+functional clocks, 96 ns with ``clk_core`` at 6 ns and 160 ns at the scan rate.
 
 Release
 -------
@@ -925,6 +932,27 @@ the synchronizer's resolution window. The ready flops are set at the next edge.
 A joint clear in progress delays the release until its handshake ends. The
 L2 side also waits for the hold to fall, as described in section `Both
 together`_.
+
+After a joint clear the core leaves reset when the request falls. The
+acknowledge rises two ``clk_l2`` edges after the L2 synchronizer releases,
+which is the sixth edge after ``rst_l2_n`` rises, or the seventh within the
+resolution window. The core sees it within three ``clk_core`` cycles, drops
+the request at the next edge and sets the ready flops at the edge after. The
+ready outputs are therefore high from the fourth ``clk_core`` edge after the
+acknowledge, or the fifth within the resolution window, or from the core's
+own release if that is later. The bound is derived below.
+
+=============================================  ==================================
+Case                                           Ready after ``rst_l2_n`` rises
+=============================================  ==================================
+Usual, 6 x 1.25 + 4 x 0.9                      at most 11.1 ns
+Both windows, 7 x 1.25 + 5 x 0.9               at most 13.25 ns
+Both windows at 833 ps, 8.75 + 5 x 0.833       at most 12.9 ns
+=============================================  ==================================
+
+Two 20 ns resets that fall together therefore release about 30 ns after the
+fall, and a short core reset inside a long L2 reset keeps the core ready
+outputs low until about 10 ns after ``rst_l2_n`` rises.
 
 Sizing
 ======
