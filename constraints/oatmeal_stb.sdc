@@ -33,6 +33,19 @@ if {$func_core_period ni {900 833}} {
 }
 set crossing_bound $func_core_period
 
+# Release 2.2 and later time scan_en in scan shift and in the layout flow
+# (SCAN_ENABLE_TIMED = 1). The databases signed off before it leave the
+# variable unset, and their constraints hold scan_en at 1 in scan_shift.
+set scan_enable_timed 0
+if {[info exists ::SCAN_ENABLE_TIMED]} {
+    set scan_enable_timed $::SCAN_ENABLE_TIMED
+} elseif {[info exists ::env(SCAN_ENABLE_TIMED)]} {
+    set scan_enable_timed $::env(SCAN_ENABLE_TIMED)
+}
+if {$scan_enable_timed ni {0 1}} {
+    error "oatmeal_stb.sdc: SCAN_ENABLE_TIMED is $scan_enable_timed, not 0 or 1"
+}
+
 if {$mode eq "scan_shift"} {
     set core_period 10000
     set l2_period   10000
@@ -63,10 +76,17 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # Mode
 # ----------------------------------------------------------------------------
 
+# scan_en is held at 0 in func. With SCAN_ENABLE_TIMED it is free in
+# scan_shift, so that its paths to both clocks are timed there with the
+# 3.0 ns port budget; without it, it is held at 1 there and no sign-off
+# check times it. The layout flow leaves it free so that repair also sees
+# the shift paths through the scan muxes.
 if {$signoff} {
-    # Scan enable is static in each sign-off mode. The layout flow leaves it
-    # free so that repair also sees the shift paths through the scan muxes.
-    set_case_analysis [expr {$mode eq "scan_shift" ? 1 : 0}] [get_ports scan_en]
+    if {$mode eq "func"} {
+        set_case_analysis 0 [get_ports scan_en]
+    } elseif {!$scan_enable_timed} {
+        set_case_analysis 1 [get_ports scan_en]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -135,9 +155,20 @@ if {$mode eq "func"} {
     set_output_delay {*}$core_side -min 0    $core_outputs
 }
 
-if {!$signoff} {
-    # The layout flow times scan_en against clk_core only. It changes only
-    # between shift and capture, so its paths into clk_l2 registers are false.
+if {$scan_enable_timed} {
+    # scan_en reaches the registers and clock gates of both domains, so it
+    # has a budget against clk_l2 as well
+    if {$mode eq "func"} {
+        set_input_delay {*}$l2_side -max 360 -add_delay [get_ports scan_en]
+        set_input_delay {*}$l2_side -min 0   -add_delay [get_ports scan_en]
+    } else {
+        set_input_delay {*}$l2_side -max 3000 -add_delay [get_ports scan_en]
+        set_input_delay {*}$l2_side -min 0    -add_delay [get_ports scan_en]
+    }
+} elseif {!$signoff} {
+    # Layout flows before release 2.2 time scan_en against clk_core only, and
+    # declare its paths into clk_l2 registers false. No check of theirs times
+    # those paths.
     set_false_path -from [get_ports scan_en] -to [get_clocks clk_l2]
 }
 
