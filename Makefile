@@ -14,7 +14,6 @@ PLACE_DIR  := $(BUILD)/place
 PLACED_DEF := $(PLACE_DIR)/oatmeal_stb.def
 SCAN_DIR   := $(BUILD)/scan
 FINAL_DIR  := $(BUILD)/final
-ECO_DIR    := $(BUILD)/eco
 FLUSH_DIR  := $(BUILD)/flush
 RESULTS    := $(FLOW_WORK)/results/asap7/oatmeal_stb/base
 REPORTS    := $(FLOW_WORK)/reports/asap7/oatmeal_stb/base
@@ -29,13 +28,12 @@ PLACE_EXTRA_INPUTS ?=
 
 include tools/flow.mk
 include tools/checks.mk
-include tools/eco.mk
 
-.PHONY: all check synth floorplan place cts grt route picture check-floorplan \
-        check-final check-flow path-report equivalence four-state scan-shift scan-shift-eco check-own model bench reordered signoff kit-update kit-trial eco check-eco handoff flush-sources flush-eco \
-        check-flush-eco scan-shift-flush four-state-flush equivalence-flush flush-paths \
-        handoff-frozen handoff-eco handoff-flush check-views grade check-grade equivalence-grade path-report-grade \
-        signoff-frozen signoff-eco signoff-flush signoff-grade signoff-views spare metal-sources metal equivalence-spare equivalence-metal check-spares check-base check-metal signoff-spare signoff-metal checksums metal-paths handoff-spare handoff-metal picture-metal clean FORCE
+.PHONY: all check synth floorplan place cts grt route picture check-floorplan check-final check-flow \
+        path-report equivalence four-state scan-shift check-own model bench reordered kit-update handoff \
+        handoff-frozen handoff-retire check-views flush-sources metal-sources retire-sources retire \
+        retire-synth retire-floorplan retire-place retire-cts retire-grt check-spares check-retire-floorplan check-retire equivalence-retire four-state-retire \
+        path-report-retire scan-enable-report picture-retire signoff signoff-frozen signoff-retire signoff-views checksums clean FORCE
 
 all: route
 
@@ -243,11 +241,8 @@ equivalence:
 
 HANDOFF_DIR := $(BUILD)/handoff
 
-# The frozen database, the kit-update ECO database (release 1.0), the
-# combine-flush ECO database (release 1.1), the 1.2 GHz grade (release 2.0),
-# the 2.1 base and the metal-only ECO on it (release 2.1); the last three
-# carry the grade's core period
-HANDOFF_SOURCE ?= frozen eco flush grade spare metal
+# The frozen database and release 2.2, which carries the grade's core period
+HANDOFF_SOURCE ?= frozen retire
 HANDOFF_SESSIONS := slow fast func scan_shift
 
 # Layout folder, parasitics, kit library folder, layer RC and sign-off run of
@@ -258,52 +253,19 @@ handoff_kit_frozen     =
 handoff_rc_frozen      = $(CURDIR)/flow/layer_rc.tcl
 handoff_signoff_frozen = $(SIGNOFF_OUT)/oatmeal_stb
 
-handoff_layout_eco     = $(ECO_DIR)
-handoff_spef_eco       = $(ECO_DIR)/oatmeal_stb.spef
-handoff_kit_eco        = $(abspath $(KIT_DIR))/lib
-handoff_rc_eco         = $(abspath $(KIT_DIR))/layer_rc.tcl
-handoff_signoff_eco    = $(SIGNOFF_OUT)/oatmeal_stb_eco
-
-handoff_layout_flush   = $(FLUSH_DIR)
-handoff_spef_flush     = $(FLUSH_DIR)/oatmeal_stb.spef
-handoff_kit_flush      = $(abspath $(KIT_DIR))/lib
-handoff_rc_flush       = $(abspath $(KIT_DIR))/layer_rc.tcl
-handoff_signoff_flush  = $(SIGNOFF_OUT)/oatmeal_stb_flush
-
-handoff_layout_grade   = $(GRADE_FINAL)
-handoff_spef_grade     = $(GRADE_DIR)/flow/results/asap7/oatmeal_stb/base/6_final.spef
-handoff_kit_grade      = $(abspath $(KIT_DIR))/lib
-handoff_rc_grade       = $(abspath $(KIT_DIR))/layer_rc.tcl
-handoff_signoff_grade  = $(SIGNOFF_OUT)/oatmeal_stb_1g2
-handoff_period_grade   = $(GRADE_PERIOD)
-
-handoff_layout_spare   = $(SPARE_FINAL)
-handoff_spef_spare     = $(SPARE_DIR)/flow/results/asap7/oatmeal_stb/base/6_final.spef
-handoff_kit_spare      = $(abspath $(KIT_DIR))/lib
-handoff_rc_spare       = $(abspath $(KIT_DIR))/layer_rc.tcl
-handoff_signoff_spare  = $(SIGNOFF_OUT)/oatmeal_stb_spare
-handoff_period_spare   = $(GRADE_PERIOD)
-
-handoff_layout_metal   = $(METAL_DIR)
-handoff_spef_metal     = $(METAL_DIR)/oatmeal_stb.spef
-handoff_kit_metal      = $(abspath $(KIT_DIR))/lib
-handoff_rc_metal       = $(abspath $(KIT_DIR))/layer_rc.tcl
-handoff_signoff_metal  = $(SIGNOFF_OUT)/oatmeal_stb_metal
-handoff_period_metal   = $(GRADE_PERIOD)
+handoff_layout_retire  = $(RETIRE_FINAL)
+handoff_spef_retire    = $(RETIRE_DIR)/flow/results/asap7/oatmeal_stb/base/6_final.spef
+handoff_kit_retire     = $(abspath $(KIT_DIR))/lib
+handoff_rc_retire      = $(abspath $(KIT_DIR))/layer_rc.tcl
+handoff_signoff_retire = $(SIGNOFF_OUT)/oatmeal_stb_retire
+handoff_period_retire  = $(RETIRE_PERIOD)
+handoff_timed_retire   = 1
 
 handoff: $(addprefix handoff-,$(HANDOFF_SOURCE))
 
 handoff-frozen: $(STAMPS)/final.done
 
-handoff-eco: $(ECO_DIR)/oatmeal_stb.gds
-
-handoff-flush: $(FLUSH_DIR)/oatmeal_stb.gds
-
-handoff-grade: grade
-
-handoff-spare: spare
-
-handoff-metal: metal
+handoff-retire: retire
 
 # The timing models are written on the sign-off run's own extraction, but
 # only where its report records the DEF of this very layout. The stream is
@@ -314,7 +276,7 @@ same_layout = python3 -c 'import hashlib, json, sys; \
 
 # The flow's own log folder stays untouched, so each session logs beside
 # the views
-handoff-frozen handoff-eco handoff-flush handoff-grade handoff-spare handoff-metal: handoff-%:
+handoff-frozen handoff-retire: handoff-%:
 	@for file in $(handoff_layout_$*)/oatmeal_stb.odb $(handoff_layout_$*)/oatmeal_stb.gds \
 	        $(handoff_layout_$*)/oatmeal_stb.def $(handoff_layout_$*)/oatmeal_stb.v $(handoff_spef_$*) \
 	        $(handoff_rc_$*); do \
@@ -326,6 +288,7 @@ handoff-frozen handoff-eco handoff-flush handoff-grade handoff-spare handoff-met
 	echo "handoff-$*: timing models on the extraction of $${signoff:-the layout flow}"; \
 	for session in $(HANDOFF_SESSIONS); do \
 	    $(if $(handoff_period_$*),CORE_PERIOD_PS=$(handoff_period_$*)) \
+	    $(if $(handoff_timed_$*),SCAN_ENABLE_TIMED=$(handoff_timed_$*)) \
 	    $(LAYOUT_HANDOFF)$(CURDIR)/flow/handoff_views.tcl HANDOFF_SESSION=$$session \
 	        HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$*) \
 	        HANDOFF_LAYOUT=$(abspath $(handoff_layout_$*)/oatmeal_stb.odb) \
@@ -347,9 +310,9 @@ VIEWS_SOURCE   ?= frozen
 SIGNOFF_TIMING ?=
 
 VIEWS_WORK     = $(BUILD)/check_views/$(VIEWS_SOURCE)
-VIEWS_CHECK    = $(if $(filter grade spare metal,$(VIEWS_SOURCE)),CORE_PERIOD_PS=$(GRADE_PERIOD)) python3 scripts/check_views.py --views $(HANDOFF_DIR)/$(VIEWS_SOURCE) \
+VIEWS_CHECK    = $(if $(filter retire,$(VIEWS_SOURCE)),CORE_PERIOD_PS=$(RETIRE_PERIOD) SCAN_ENABLE_TIMED=1) python3 scripts/check_views.py --views $(HANDOFF_DIR)/$(VIEWS_SOURCE) \
     $(if $(SIGNOFF_TIMING),--signoff $(SIGNOFF_TIMING)) --layout-tool "$(LAYOUT_TCL)" \
-    $(if $(filter eco flush grade spare metal,$(VIEWS_SOURCE)),--kit-lib $(abspath $(KIT_DIR))/lib) --work $(VIEWS_WORK)
+    $(if $(filter retire,$(VIEWS_SOURCE)),--kit-lib $(abspath $(KIT_DIR))/lib) --work $(VIEWS_WORK)
 
 # Each bad case must be rejected by the comparison named, with a run folder
 # of its own: an abstract with one pin renamed, and a slow model whose early
@@ -377,113 +340,32 @@ check-views:
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Late kit update, tried on the routed layout
+# Late kit update
 # ----------------------------------------------------------------------------
 
-KIT_DIR       := $(BUILD)/kit_update
-KIT_TRIAL_DIR := $(BUILD)/kit_trial
+KIT_DIR := $(BUILD)/kit_update
 
 kit-update:
 	python3 eco/kit_update.py $(KIT_DIR)
 	@python3 scripts/check_kit_update.py --kit $(KIT_DIR)
 
-kit-trial: kit-update $(STAMPS)/final.done
-	@$(LAYOUT_KIT_TRIAL)$(CURDIR)/eco/kit_trial.tcl KIT_DIR=$(abspath $(KIT_DIR)) \
-	    LAYOUT_FILE=$(abspath $(FINAL_DIR)/oatmeal_stb.odb) ECO_DIR=$(abspath $(KIT_TRIAL_DIR))
-	@sed -n '/^stage/,/^router/p' $(KIT_TRIAL_DIR)/kit_trial.rpt
-
-# ----------------------------------------------------------------------------
-# Kit-update ECO
-# ----------------------------------------------------------------------------
-
-# The ECO starts from the frozen routed database and writes its own results
-# in build/eco. Each stage saves a database, and a rerun goes on from the
-# first stage whose input changed.
-ECO_STAGES   := $(ECO_DIR)/stages
-ECO_FROZEN   := $(FINAL_DIR)/oatmeal_stb.odb
-ECO_RESULTS  := $(ECO_DIR)/flow/results/asap7/oatmeal_stb/base
-
-# Margins of the repair, in ps and percent of the Liberty limits
-ECO_SETUP_MARGIN := 10
-ECO_HOLD_MARGIN  := 10
-ECO_SLEW_MARGIN  := 10
-ECO_CAP_MARGIN   := 10
-
-eco_stage = $(LAYOUT_ECO)$(CURDIR)/eco/eco.tcl ECO_STAGE=$(1) ECO_REPAIR_TCL=$(CURDIR)/$(ECO_REPAIR_TCL) \
-    KIT_DIR=$(abspath $(KIT_DIR)) LAYOUT_FILE=$(abspath $(ECO_FROZEN)) ECO_DIR=$(abspath $(ECO_DIR)) \
-    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-    > $(ECO_DIR)/eco_$(1).log 2>&1 || { tail -n 30 $(ECO_DIR)/eco_$(1).log; exit 1; }
-
-$(ECO_STAGES)/kit.hash: kit-update
-	@$(call update_hash,$(KIT_DIR)/banned_cells.txt $(KIT_DIR)/*.tcl $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/lib/*)
-
-$(ECO_STAGES)/oatmeal_stb_placed.odb: $(STAMPS)/final.done $(ECO_STAGES)/kit.hash eco/eco.tcl $(ECO_REPAIR_TCL)
-	@mkdir -p $(ECO_STAGES)
-	@$(call timed,eco_repair,$(call eco_stage,repair))
-
-$(ECO_STAGES)/oatmeal_stb_routed.odb: $(ECO_STAGES)/oatmeal_stb_placed.odb
-	@$(call timed,eco_route,$(call eco_stage,route))
-
-$(ECO_DIR)/oatmeal_stb.odb: $(ECO_STAGES)/oatmeal_stb_routed.odb
-	@$(call timed,eco_final,$(call eco_stage,final))
-
-# The stream is the flow's own step, run on a copy of the ECO's DEF in a
-# results folder of its own
-$(ECO_DIR)/oatmeal_stb.gds: $(ECO_DIR)/oatmeal_stb.odb
-	@mkdir -p $(ECO_RESULTS)
-	cp $(ECO_DIR)/oatmeal_stb.def $(ECO_RESULTS)/6_final.def
-	@$(call timed,eco_stream,$(LAYOUT_ECO_STREAM) > $(ECO_DIR)/eco_stream.log 2>&1,$(ECO_DIR)/eco_stream.log)
-	cp $(ECO_RESULTS)/6_final.gds $@
-
-eco: $(ECO_DIR)/oatmeal_stb.gds
-	@sed -n '/^stage/,/^router/p' $(ECO_DIR)/eco.rpt
-
-ECO_CHECK_DIR := $(BUILD)/check/eco
-ECO_CHANGES    = python3 scripts/check_eco_changes.py --report $(ECO_DIR)/eco.rpt \
-                 --banned $(KIT_DIR)/banned_cells.txt --frozen $(FINAL_DIR)/oatmeal_stb.def
-
-# Each check must also reject its bad input: a kit with one M3 table left
-# unscaled, a netlist with one banned inverter, a DEF with every tenth cell
-# moved. A rejection is exit code 1 with the check's FAIL line, so that a
-# crash does not count as one.
+# Each check must also reject its bad input. A rejection is exit code 1 with
+# the check's FAIL line, so that a crash does not count as one.
 rejects = $(2) > $(3).log; test $$? -eq 1 && grep -q '^$(1): FAIL' $(3).log \
     && echo "$(1) rejects $(notdir $(3)): $$(grep '^$(1): FAIL' $(3).log)"
 
-check-eco: $(ECO_DIR)/oatmeal_stb.gds
-	python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt --netlist $(ECO_DIR)/oatmeal_stb.v
-	$(ECO_CHANGES) --eco $(ECO_DIR)/oatmeal_stb.def
-	@mkdir -p $(ECO_CHECK_DIR)
-	python3 tests/cases/spoil_kit_update.py $(KIT_DIR) $(ECO_CHECK_DIR)/kit --fault rules
-	@$(call rejects,check_kit_update,python3 scripts/check_kit_update.py --kit $(ECO_CHECK_DIR)/kit,$(ECO_CHECK_DIR)/kit)
-	python3 tests/cases/banned_netlist.py $(ECO_DIR)/oatmeal_stb.v $(ECO_CHECK_DIR)/banned.v
-	@$(call rejects,check_banned,python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt \
-	    --netlist $(ECO_CHECK_DIR)/banned.v,$(ECO_CHECK_DIR)/banned)
-	python3 tests/cases/shift_cells.py $(ECO_DIR)/oatmeal_stb.def $(ECO_CHECK_DIR)/shifted.def
-	@$(call rejects,check_eco_changes,$(ECO_CHANGES) --eco $(ECO_CHECK_DIR)/shifted.def,$(ECO_CHECK_DIR)/shifted)
-	@$(MAKE) --no-print-directory scan-shift-eco
-	@echo "check-eco: the ECO passes, and each bad input is rejected"
-
 # ----------------------------------------------------------------------------
-# Release 1.1: combine flush by functional ECO on the release database
+# Patched sources of releases 1.1 and 2.1
 # ----------------------------------------------------------------------------
 
-# The frozen rtl/ and tb/ stay as released; the change is a patch applied
-# to copies in the build folder
-FLUSH_STAGES   := $(FLUSH_DIR)/stages
+# The frozen rtl/ and tb/ stay as released. Each later change is a patch
+# pair applied to copies in the build folder: the combine flush of release
+# 1.1 in build/flush, and the combine timeout of 32 after a core reset of
+# release 2.1 on top of it in build/metal. The ECOs that made the databases
+# of releases 1.0, 1.1 and 2.1 stay in eco/ and run at commit a36bdc3.
 FLUSH_RTL      := $(FLUSH_DIR)/rtl
 FLUSH_TB       := $(FLUSH_DIR)/tb
-FLUSH_SYNTH    := $(FLUSH_DIR)/synth
-FLUSH_NETLIST  := $(FLUSH_SYNTH)/oatmeal_stb.v
-FLUSH_RELEASE  := $(ECO_DIR)/oatmeal_stb.odb
-FLUSH_RESULTS  := $(FLUSH_DIR)/flow/results/asap7/oatmeal_stb/base
 FLUSH_PATCHES   = eco/flush/rtl.patch eco/flush/tb.patch
-
-# Margins of the repair, in ps and percent of the Liberty limits
-FLUSH_SETUP_MARGIN := 20
-FLUSH_HOLD_MARGIN  := 10
-FLUSH_SLEW_MARGIN  := 10
-FLUSH_CAP_MARGIN   := 10
 
 $(FLUSH_DIR)/sources.hash: FORCE
 	@$(call update_hash,$(RTL_FILES) tb/*.sv tb/runs.txt $(FLUSH_PATCHES))
@@ -498,225 +380,98 @@ $(FLUSH_DIR)/sources.done: $(FLUSH_DIR)/sources.hash
 
 flush-sources: $(FLUSH_DIR)/sources.done
 
-# Synthesis follows the RTL and its patch alone, so that a testbench change
-# leaves the netlist and the ECO as built
-$(FLUSH_DIR)/rtl.hash: FORCE
-	@$(call update_hash,$(RTL_FILES) eco/flush/rtl.patch)
+METAL_DIR      := $(BUILD)/metal
+METAL_RTL      := $(METAL_DIR)/rtl
+METAL_TB       := $(METAL_DIR)/tb
+METAL_PATCHES   = eco/metal/rtl.patch eco/metal/tb.patch
 
-$(FLUSH_NETLIST): $(FLUSH_DIR)/rtl.hash $(SDC_FILE) tools/synth.tcl | $(FLUSH_DIR)/sources.done
-	@mkdir -p $(FLUSH_SYNTH)
-	@$(call timed,flush_synth,$(SYNTH_RUN) $(FLUSH_SYNTH) $(SDC_FILE) $(THREADS) \
-	    $$(ls $(FLUSH_RTL)/*.sv | sort) > $(FLUSH_SYNTH)/synth.log 2>&1,$(FLUSH_SYNTH)/synth.log)
-	@grep -A4 '^cells ' $(FLUSH_SYNTH)/synth.log
+$(METAL_DIR)/sources.hash: FORCE
+	@$(call update_hash,$(RTL_FILES) tb/*.sv tb/runs.txt $(FLUSH_PATCHES) $(METAL_PATCHES))
 
-# Registers that the frozen netlist lacks, and their fan-in cones down to
-# registers that the database has
-$(FLUSH_DIR)/cones.txt: $(FLUSH_NETLIST) $(NETLIST) eco/flush/new_registers.py eco/flush/cones.tcl
-	python3 eco/flush/new_registers.py $(NETLIST) $(FLUSH_NETLIST) $(FLUSH_DIR)/new_registers.txt
-	@FLUSH_NETLIST=$(abspath $(FLUSH_NETLIST)) FLUSH_NEW_REGISTERS=$(abspath $(FLUSH_DIR)/new_registers.txt) \
-	    FLUSH_CONES=$(abspath $@) $(LAYOUT_TCL) eco/flush/cones.tcl > $(FLUSH_DIR)/cones.log 2>&1 \
-	    || { tail -n 20 $(FLUSH_DIR)/cones.log; exit 1; }
-	@grep FLW-0882 $(FLUSH_DIR)/cones.log
+$(METAL_DIR)/sources.done: $(METAL_DIR)/sources.hash $(FLUSH_DIR)/sources.done
+	rm -rf $(METAL_RTL) $(METAL_TB)
+	cp -r $(FLUSH_RTL) $(METAL_RTL)
+	cp -r $(FLUSH_TB) $(METAL_TB)
+	patch -s -p1 -d $(METAL_RTL) < eco/metal/rtl.patch
+	patch -s -p1 -d $(METAL_TB) < eco/metal/tb.patch
+	touch $@
 
-flush_stage = $(LAYOUT_FLUSH_ECO)$(CURDIR)/eco/flush/flush_eco.tcl FLUSH_STAGE=$(1) \
-    ECO_REPAIR_TCL=$(CURDIR)/$(ECO_REPAIR_TCL) \
-    KIT_DIR=$(abspath $(KIT_DIR)) LAYOUT_FILE=$(abspath $(FLUSH_RELEASE)) FLUSH_DIR=$(abspath $(FLUSH_DIR)) \
-    FLUSH_CONES=$(abspath $(FLUSH_DIR)/cones.txt) \
-    FLUSH_SETUP_MARGIN=$(FLUSH_SETUP_MARGIN) FLUSH_HOLD_MARGIN=$(FLUSH_HOLD_MARGIN) \
-    FLUSH_SLEW_MARGIN=$(FLUSH_SLEW_MARGIN) FLUSH_CAP_MARGIN=$(FLUSH_CAP_MARGIN) \
-    > $(FLUSH_DIR)/flush_eco_$(1).log 2>&1 || { tail -n 30 $(FLUSH_DIR)/flush_eco_$(1).log; exit 1; }
-
-$(FLUSH_STAGES)/oatmeal_stb_edited.odb: $(ECO_DIR)/oatmeal_stb.gds $(FLUSH_DIR)/cones.txt eco/flush/flush_eco.tcl \
-        $(ECO_REPAIR_TCL)
-	@mkdir -p $(FLUSH_STAGES)
-	@$(call timed,flush_edit,$(call flush_stage,edit))
-
-$(FLUSH_STAGES)/oatmeal_stb_routed.odb: $(FLUSH_STAGES)/oatmeal_stb_edited.odb
-	@$(call timed,flush_route,$(call flush_stage,route))
-
-$(FLUSH_DIR)/oatmeal_stb.odb: $(FLUSH_STAGES)/oatmeal_stb_routed.odb
-	@$(call timed,flush_final,$(call flush_stage,final))
-
-$(FLUSH_DIR)/oatmeal_stb.gds: $(FLUSH_DIR)/oatmeal_stb.odb
-	@mkdir -p $(FLUSH_RESULTS)
-	cp $(FLUSH_DIR)/oatmeal_stb.def $(FLUSH_RESULTS)/6_final.def
-	@$(call timed,flush_stream,$(LAYOUT_FLUSH_STREAM) > $(FLUSH_DIR)/flush_stream.log 2>&1,$(FLUSH_DIR)/flush_stream.log)
-	cp $(FLUSH_RESULTS)/6_final.gds $@
-
-flush-eco: $(FLUSH_DIR)/oatmeal_stb.gds
-	@sed -n '/^stage/,/^router/p' $(FLUSH_DIR)/flush_eco.rpt
-
-# Worst setup paths at SS and hold paths at FF that start, end or pass in
-# the new logic, on the extraction of a sign-off run (FLUSH_PATHS_SIGNOFF)
-FLUSH_PATHS_SIGNOFF ?= $(SIGNOFF_OUT)/oatmeal_stb_flush
-FLUSH_PATHS_DIR     := $(FLUSH_DIR)/paths
-
-flush-paths: $(FLUSH_DIR)/oatmeal_stb.gds
-	@mkdir -p $(FLUSH_PATHS_DIR)
-	@$(LAYOUT_FLUSH_ECO)$(CURDIR)/eco/flush/new_logic_paths.tcl KIT_DIR=$(abspath $(KIT_DIR)) \
-	    FLUSH_ODB=$(abspath $(FLUSH_DIR)/oatmeal_stb.odb) FLUSH_PATHS_DIR=$(abspath $(FLUSH_PATHS_DIR)) \
-	    FLUSH_NEW_REGISTERS=$(abspath $(FLUSH_DIR)/new_registers.txt) \
-	    FLUSH_SPEF_SLOW=$(abspath $(FLUSH_PATHS_SIGNOFF))/parasitics/SS.spef \
-	    FLUSH_SPEF_FAST=$(abspath $(FLUSH_PATHS_SIGNOFF))/parasitics/FF.spef \
-	    > $(FLUSH_PATHS_DIR)/paths.log 2>&1 || { tail -n 20 $(FLUSH_PATHS_DIR)/paths.log; exit 1; }
-	@cat $(FLUSH_PATHS_DIR)/new_logic_paths.txt
-
-FLUSH_CHECK_DIR := $(BUILD)/check/flush
-FLUSH_CHAINS    := $(FLUSH_DIR)/scan/chains.txt
-FLUSH_PORTS     := 'commit*' 'load*' 'l1_*' 'l2_*'
-FLUSH_CHANGES    = python3 scripts/check_flush_changes.py --report $(FLUSH_DIR)/flush_eco.rpt \
-                   --release $(ECO_DIR)/oatmeal_stb.def --banned $(KIT_DIR)/banned_cells.txt \
-                   --new-registers $(FLUSH_DIR)/new_registers.txt
-
-# New registers join the chain of their nearest scan flop, so one chain may
-# grow by as many flops as there are new registers
-FLUSH_CHAIN_SPREAD = $$(wc -l < $(FLUSH_DIR)/new_registers.txt)
-
-# The chain table of the flush ECO is traced from its DEF
-$(FLUSH_CHAINS): $(FLUSH_DIR)/oatmeal_stb.gds
-	@mkdir -p $(@D)
-	python3 scripts/check_floorplan.py --def $(FLUSH_DIR)/oatmeal_stb.def --config flow/config.mk \
-	    --chain-table $@ --chain-spread $(FLUSH_CHAIN_SPREAD) > $(FLUSH_DIR)/scan/trace.log \
-	    || { grep FAIL $(FLUSH_DIR)/scan/trace.log; rm -f $@; exit 1; }
-	@grep -E "scan chain|scan flops" $(FLUSH_DIR)/scan/trace.log
-
-scan-shift-flush: $(FLUSH_CHAINS)
-	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" SCAN_SHIFT_NETLIST=$$(realpath $(FLUSH_DIR))/oatmeal_stb.v \
-	    SCAN_SHIFT_CHAINS=$$(realpath $(FLUSH_CHAINS)) \
-	    SCAN_SHIFT_DIR=$$(realpath $(BUILD))/scan_shift_flush scripts/scan_shift_check.sh
-
-four-state-flush: $(FLUSH_DIR)/sources.done
-	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" FOUR_STATE_RTL=$$(realpath $(FLUSH_RTL)) \
-	    FOUR_STATE_DIR=$$(realpath $(BUILD))/four_state_flush scripts/four_state_check.sh
-
-equivalence-flush: $(FLUSH_DIR)/oatmeal_stb.gds
-	@$(call timed,equivalence_flush,$(EQUIVALENCE) $(BUILD) $(FLUSH_DIR)/oatmeal_stb.v \
-	    $(CHECK_THREADS) $(EQUIVALENCE_BUDGET) equivalence_flush $(FLUSH_RTL) $(FLUSH_NETLIST))
-
-# Each check must also reject its bad input: a netlist with one banned
-# inverter, a DEF with every tenth cell moved, a netlist with the flush mask
-# pin gated ahead of its flop
-check-flush-eco: $(FLUSH_CHAINS)
-	python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt --netlist $(FLUSH_DIR)/oatmeal_stb.v
-	$(FLUSH_CHANGES) --eco $(FLUSH_DIR)/oatmeal_stb.def
-	python3 scripts/check_port_registers.py --netlist $(FLUSH_DIR)/oatmeal_stb.v --ports $(FLUSH_PORTS)
-	@mkdir -p $(FLUSH_CHECK_DIR)
-	python3 tests/cases/banned_netlist.py $(FLUSH_DIR)/oatmeal_stb.v $(FLUSH_CHECK_DIR)/banned.v
-	@$(call rejects,check_banned,python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt \
-	    --netlist $(FLUSH_CHECK_DIR)/banned.v,$(FLUSH_CHECK_DIR)/banned)
-	python3 tests/cases/shift_cells.py $(FLUSH_DIR)/oatmeal_stb.def $(FLUSH_CHECK_DIR)/shifted.def
-	@$(call rejects,check_flush_changes,$(FLUSH_CHANGES) --eco $(FLUSH_CHECK_DIR)/shifted.def,$(FLUSH_CHECK_DIR)/shifted)
-	python3 tests/cases/gate_commit_pin.py $(FLUSH_DIR)/oatmeal_stb.v $(FLUSH_CHECK_DIR)/gated.v \
-	    'commit0_mask[2]' commit0_valid
-	@$(call rejects,check_port_registers,python3 scripts/check_port_registers.py \
-	    --netlist $(FLUSH_CHECK_DIR)/gated.v --ports $(FLUSH_PORTS),$(FLUSH_CHECK_DIR)/gated)
-	@$(MAKE) --no-print-directory scan-shift-flush
-	@echo "check-flush-eco: the flush ECO passes, and each bad input is rejected"
+metal-sources: $(METAL_DIR)/sources.done
 
 # ----------------------------------------------------------------------------
-# Release 2.0: the 1.2 GHz grade, laid out anew from synthesis
+# Release 2.2: lines retired only once the L2 has taken them
 # ----------------------------------------------------------------------------
 
-# Release 1.1's function (the patched RTL of make flush-sources), synthesized
-# at 833 ps on the updated kit and laid out in the released outline, with
-# release 1.1's pins, by the same stages as the frozen database, in a build
-# folder of its own. make
-# grade-STAGE runs one stage target of that build (grade-place, grade-grt).
-GRADE_DIR    := $(BUILD)/grade
-GRADE_PERIOD := 833
-GRADE_FINAL  := $(GRADE_DIR)/final
-GRADE_MAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) LAYOUT_CONFIG=flow/grade.mk \
-    GRADE_KIT_DIR=$(abspath $(KIT_DIR)) SYNTH_KIT_DIR=$(abspath $(KIT_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD) \
-    PORT_WINDOW_PS=41.6 \
-    GRADE_INPUTS="$(GRADE_DIR)/kit.hash constraints/oatmeal_stb_1g2_flow.sdc flow/pin_copy.tcl \
-    $(FLUSH_DIR)/oatmeal_stb.def" RTL_FILES="$$(echo $(FLUSH_RTL)/*.sv)"
+# The change is a patch pair of its own on top of release 2.1's sources,
+# applied to copies in build/retire. The earlier releases' fault patches
+# are copied onto that folder, for the sign-off's faults.
+RETIRE_DIR     := $(BUILD)/retire
+RETIRE_RTL     := $(RETIRE_DIR)/rtl
+RETIRE_TB      := $(RETIRE_DIR)/tb
+RETIRE_PATCHES  = l2_retire/rtl.patch l2_retire/tb.patch
 
-$(GRADE_DIR)/kit.hash: kit-update
-	@$(call update_hash,$(KIT_DIR)/banned_cells.txt $(KIT_DIR)/*.tcl $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/lib/*)
+$(RETIRE_DIR)/sources.hash: FORCE
+	@$(call update_hash,$(RTL_FILES) tb/*.sv tb/runs.txt $(FLUSH_PATCHES) $(METAL_PATCHES) $(RETIRE_PATCHES) \
+	    tests/faults/flush/*.patch tests/faults/metal/*.patch)
 
-grade: flush-sources $(GRADE_DIR)/kit.hash $(FLUSH_DIR)/oatmeal_stb.gds
-	@$(GRADE_MAKE) route
+$(RETIRE_DIR)/sources.done: $(RETIRE_DIR)/sources.hash $(METAL_DIR)/sources.done
+	rm -rf $(RETIRE_RTL) $(RETIRE_TB)
+	cp -r $(METAL_RTL) $(RETIRE_RTL)
+	cp -r $(METAL_TB) $(RETIRE_TB)
+	patch -s -p1 -d $(RETIRE_RTL) < l2_retire/rtl.patch
+	patch -s -p1 -d $(RETIRE_TB) < l2_retire/tb.patch
+	rm -rf $(RETIRE_DIR)/faults
+	mkdir -p $(RETIRE_DIR)/faults
+	for fault in tests/faults/flush/*.patch tests/faults/metal/*.patch; do \
+	    sed 's#/build/\(flush\|metal\)/rtl/#/build/retire/rtl/#' $$fault > $(RETIRE_DIR)/faults/$$(basename $$fault); \
+	done
+	touch $@
 
-grade-%: flush-sources $(GRADE_DIR)/kit.hash $(FLUSH_DIR)/oatmeal_stb.gds
-	@$(GRADE_MAKE) $*
+retire-sources: $(RETIRE_DIR)/sources.done
 
-# Routed checks of the grade at its own period and port window, then no
-# banned cell, registered ports (C5) and scan shift through every chain of
-# the chain table traced from its DEF
-GRADE_CHAINS    := $(GRADE_DIR)/scan/chains_final.txt
-GRADE_CHECK_DIR := $(BUILD)/check/grade
-
-check-grade: grade
-	@$(GRADE_MAKE) check-flow
-	python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt --netlist $(GRADE_FINAL)/oatmeal_stb.v
-	python3 scripts/check_port_registers.py --netlist $(GRADE_FINAL)/oatmeal_stb.v --ports $(FLUSH_PORTS)
-	@mkdir -p $(GRADE_CHECK_DIR)
-	python3 tests/cases/gate_commit_pin.py $(GRADE_FINAL)/oatmeal_stb.v $(GRADE_CHECK_DIR)/gated.v \
-	    'commit0_mask[2]' commit0_valid
-	@$(call rejects,check_port_registers,python3 scripts/check_port_registers.py \
-	    --netlist $(GRADE_CHECK_DIR)/gated.v --ports $(FLUSH_PORTS),$(GRADE_CHECK_DIR)/gated)
-	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" SCAN_SHIFT_NETLIST=$$(realpath $(GRADE_FINAL))/oatmeal_stb.v \
-	    SCAN_SHIFT_CHAINS=$$(realpath $(GRADE_CHAINS)) \
-	    SCAN_SHIFT_DIR=$$(realpath $(BUILD))/scan_shift_grade scripts/scan_shift_check.sh
-	@echo "check-grade: the grade's routed checks pass, and each bad input is rejected"
-
-# Worst paths by class on the grade's sign-off extraction. The 45 ps margin
-# on long wires was a target of the frozen database, so the grade's report
-# holds them to a positive slack only.
-path-report-grade:
-	@CORE_PERIOD_PS=$(GRADE_PERIOD) $(MAKE) --no-print-directory path-report \
-	    PATH_REPORT_DIR=$(GRADE_DIR)/path_report PATH_REPORT_ODB=$(GRADE_FINAL)/oatmeal_stb.odb \
-	    PATH_REPORT_LIB_DIR=$(KIT_DIR)/lib PATH_REPORT_SIGNOFF=$(SIGNOFF_OUT)/oatmeal_stb_1g2 \
-	    PATH_REPORT_MARGIN=0
-
-# The grade's routed netlist against release 1.1's patched RTL
-equivalence-grade: grade
-	@$(call timed,equivalence_grade,SYNTH_KIT_DIR=$(abspath $(KIT_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD) \
-	    $(EQUIVALENCE) $(GRADE_DIR) $(GRADE_FINAL)/oatmeal_stb.v $(CHECK_THREADS) $(EQUIVALENCE_BUDGET) \
-	    equivalence $(FLUSH_RTL) $(GRADE_DIR)/synth/oatmeal_stb.v)
-
-# ----------------------------------------------------------------------------
-# The 2.1 base: the grade laid out again with spare cells
-# ----------------------------------------------------------------------------
-
-# Release 2.0's netlist and settings in a build folder of their own, with
-# the spare stage after global placement (flow/spare.mk). make spare-STAGE
-# runs one stage target of that build.
-SPARE_DIR    := $(BUILD)/spare
-SPARE_FINAL  := $(SPARE_DIR)/final
-SPARE_MAKE    = $(MAKE) --no-print-directory BUILD=$(SPARE_DIR) LAYOUT_CONFIG=flow/spare.mk \
-    GRADE_KIT_DIR=$(abspath $(KIT_DIR)) SYNTH_KIT_DIR=$(abspath $(KIT_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD) \
-    PORT_WINDOW_PS=41.6 \
-    GRADE_INPUTS="$(SPARE_DIR)/kit.hash constraints/oatmeal_stb_1g2_flow.sdc flow/pin_copy.tcl flow/grade.mk \
-    $(FLUSH_DIR)/oatmeal_stb.def" RTL_FILES="$$(echo $(FLUSH_RTL)/*.sv)" \
+# The patched sources synthesized at 833 ps on the updated kit and laid out
+# with 50 spare groups in release 2.0's outline, pins, macro places and
+# power grid (flow/retire.mk), with scan_en timed. make retire-STAGE runs
+# one stage target of that build.
+RETIRE_PERIOD    := 833
+RETIRE_FINAL     := $(RETIRE_DIR)/final
+RETIRE_FLOORPLAN := flow/release_2_0_floorplan.def
+RETIRE_GRID      := flow/release_2_0_grid.md5
+RETIRE_MAKE       = $(MAKE) --no-print-directory BUILD=$(RETIRE_DIR) LAYOUT_CONFIG=flow/retire.mk \
+    GRADE_KIT_DIR=$(abspath $(KIT_DIR)) SYNTH_KIT_DIR=$(abspath $(KIT_DIR)) CORE_PERIOD_PS=$(RETIRE_PERIOD) \
+    SCAN_ENABLE_TIMED=1 PORT_WINDOW_PS=41.6 \
+    GRADE_INPUTS="$(RETIRE_DIR)/kit.hash constraints/oatmeal_stb_1g2_flow.sdc flow/pin_copy.tcl flow/grade.mk \
+    flow/spare.mk flow/retire.mk $(RETIRE_FLOORPLAN)" RTL_FILES="$$(echo $(RETIRE_RTL)/*.sv)" \
     PLACE_EXTRA_INPUTS="flow/spare_stage.tcl flow/spare_cells.tcl flow/spare_grid.py"
 
-$(SPARE_DIR)/kit.hash: kit-update
+$(RETIRE_DIR)/kit.hash: kit-update
 	@$(call update_hash,$(KIT_DIR)/banned_cells.txt $(KIT_DIR)/*.tcl $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/lib/*)
 
-spare: flush-sources $(SPARE_DIR)/kit.hash $(FLUSH_DIR)/oatmeal_stb.gds
-	@$(SPARE_MAKE) route
+retire: retire-sources $(RETIRE_DIR)/kit.hash
+	@$(RETIRE_MAKE) route
 
-spare-%: flush-sources $(SPARE_DIR)/kit.hash $(FLUSH_DIR)/oatmeal_stb.gds
-	@$(SPARE_MAKE) $*
+RETIRE_STAGES := retire-synth retire-floorplan retire-place retire-cts retire-grt
 
-# Spare groups of the placed and the routed base (count, distance, area,
+$(RETIRE_STAGES): retire-%: retire-sources $(RETIRE_DIR)/kit.hash
+	@$(RETIRE_MAKE) $*
+
+# Spare groups of the placed and the routed layout (count, distance, area,
 # ties, outputs, clocks, chains, dont_touch), then one bad input a check,
 # each of which must fail the check named after it
-SPARE_RESULTS := $(SPARE_DIR)/flow/results/asap7/oatmeal_stb/base
-SPARE_CASES   := $(BUILD)/check_spares/cases
-SPARE_CHECK    = python3 scripts/check_floorplan.py --config flow/config.mk --spares --layout-tool "$(LAYOUT_TCL)"
-SPARE_FAULTS   = drop:distance incomplete:complete tie:tie output:outputs clock:clocks \
-                 chain:chains enable:chains area:area touch:dont_touch
+RETIRE_RESULTS := $(RETIRE_DIR)/flow/results/asap7/oatmeal_stb/base
+SPARE_CASES    := $(BUILD)/check_spares/cases
+SPARE_CHECK     = python3 scripts/check_floorplan.py --config flow/config.mk --spares --layout-tool "$(LAYOUT_TCL)"
+SPARE_FAULTS    = drop:distance incomplete:complete tie:tie output:outputs clock:clocks \
+                  chain:chains enable:chains area:area touch:dont_touch
 
-check-spares: spare
-	$(SPARE_CHECK) --def $(SPARE_DIR)/place/oatmeal_stb.def --layout-db $(SPARE_RESULTS)/3_place.odb \
+check-spares: retire
+	$(SPARE_CHECK) --def $(RETIRE_DIR)/place/oatmeal_stb.def --layout-db $(RETIRE_RESULTS)/3_place.odb \
 	    --spare-work $(BUILD)/check_spares/place
-	$(SPARE_CHECK) --def $(SPARE_FINAL)/oatmeal_stb.def --layout-db $(SPARE_FINAL)/oatmeal_stb.odb \
+	$(SPARE_CHECK) --def $(RETIRE_FINAL)/oatmeal_stb.def --layout-db $(RETIRE_FINAL)/oatmeal_stb.odb \
 	    --chain-table $(BUILD)/check_spares/chains_final.txt --spare-work $(BUILD)/check_spares/final
 	@mkdir -p $(SPARE_CASES)
 	@for case in $(SPARE_FAULTS); do \
-	    fault=$${case%%:*}; def=$(SPARE_FINAL)/oatmeal_stb.def; db=$(SPARE_FINAL)/oatmeal_stb.odb; \
+	    fault=$${case%%:*}; def=$(RETIRE_FINAL)/oatmeal_stb.def; db=$(RETIRE_FINAL)/oatmeal_stb.odb; \
 	    if [ $$fault = touch ]; then \
 	        python3 tests/cases/spoil_spares.py $$db $(SPARE_CASES)/touch.odb --fault touch --group 00 \
 	            --layout-tool "$(LAYOUT_TCL)" > $(SPARE_CASES)/touch_make.log 2>&1 || exit 1; \
@@ -734,159 +489,80 @@ check-spares: spare
 	    echo "pass  bad case $$fault rejected: $$(printf "%s\n" "$$line" | cut -c7-)"; \
 	done
 
-# Routed checks of the base at the grade's period and port window, no
-# banned cell, registered ports, scan shift through every chain traced from
-# its DEF, and the spare checks
-SPARE_CHECK_DIR := $(BUILD)/check/spare
+# Outline, macro places, signal pins and power grid against release 2.0's,
+# and a DEF with one macro moved rejected
+RETIRE_CHECK_DIR := $(BUILD)/check/retire
+RETIRE_PORTS     := 'commit*' 'load*' 'l1_*' 'l2_*'
+FLOORPLAN_SAME    = python3 scripts/floorplan_def.py --check --out $(RETIRE_FLOORPLAN) --grid $(RETIRE_GRID)
 
-check-base: check-spares
-	@$(SPARE_MAKE) check-flow
-	python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt --netlist $(SPARE_FINAL)/oatmeal_stb.v
-	python3 scripts/check_port_registers.py --netlist $(SPARE_FINAL)/oatmeal_stb.v --ports $(FLUSH_PORTS)
-	@mkdir -p $(SPARE_CHECK_DIR)
-	python3 tests/cases/gate_commit_pin.py $(SPARE_FINAL)/oatmeal_stb.v $(SPARE_CHECK_DIR)/gated.v \
+check-retire-floorplan: retire
+	$(FLOORPLAN_SAME) --source $(RETIRE_FINAL)/oatmeal_stb.def
+	@mkdir -p $(RETIRE_CHECK_DIR)
+	python3 tests/cases/turn_macro.py $(RETIRE_FINAL)/oatmeal_stb.def $(RETIRE_CHECK_DIR)/turned.def \
+	    u_queue1.u_drain_ram_lane0.u_macro
+	@if $(FLOORPLAN_SAME) --source $(RETIRE_CHECK_DIR)/turned.def > $(RETIRE_CHECK_DIR)/turned.log 2>&1; then \
+	    echo "FAIL  bad case turned passed the floorplan comparison"; exit 1; \
+	fi; grep -m1 "^FAIL  floorplan macro places" $(RETIRE_CHECK_DIR)/turned.log \
+	    || { echo "FAIL  bad case turned not rejected by the macro places"; exit 1; }
+
+# Routed checks at the grade's period and port window, no banned cell,
+# registered ports, scan shift through every chain traced from its DEF, the
+# spare checks and the floorplan comparison
+check-retire: check-spares check-retire-floorplan
+	@$(RETIRE_MAKE) check-flow
+	python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt --netlist $(RETIRE_FINAL)/oatmeal_stb.v
+	python3 scripts/check_port_registers.py --netlist $(RETIRE_FINAL)/oatmeal_stb.v --ports $(RETIRE_PORTS)
+	python3 tests/cases/gate_commit_pin.py $(RETIRE_FINAL)/oatmeal_stb.v $(RETIRE_CHECK_DIR)/gated.v \
 	    'commit0_mask[2]' commit0_valid
 	@$(call rejects,check_port_registers,python3 scripts/check_port_registers.py \
-	    --netlist $(SPARE_CHECK_DIR)/gated.v --ports $(FLUSH_PORTS),$(SPARE_CHECK_DIR)/gated)
-	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" SCAN_SHIFT_NETLIST=$$(realpath $(SPARE_FINAL))/oatmeal_stb.v \
-	    SCAN_SHIFT_CHAINS=$$(realpath $(SPARE_DIR)/scan/chains_final.txt) \
-	    SCAN_SHIFT_DIR=$$(realpath $(BUILD))/scan_shift_spare scripts/scan_shift_check.sh
-	@echo "check-base: the 2.1 base's routed checks pass, and each bad input is rejected"
+	    --netlist $(RETIRE_CHECK_DIR)/gated.v --ports $(RETIRE_PORTS),$(RETIRE_CHECK_DIR)/gated)
+	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" SCAN_SHIFT_NETLIST=$$(realpath $(RETIRE_FINAL))/oatmeal_stb.v \
+	    SCAN_SHIFT_CHAINS=$$(realpath $(RETIRE_DIR)/scan/chains_final.txt) \
+	    SCAN_SHIFT_DIR=$$(realpath $(BUILD))/scan_shift_retire scripts/scan_shift_check.sh
+	@echo "check-retire: release 2.2's routed checks pass, and each bad input is rejected"
 
-# ----------------------------------------------------------------------------
-# Release 2.1: combine timeout of 32 after a core reset
-# ----------------------------------------------------------------------------
+# The routed netlist against the patched RTL. Like make equivalence, it
+# takes the built netlist as it is, so that it can run beside other make
+# calls.
+equivalence-retire:
+	@$(call timed,equivalence_retire,SYNTH_KIT_DIR=$(abspath $(KIT_DIR)) CORE_PERIOD_PS=$(RETIRE_PERIOD) \
+	    $(EQUIVALENCE) $(RETIRE_DIR) $(RETIRE_FINAL)/oatmeal_stb.v $(CHECK_THREADS) $(EQUIVALENCE_BUDGET) \
+	    equivalence $(RETIRE_RTL) $(RETIRE_DIR)/synth/oatmeal_stb.v)
 
-# The change is a patch pair of its own on top of release 1.1's patched
-# sources, applied to copies in build/metal; rtl/, tb/ and both flush
-# patches stay as released
-METAL_DIR      := $(BUILD)/metal
-METAL_RTL      := $(METAL_DIR)/rtl
-METAL_TB       := $(METAL_DIR)/tb
-METAL_PATCHES   = eco/metal/rtl.patch eco/metal/tb.patch
+four-state-retire: retire-sources
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" FOUR_STATE_RTL=$$(realpath $(RETIRE_RTL)) \
+	    FOUR_STATE_DIR=$$(realpath $(BUILD))/four_state_retire scripts/four_state_check.sh
 
-$(METAL_DIR)/sources.hash: FORCE
-	@$(call update_hash,$(RTL_FILES) tb/*.sv tb/runs.txt $(FLUSH_PATCHES) $(METAL_PATCHES) tests/faults/flush/*.patch)
+# Worst paths by class on the sign-off run's extraction, held to a positive
+# setup slack only
+path-report-retire:
+	@CORE_PERIOD_PS=$(RETIRE_PERIOD) SCAN_ENABLE_TIMED=1 $(MAKE) --no-print-directory path-report \
+	    PATH_REPORT_DIR=$(RETIRE_DIR)/path_report PATH_REPORT_ODB=$(RETIRE_FINAL)/oatmeal_stb.odb \
+	    PATH_REPORT_LIB_DIR=$(KIT_DIR)/lib PATH_REPORT_SIGNOFF=$(SIGNOFF_OUT)/oatmeal_stb_retire \
+	    PATH_REPORT_MARGIN=0
 
-$(METAL_DIR)/sources.done: $(METAL_DIR)/sources.hash $(FLUSH_DIR)/sources.done
-	rm -rf $(METAL_RTL) $(METAL_TB)
-	cp -r $(FLUSH_RTL) $(METAL_RTL)
-	cp -r $(FLUSH_TB) $(METAL_TB)
-	patch -s -p1 -d $(METAL_RTL) < eco/metal/rtl.patch
-	patch -s -p1 -d $(METAL_TB) < eco/metal/tb.patch
-	rm -rf $(METAL_DIR)/faults
-	mkdir -p $(METAL_DIR)/faults
-	for fault in tests/faults/flush/*.patch; do \
-	    sed 's#/build/flush/rtl/#/build/metal/rtl/#' $$fault > $(METAL_DIR)/faults/$$(basename $$fault); \
-	done
-	touch $@
+# Worst setup and hold paths from scan_en to each clock in scan shift, and
+# the settle time that they leave the tester, on the sign-off run's
+# extraction
+SCAN_ENABLE_DIR     := $(RETIRE_DIR)/scan_enable
+SCAN_ENABLE_SIGNOFF ?= $(SIGNOFF_OUT)/oatmeal_stb_retire
 
-metal-sources: $(METAL_DIR)/sources.done
+scan-enable-report:
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@CORE_PERIOD_PS=$(RETIRE_PERIOD) $(LAYOUT_PATH_REPORT)$(CURDIR)/flow/scan_enable_report.tcl \
+	    SCAN_ENABLE_DIR=$(abspath $(SCAN_ENABLE_DIR)) SCAN_ENABLE_ODB=$(abspath $(RETIRE_FINAL)/oatmeal_stb.odb) \
+	    SCAN_ENABLE_LIB_DIR=$(abspath $(KIT_DIR))/lib \
+	    SCAN_ENABLE_SPEF_SLOW=$(abspath $(SCAN_ENABLE_SIGNOFF))/parasitics/SS.spef \
+	    SCAN_ENABLE_SPEF_FAST=$(abspath $(SCAN_ENABLE_SIGNOFF))/parasitics/FF.spef \
+	    > $(SCAN_ENABLE_DIR)/report.log 2>&1 || { tail -n 20 $(SCAN_ENABLE_DIR)/report.log; exit 1; }
+	@cat $(SCAN_ENABLE_DIR)/summary.txt
+	@! grep "^FAIL" $(SCAN_ENABLE_DIR)/report.log
 
-# The patched RTL synthesized as the grade's
-METAL_SYNTH   := $(METAL_DIR)/synth
-METAL_NETLIST := $(METAL_SYNTH)/oatmeal_stb.v
-
-$(METAL_DIR)/rtl.hash: FORCE
-	@$(call update_hash,$(RTL_FILES) eco/flush/rtl.patch eco/metal/rtl.patch)
-
-$(METAL_NETLIST): $(METAL_DIR)/rtl.hash $(SDC_FILE) tools/synth.tcl $(SPARE_DIR)/kit.hash | $(METAL_DIR)/sources.done
-	@mkdir -p $(METAL_SYNTH)
-	@$(call timed,metal_synth,SYNTH_KIT_DIR=$(abspath $(KIT_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD) \
-	    $(SYNTH_RUN) $(METAL_SYNTH) $(SDC_FILE) $(THREADS) $$(ls $(METAL_RTL)/*.sv | sort) \
-	    > $(METAL_SYNTH)/synth.log 2>&1,$(METAL_SYNTH)/synth.log)
-	@grep -A4 '^cells ' $(METAL_SYNTH)/synth.log
-
-# Registers whose value under the core-domain reset differs between the
-# base's netlist and the patched one, each with the gate in front of its D
-# in the routed base and that gate's reset input
-METAL_RESET_REGISTER := u_core_reset.delay2_q$$_DFF_P_
-
-$(METAL_DIR)/reset_changes.txt: $(METAL_NETLIST) $(SPARE_FINAL)/oatmeal_stb.odb eco/metal/reset_changes.py
-	python3 eco/metal/reset_changes.py --lib-dir $(KIT_DIR)/lib --reset-register '$(METAL_RESET_REGISTER)' \
-	    --base $(SPARE_DIR)/synth/oatmeal_stb.v --patched $(METAL_NETLIST) \
-	    --layout $(SPARE_FINAL)/oatmeal_stb.v --out $@
-
-# The ECO on the routed base in saved stages: the edit on spare cells, a
-# scratch routing session of the changed nets and stubs on M2 to M5 with
-# every other net held as special wires, the splice of those routes into
-# the edited DEF, and the final database
-METAL_STAGES  := $(METAL_DIR)/stages
-METAL_RESULTS := $(METAL_DIR)/flow/results/asap7/oatmeal_stb/base
-
-metal_stage = $(LAYOUT_METAL_ECO)$(CURDIR)/eco/metal/metal_eco.tcl METAL_STAGE=$(1) \
-    METAL_DIR=$(abspath $(METAL_DIR)) LAYOUT_FILE=$(abspath $(SPARE_FINAL)/oatmeal_stb.odb) KIT_DIR=$(abspath $(KIT_DIR)) \
-    METAL_CHANGES=$(abspath $(METAL_DIR)/reset_changes.txt) \
-    > $(METAL_DIR)/metal_eco_$(1).log 2>&1 || { tail -n 30 $(METAL_DIR)/metal_eco_$(1).log; exit 1; }
-
-$(METAL_STAGES)/oatmeal_stb_edited.def: $(METAL_DIR)/reset_changes.txt eco/metal/metal_eco.tcl
-	@mkdir -p $(METAL_STAGES)
-	@$(call timed,metal_edit,$(call metal_stage,edit))
-	@cat $(METAL_DIR)/metal_eco.rpt
-
-$(METAL_STAGES)/oatmeal_stb_scratch.def: $(METAL_STAGES)/oatmeal_stb_edited.def
-	@$(call timed,metal_route,$(call metal_stage,route))
-
-$(METAL_STAGES)/oatmeal_stb_spliced.def: $(METAL_STAGES)/oatmeal_stb_scratch.def eco/metal/splice_def.py
-	python3 eco/metal/splice_def.py --edited $(METAL_STAGES)/oatmeal_stb_edited.def \
-	    --scratch $(METAL_STAGES)/oatmeal_stb_scratch.def --nets $(METAL_STAGES)/changed_nets.txt --out $@
-
-$(METAL_DIR)/oatmeal_stb.odb: $(METAL_STAGES)/oatmeal_stb_spliced.def
-	@$(call timed,metal_final,$(call metal_stage,final))
-
-$(METAL_DIR)/oatmeal_stb.gds: $(METAL_DIR)/oatmeal_stb.odb
-	@mkdir -p $(METAL_RESULTS)
-	cp $(METAL_DIR)/oatmeal_stb.def $(METAL_RESULTS)/6_final.def
-	@$(call timed,metal_stream,$(LAYOUT_METAL_STREAM) > $(METAL_DIR)/metal_stream.log 2>&1,$(METAL_DIR)/metal_stream.log)
-	cp $(METAL_RESULTS)/6_final.gds $@
-
-metal: spare metal-sources
-	@$(MAKE) --no-print-directory $(METAL_DIR)/oatmeal_stb.gds
-
-# Worst setup paths at SS and hold paths at FF through the spare gates in
-# use and into the changed registers, on a sign-off run's extraction
-METAL_PATHS_SIGNOFF ?= $(SIGNOFF_OUT)/oatmeal_stb_metal
-METAL_PATHS_DIR     := $(METAL_DIR)/paths
-
-metal-paths: $(METAL_DIR)/oatmeal_stb.gds
-	@mkdir -p $(METAL_PATHS_DIR)
-	@CORE_PERIOD_PS=$(GRADE_PERIOD) $(LAYOUT_METAL_ECO)$(CURDIR)/eco/metal/new_paths.tcl KIT_DIR=$(abspath $(KIT_DIR)) \
-	    METAL_ODB=$(abspath $(METAL_DIR)/oatmeal_stb.odb) METAL_PATHS_DIR=$(abspath $(METAL_PATHS_DIR)) \
-	    METAL_CHANGES=$(abspath $(METAL_DIR)/reset_changes.txt) \
-	    METAL_SPEF_SLOW=$(abspath $(METAL_PATHS_SIGNOFF))/parasitics/SS.spef \
-	    METAL_SPEF_FAST=$(abspath $(METAL_PATHS_SIGNOFF))/parasitics/FF.spef \
-	    > $(METAL_PATHS_DIR)/paths.log 2>&1 || { tail -n 20 $(METAL_PATHS_DIR)/paths.log; exit 1; }
-	@cat $(METAL_PATHS_DIR)/new_paths.txt
-
-# Release 2.1's netlist: no banned cell, registered ports, and scan shift
-# through the base's chains, which the ECO keeps
-check-metal: metal
-	python3 scripts/check_banned.py --banned $(KIT_DIR)/banned_cells.txt --netlist $(METAL_DIR)/oatmeal_stb.v
-	python3 scripts/check_port_registers.py --netlist $(METAL_DIR)/oatmeal_stb.v --ports $(FLUSH_PORTS)
-	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" SCAN_SHIFT_NETLIST=$$(realpath $(METAL_DIR))/oatmeal_stb.v \
-	    SCAN_SHIFT_CHAINS=$$(realpath $(SPARE_DIR)/scan/chains_final.txt) \
-	    SCAN_SHIFT_DIR=$$(realpath $(BUILD))/scan_shift_metal scripts/scan_shift_check.sh
-	@echo "check-metal: release 2.1's netlist checks pass"
-
-# Picture of release 2.1 with the spare groups marked
-$(METAL_DIR)/oatmeal_stb.png: $(METAL_DIR)/oatmeal_stb.gds scripts/layout_picture.tcl
-	@$(call timed,metal_picture,LAYOUT_DEF=$(METAL_DIR)/oatmeal_stb.def PICTURE=$@ PICTURE_HIGHLIGHT='spare_g*' \
-	    QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(METAL_DIR)/picture.log 2>&1,$(METAL_DIR)/picture.log)
-
-picture-metal: $(METAL_DIR)/oatmeal_stb.png
-
-# The base's routed netlist against release 2.0's RTL, and release 2.1's
-# against the patched RTL. Like make equivalence, they take the built
-# netlists as they are, so that they can run beside other make calls.
-equivalence-spare:
-	@$(call timed,equivalence_spare,SYNTH_KIT_DIR=$(abspath $(KIT_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD) \
-	    $(EQUIVALENCE) $(SPARE_DIR) $(SPARE_FINAL)/oatmeal_stb.v $(CHECK_THREADS) $(EQUIVALENCE_BUDGET) \
-	    equivalence $(FLUSH_RTL) $(SPARE_DIR)/synth/oatmeal_stb.v)
-
-equivalence-metal:
-	@$(call timed,equivalence_metal,SYNTH_KIT_DIR=$(abspath $(KIT_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD) \
-	    $(EQUIVALENCE) $(METAL_DIR) $(METAL_DIR)/oatmeal_stb.v $(CHECK_THREADS) $(EQUIVALENCE_BUDGET) \
-	    equivalence $(METAL_RTL) $(METAL_NETLIST))
+# Picture with the spare groups marked
+picture-retire: retire
+	@$(call timed,retire_picture,LAYOUT_DEF=$(RETIRE_FINAL)/oatmeal_stb.def PICTURE=$(RETIRE_FINAL)/oatmeal_stb.png \
+	    PICTURE_HIGHLIGHT='spare_g*' QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl \
+	    > $(RETIRE_DIR)/picture.log 2>&1,$(RETIRE_DIR)/picture.log)
 
 # ----------------------------------------------------------------------------
 # Neutrally reordered synthesis input
@@ -914,23 +590,20 @@ check:
 	scripts/check.sh
 
 # Release sign-off from the sources: the frozen database and the project's
-# checks on it, its whole sign-off, then the kit-update ECO (release 1.0),
-# the combine-flush ECO (release 1.1) and the 1.2 GHz grade (release 2.0),
-# each with its checks and whole sign-off, and last the hand-off views of
-# all four, judged against each sign-off's timing (about four hours). Each
-# part is a target of its own (signoff-frozen, signoff-eco, signoff-flush,
-# signoff-grade, signoff-views), run in this order. A whole sign-off takes
-# SIGNOFF_JOBS cores: with every core, the flush ECO's run went past the
-# machine's 47 GB.
+# checks on it with its whole sign-off, then release 2.2 with its checks,
+# equivalence and whole sign-off, the hand-off views of both judged against
+# each sign-off's timing, and last the checksums of both databases. Each
+# part is a target of its own (signoff-frozen, signoff-retire,
+# signoff-views, checksums), run in this order. A whole sign-off takes
+# SIGNOFF_JOBS cores: with every core, one run went past the machine's
+# 47 GB.
 SIGNOFF_OUT  := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_RUN   = signoff run -j $(SIGNOFF_JOBS) --release
 
 signoff:
 	@$(MAKE) --no-print-directory signoff-frozen
-	@$(MAKE) --no-print-directory signoff-eco
-	@$(MAKE) --no-print-directory signoff-spare
-	@$(MAKE) --no-print-directory signoff-metal
+	@$(MAKE) --no-print-directory signoff-retire
 	@$(MAKE) --no-print-directory signoff-views
 	@$(MAKE) --no-print-directory checksums
 
@@ -941,54 +614,22 @@ signoff-frozen: route
 	$(SIGNOFF_RUN) signoff/oatmeal_stb.toml --out $(SIGNOFF_OUT)/oatmeal_stb
 	@$(MAKE) --no-print-directory path-report PATH_REPORT_SIGNOFF=$(SIGNOFF_OUT)/oatmeal_stb
 
-signoff-eco:
-	@$(MAKE) --no-print-directory check-eco
-	$(SIGNOFF_RUN) signoff/oatmeal_stb_eco.toml --out $(SIGNOFF_OUT)/oatmeal_stb_eco
+signoff-retire:
+	@$(MAKE) --no-print-directory check-retire
+	@$(MAKE) --no-print-directory equivalence-retire
+	@$(MAKE) --no-print-directory four-state-retire
+	$(SIGNOFF_RUN) signoff/oatmeal_stb_retire.toml --out $(SIGNOFF_OUT)/oatmeal_stb_retire
+	@$(MAKE) --no-print-directory path-report-retire
 
-# Releases 1.1 and 2.0 keep sign-off targets of their own, each with its
-# views
-signoff-flush:
-	@$(MAKE) --no-print-directory check-flush-eco
-	@$(MAKE) --no-print-directory equivalence-flush
-	@$(MAKE) --no-print-directory four-state-flush
-	$(SIGNOFF_RUN) signoff/oatmeal_stb_flush.toml --out $(SIGNOFF_OUT)/oatmeal_stb_flush
-	@$(MAKE) --no-print-directory handoff-flush
-	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=flush SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb_flush
-
-signoff-grade:
-	@$(MAKE) --no-print-directory check-grade
-	@$(MAKE) --no-print-directory equivalence-grade
-	$(SIGNOFF_RUN) signoff/oatmeal_stb_1g2.toml --out $(SIGNOFF_OUT)/oatmeal_stb_1g2
-	@$(MAKE) --no-print-directory handoff-grade
-	@$(MAKE) --no-print-directory check-views VIEWS_SOURCE=grade SIGNOFF_TIMING=$(SIGNOFF_OUT)/oatmeal_stb_1g2
-
-# The 2.1 base and release 2.1, each with its checks and equivalence; the
-# base's frozen check starts from release 2.0, which is built first, and
-# the release's new paths are timed on its sign-off's extraction
-signoff-spare:
-	@$(MAKE) --no-print-directory grade
-	@$(MAKE) --no-print-directory check-base
-	@$(MAKE) --no-print-directory equivalence-spare
-	$(SIGNOFF_RUN) signoff/oatmeal_stb_spare.toml --out $(SIGNOFF_OUT)/oatmeal_stb_spare
-
-signoff-metal:
-	@$(MAKE) --no-print-directory check-metal
-	@$(MAKE) --no-print-directory equivalence-metal
-	$(SIGNOFF_RUN) signoff/oatmeal_stb_metal.toml --out $(SIGNOFF_OUT)/oatmeal_stb_metal
-	@$(MAKE) --no-print-directory metal-paths
-
-SIGNOFF_VIEWS ?= frozen eco spare metal
+SIGNOFF_VIEWS ?= frozen retire
 signoff_run_frozen = oatmeal_stb
-signoff_run_eco    = oatmeal_stb_eco
-signoff_run_spare  = oatmeal_stb_spare
-signoff_run_metal  = oatmeal_stb_metal
+signoff_run_retire = oatmeal_stb_retire
 
 signoff-views:
 	@$(MAKE) --no-print-directory handoff HANDOFF_SOURCE="$(SIGNOFF_VIEWS)"
 	@for source in $(SIGNOFF_VIEWS); do \
 	    case $$source in \
-	        frozen) run=$(signoff_run_frozen) ;; eco) run=$(signoff_run_eco) ;; \
-	        spare) run=$(signoff_run_spare) ;; metal) run=$(signoff_run_metal) ;; \
+	        frozen) run=$(signoff_run_frozen) ;; retire) run=$(signoff_run_retire) ;; \
 	        *) echo "signoff-views: no sign-off run for $$source"; exit 1 ;; \
 	    esac; \
 	    $(MAKE) --no-print-directory check-views VIEWS_SOURCE=$$source SIGNOFF_TIMING=$(SIGNOFF_OUT)/$$run || exit 1; \
@@ -1009,11 +650,6 @@ four-state:
 
 scan-shift:
 	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift_check.sh
-
-# The ECO keeps every chain, so its netlist shifts by the frozen chain table
-scan-shift-eco: $(ECO_DIR)/oatmeal_stb.gds
-	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" SCAN_SHIFT_NETLIST=$$(realpath $(ECO_DIR))/oatmeal_stb.v \
-	    SCAN_SHIFT_DIR=$$(realpath $(BUILD))/scan_shift_eco scripts/scan_shift_check.sh
 
 check-own: four-state scan-shift
 

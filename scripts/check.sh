@@ -7,10 +7,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 CONFIG=signoff/oatmeal_stb.toml
-FLUSH_CONFIG=signoff/oatmeal_stb_flush.toml
-GRADE_CONFIG=signoff/oatmeal_stb_1g2.toml
-SPARE_CONFIG=signoff/oatmeal_stb_spare.toml
-METAL_CONFIG=signoff/oatmeal_stb_metal.toml
+RETIRE_CONFIG=signoff/oatmeal_stb_retire.toml
 PLACED_DEF=build/place/oatmeal_stb.def
 BAD_FLOORPLAN=build/check/floorplan_macro_turned.def
 
@@ -29,7 +26,7 @@ mkdir -p "$LANE_DIR"
 START=$(date +%s)
 
 # The checks write about 14 GB into the build folder, the largest files
-# last (the databases and streams of the 2.1 base and release 2.1). They stop here when the
+# last (the database and stream of release 2.2). They stop here when the
 # folder's disk has less than CHECK_MIN_FREE_GB free, rather than in a late
 # stage with a truncated file.
 CHECK_MIN_FREE_GB=${CHECK_MIN_FREE_GB:-20}
@@ -45,19 +42,15 @@ fi
 echo "check: build/ has $free_gb GB free"
 
 # Shared inputs of both lanes, written before they start
-make flush-sources
-make metal-sources
+make retire-sources
 make kit-update
 
 source_lane() {
     # Sign-off of the sources, testbench, coverage and mutants
     signoff run "$CONFIG" --only lock,design,bench,coverage,mutants -j "$SOURCE_JOBS" --out build/signoff_sources
-    # The patched bench at 900 ps (release 1.1), at 833 ps (the grade and
-    # the 2.1 base), and release 2.1's. The patched RTL's coverage and
-    # mutants run in the whole sign-offs.
-    signoff run "$FLUSH_CONFIG" --only lock,design,bench -j "$SOURCE_JOBS" --out build/signoff_flush_sources
-    signoff run "$GRADE_CONFIG" --only lock,design,bench -j "$SOURCE_JOBS" --out build/signoff_grade_sources
-    signoff run "$METAL_CONFIG" --only lock,design,bench -j "$SOURCE_JOBS" --out build/signoff_metal_sources
+    # Release 2.2's patched bench at 833 ps. The patched RTL's coverage and
+    # mutants run in its whole sign-off.
+    signoff run "$RETIRE_CONFIG" --only lock,design,bench -j "$SOURCE_JOBS" --out build/signoff_retire_sources
 }
 
 # Background lanes: a name, then a command; each writes LANE_DIR/NAME.log
@@ -108,29 +101,15 @@ make equivalence
 # Four-state simulation after reset and scan shift through every chain
 make check-own
 
-# Kit-update ECO on the routed layout: no banned cell, changes within the bar
-make check-eco
-
-# Combine-flush ECO on the kit-update ECO: the ECO with its checks, and its
-# netlist against the patched RTL
-make check-flush-eco
-make equivalence-flush
-make four-state-flush
-
-# The 2.1 base, which runs the grade's flow with the spare stage, in place
-# of the grade's own layout (make signoff-grade keeps that): its flow
-# through detailed routing with the spare and routed checks, and its
-# netlist against the patched RTL beside the rest
-make check-base
-start_lane spare_early signoff run "$SPARE_CONFIG" --early build/spare/place/oatmeal_stb.def --out build/signoff_spare_early
-start_lane spare_equivalence make equivalence-spare CHECK_THREADS=3
-
-# Release 2.1: the metal-only ECO on the base with its netlist checks, the
-# sign-off's frozen check of its held layers, and its netlist against the
-# patched RTL
-make check-metal
-start_lane metal_equivalence make equivalence-metal CHECK_THREADS=3
-start_lane metal_frozen signoff run "$METAL_CONFIG" --only frozen -j 2 --out build/signoff_metal_frozen
+# Release 2.2 through detailed routing with the spare, floorplan and routed
+# checks; beside the rest, its early sign-off, its netlist against the
+# patched RTL, the sign-off's check of the released floorplan, and the
+# four-state simulation of the patched RTL
+make check-retire
+start_lane retire_early signoff run "$RETIRE_CONFIG" --early build/retire/place/oatmeal_stb.def --out build/signoff_retire_early
+start_lane retire_equivalence make equivalence-retire CHECK_THREADS=3
+start_lane retire_frozen signoff run "$RETIRE_CONFIG" --only frozen -j 2 --out build/signoff_retire_frozen
+make four-state-retire
 
 # The floorplan check must reject a known bad layout
 mkdir -p build/check
