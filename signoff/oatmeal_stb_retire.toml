@@ -117,6 +117,14 @@ from   = ["rst_core_n", "rst_l2_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into its own domain's reset synchronizer"
 
+# With scan_en free in scan shift, the check also follows the reset pins in
+# that mode, where they enter the same synchronizers
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_l2_n"]
+modes  = ["scan_shift"]
+reason = "in scan shift the asynchronous reset pins still enter only their own domain's reset synchronizer"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_fifo.write_pointer_gray_q", "u_fifo.read_pointer_gray_q"]
