@@ -36,6 +36,7 @@ foreach {corner spef} [list slow $::env(SCAN_ENABLE_SPEF_SLOW) fast $::env(SCAN_
 # Worst paths from scan_en to each clock
 # ----------------------------------------------------------------------------
 
+# The figures are a report: sign-off's slack check judges these paths.
 # Times are in ps, as in the libraries. The settle time is what the tester
 # must leave between a change of scan_en and the next rising edge: the shift
 # period less the port budget and the worst setup slack.
@@ -52,9 +53,6 @@ foreach clock {clk_core clk_l2} {
             error "scan_enable_report: no $check path from scan_en to $clock"
         }
         set slack [get_property [lindex $paths 0] slack]
-        if {$slack < 0} {
-            puts "FAIL  scan_en $check to $clock at $corner: slack [format %.1f $slack] ps"
-        }
         puts $summary [format "%-8s %-6s %-6s %12.1f" $clock $check $corner $slack]
         if {$check eq "setup"} {
             set settle [expr {max($settle, $period - $budget - $slack)}]

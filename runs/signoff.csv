@@ -82,6 +82,23 @@ oatmeal_stb_metal,setup_slack_ns,0.031424
 oatmeal_stb_metal,synth_cells,79760
 oatmeal_stb_metal,timed_endpoints,71746
 oatmeal_stb_metal,wire_length_um,855832
+oatmeal_stb_retire,bench_drain_per_kcycle,1000
+oatmeal_stb_retire,bench_flush_drain_per_kcycle,1000
+oatmeal_stb_retire,bench_flush_ready_cycles,48
+oatmeal_stb_retire,bench_fwd_latency_cycles,5
+oatmeal_stb_retire,cell_area_um2,13537.4
+oatmeal_stb_retire,core_area_um2,26649.3
+oatmeal_stb_retire,die_area_um2,28119.7
+oatmeal_stb_retire,excepted_endpoints,296
+oatmeal_stb_retire,exceptions,17
+oatmeal_stb_retire,hold_slack_ns,0.011109
+oatmeal_stb_retire,max_delays_ns,0.833
+oatmeal_stb_retire,period_ns,0.833
+oatmeal_stb_retire,power_mw,109.411
+oatmeal_stb_retire,setup_slack_ns,0.038591
+oatmeal_stb_retire,synth_cells,79209
+oatmeal_stb_retire,timed_endpoints,88778
+oatmeal_stb_retire,wire_length_um,854253
 oatmeal_stb_spare,bench_drain_per_kcycle,1000
 oatmeal_stb_spare,bench_flush_drain_per_kcycle,1000
 oatmeal_stb_spare,bench_flush_ready_cycles,44
