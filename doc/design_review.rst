@@ -558,3 +558,59 @@ release fixes, are listed below with the test or run that covers each.
        CI, whose aim of about 30 minutes it would pass by 9 to 10 minutes.
      - ``scripts/wait_fault.sh``: both periods fail on the wait's own
        message (282 s and 266 s at 4 cores); a wrong fault is rejected
+
+Release 2.2, line retirement and the scan enable
+================================================
+
+Two faults of the delivered releases, found after release 2.1, are mended by
+release 2.2 (Oatmeal-STB specification, section Release 2.2). They are listed
+below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - An L2 reset alone in mid-traffic: the link retired a line in the
+       cycle of its fourth beat, whatever ``rst_l2_n``, while its
+       synchronous reset acted two or three ``clk_l2`` edges after the fall.
+       A line whose fourth beat was in cycles *n* to *n* + 2 was lost,
+       with every store merged into it, and a pending flush completed on
+       it. The testbench's L2 took beats sampled while its reset pin was
+       low, so no test saw it.
+     - High
+     - The line is retired three edges after the L2 samples its fourth
+       beat, and only if the L2 side's synchronous reset is not seen by
+       then (``l2_retire/rtl.patch``). The testbench's L2 takes no beat
+       sampled with ``rst_l2_n`` low, and a new case drops the L2 reset in
+       each cycle of a line's beats and the three after
+       (``l2_retire/tb.patch``).
+     - ``l2_reset_each_beat`` in ``test=protocol_findings``: fails on
+       release 2.1's RTL at 833 and 900 ps and passes on release 2.2 (28
+       positions); the fault ``retire_at_fourth_beat`` is caught (run 25)
+   * - L2
+     - ``scan_en`` was held constant by case analysis in both sign-off
+       modes, so no check timed a path from it, and the grade's flow
+       declared its setup false with a reason that was untrue.
+     - Medium
+     - Release 2.2's constraints leave it free in ``scan_shift`` with its
+       3.0 ns budget to both clocks, and its flow holds its setup paths to
+       6.0 ns (``SCAN_ENABLE_TIMED``).
+     - Sign-off ``slack`` in ``scan_shift`` with ``scan_en`` free: setup
+       +4,675.8 ps at SS, hold +48.8 ps at FF (run 25, ``make
+       scan-enable-report``)
+   * - L3
+     - An L2 reset whose pin falls within 3 ``clk_core`` cycles less one
+       ``clk_l2`` cycle after ``rst_core_n`` rises may be taken as joint,
+       because the core's reset copy is still high when the L2 reset state
+       reaches it, and then empties the FIFO that an L2 reset alone keeps.
+     - Low
+     - No change. Both pointers are still cleared together, so no line is
+       torn, and the interface states the window (row L2 reset alone).
+     - Reading of ``oatmeal_stb_reset_control.sv``, and a simulation of
+       the reset modules alone that saw it at 0.05 ns after the rise

@@ -305,35 +305,49 @@ both clocks running, or the L2 link sends lines of random address and content.
 After an L2 reset the L2 must return no credit for a line that it received
 before the reset, because the link restarts with ``L2_LINE_CREDITS`` credits.
 
+The L2 must take no beat that it samples while ``rst_l2_n`` is low. If the pin
+falls in ``clk_l2`` cycle *n*, beats can still be on the pins in cycles *n* to
+*n* + 2 (*n* + 3 within the synchronizer's resolution window), and the block
+sends every line whose fourth beat is in cycle *n* - 1 or later again whole
+once the L2 side has left reset, before any later line. The line whose fourth
+beat is in cycle *n* - 1 therefore reaches the L2 twice, as identical copies.
+The databases before release 2.2 retire a line in the cycle of its fourth
+beat, so they lose each line whose fourth beat is in cycles *n* to *n* + 2
+(release notes, section Open items).
+
 Scan
 ====
 
-Scan is mux-D, with every chain in one clock domain. The chains are listed
-below, with lengths traced through the layout of release 1.1 by
-``scripts/check_floorplan.py`` (``make check-flush-eco``), which writes the
-chain table ``build/flush/scan/chains.txt``. The 35 new registers of the flush
-joined the chain of their nearest scan flop, so five core chains grew and
-chain 11 grew most. Each inserted flop inverts, so the polarity of those
-chains changed. Release 1.0 keeps the frozen chains, 1031 flops on each core
-chain, all inverting.
+Scan is mux-D, with every chain in one clock domain. The chains of release
+2.2 are listed below, with lengths traced through its routed layout by
+``scripts/check_floorplan.py`` (``make check-spares``), which writes the
+chain table ``build/check_spares/chains_final.txt``. The 50 spare flops sit
+on the core chains, and the stitch balances them to 1036 or 1037 flops.
 
 ==============  ================  =================  ========  =====  =============
 Chain           Input             Output             Clock     Flops  Polarity
 ==============  ================  =================  ========  =====  =============
-0 to 2, 4       ``scan_core_in``  ``scan_core_out``  clk_core  1031   inverting
-3, 6, 7         ``scan_core_in``  ``scan_core_out``  clk_core  1032   non-inverting
-5               ``scan_core_in``  ``scan_core_out``  clk_core  1034   non-inverting
-8 to 10         ``scan_core_in``  ``scan_core_out``  clk_core  1031   inverting
-11              ``scan_core_in``  ``scan_core_out``  clk_core  1060   non-inverting
-12 to 15        ``scan_core_in``  ``scan_core_out``  clk_core  1031   inverting
-L2 chain        ``scan_l2_in``    ``scan_l2_out``    clk_l2    218    non-inverting
+1 to 3, 8, 9    ``scan_core_in``  ``scan_core_out``  clk_core  1037   inverting
+all others      ``scan_core_in``  ``scan_core_out``  clk_core  1036   non-inverting
+L2 chain        ``scan_l2_in``    ``scan_l2_out``    clk_l2    221    inverting
 ==============  ================  =================  ========  =====  =============
 
 The shift mode is ``scan_shift``, in which ``scan_en`` is high and both
 clocks run at 10 ns. Every port then has an external delay of 3.0 ns. A full
-load takes 1060 shift cycles (10.6 us) in release 1.1 and 1031 in release 1.0. In ``func`` the constraints hold
+load takes 1037 shift cycles (10.37 us). In ``func`` the constraints hold
 ``scan_en`` at 0, and the reset synchronizers and the two-flop
 synchronizers stay off the chains.
+
+``scan_en`` reaches every scan flop and clock-gate test enable of both
+domains. Release 2.2's sign-off times it in ``scan_shift`` against both
+clocks with the 3.0 ns budget, setup and hold. The tester must change
+``scan_en`` no earlier than the rising edges of both clocks and leave at
+least 2.4 ns before the next rising edge of either. That is the shift
+period less the port budget and the worst setup slack of its paths, 10.0 -
+3.0 - 4.68 = 2.33 ns at SS, rounded up (run 25, ``make
+scan-enable-report``). The worst hold slack is +48.8 ps at FF, to
+``clk_core``. The databases before release 2.2 were not
+signed off with ``scan_en`` timed.
 
 Supply
 ======
@@ -441,8 +455,9 @@ The following limits apply to the views:
   since a model would otherwise count the driver's delay into every arc.
   The top adds its own driver.
 * The models leave out path exceptions given with ``-through`` or ``-to``.
-  They therefore keep arcs from ``scan_en`` to ``clk_l2``, which the block
-  does not time, and which are pessimistic.
+  The frozen database's models therefore keep arcs from ``scan_en`` to
+  ``clk_l2``, which its flow does not time, and which are pessimistic.
+  Release 2.2 times those paths in the flow and at sign-off.
 * Every arc of the models carries the block's own on-chip variation (5%
   early and late, as in the sign-off constraints). A top that derates cell
   delays must set the derate of the block's instance to 1.0, or the

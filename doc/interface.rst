@@ -266,20 +266,24 @@ specification, section Combine flush, with the cycles of one flush.
 Completion
 ----------
 
-``commit{t}_ready`` of the flushing thread is low from cycle *n* + 2 until every
-line that closed before the flush or was closed by it has left on the L2 link,
-and then follows its usual rules. A flush with no open line closes nothing,
+``commit{t}_ready`` of the flushing thread is low from cycle *n* + 2 until the L2
+has received every line that closed before the flush or was closed by it, and
+then follows its usual rules. A line is received when the L2 samples all four
+of its beats with ``rst_l2_n`` high. A covered line that an L2 reset cuts, or
+whose fourth beat is in the cycle before the reset pin falls, is sent again,
+and the ready waits for that copy. A flush with no open line closes nothing,
 and its ready still waits for the lines that closed before it. With no L2
 credit the lines cannot leave, so the ready stays low until credits return.
 
 The ready is high again in cycle *n* + 8 at the earliest. If the last covered
-line leaves later, the ready is high again from the fifth or sixth
-``clk_core`` edge after the ``clk_l2`` edge that ends its ``l2_last`` cycle,
-unless its usual rules hold it low.
+line leaves later, with ``l2_last`` in ``clk_l2`` cycle *m*, the ready is high
+again from the fifth or sixth ``clk_core`` edge after E(*m* + 4), the third
+``clk_l2`` edge after the one that ends its ``l2_last`` cycle, unless its
+usual rules hold it low.
 
 The lines of both threads are covered, so a flush is a store fence for the
 combined lines. Once the flushing thread's ready returns, every line that the
-flush covers has left on the L2 link. The ready of the other thread is not
+flush covers has been received by the L2. The ready of the other thread is not
 held.
 
 The ready can still be high in cycle *n* + 1, so a store or a second flush of
@@ -297,8 +301,8 @@ flush accepted in cycle *n*, the stores of both threads obey the rules below:
 * a store whose commit handshake is after cycle *n* is never in a line that
   the flush closed,
 * a store whose L1 transfer is in cycle *n* + 4 or earlier is in a line that
-  the flush closed or in one that closed earlier, so it has left on the L2
-  link when the flushing thread's ready returns,
+  the flush closed or in one that closed earlier, so the L2 has received it
+  when the flushing thread's ready returns,
 * any other store may be in either kind of line,
 * the lines that one flush closes leave in any order among themselves, and
   all of them after every line that closed before the flush.
@@ -464,7 +468,13 @@ as listed below.
        as above), then low until the L2 side leaves reset and for at least 8
        more ``clk_l2`` cycles. The L2 side leaves reset only after the core
        domain has seen the L2 reset end, about 3 ``clk_l2`` and 4
-       ``clk_core`` cycles after its own synchronizer releases. The interrupted line is sent again whole after that.
+       ``clk_core`` cycles after its own synchronizer releases. The L2 takes
+       no beat that it samples while ``rst_l2_n`` is low. Every line whose
+       fourth beat is in ``clk_l2`` cycle *n* - 1 or later is sent again
+       whole, from beat 0, once the L2 side has left reset, before any later
+       line. The line whose fourth beat is in cycle *n* - 1 was received
+       before the fall, so the L2 receives it twice, the second copy
+       identical.
    * - ``l2_credit``
      - Ignored in each cycle in which the L2 link is in reset. The credit count
        restarts at ``L2_LINE_CREDITS``.
@@ -500,8 +510,8 @@ of random address and content.
 A flush that is pending when ``rst_core_n`` falls is dropped with the
 combining lines, and ``commit{t}_ready`` follows the reset rule above. An L2
 reset alone leaves a pending flush acting. Its lines wait in the FIFO while
-the link is in reset, and the ready returns once they have left after the
-link restarts.
+the link is in reset, and the ready returns once the L2 has received them
+after the link restarts.
 
 Requests that meet on one address or resource
 =============================================
@@ -604,9 +614,13 @@ below. Where the order is free, the testbench must accept either order.
        ns after ``rst_l2_n`` rises may act as a joint reset and empty the
        FIFO.
    * - L2 reset alone
-     - ``l2_valid`` falls, the credits restart and the line in flight is sent
-       again from beat 0. The core side keeps running, and write-out waits once
-       the FIFO is full.
+     - ``l2_valid`` falls, the credits restart, and every line that the L2 may
+       not have taken (fourth beat in cycle *n* - 1 or later) is sent again
+       from beat 0. The core side keeps running, and write-out waits once the
+       FIFO is full. An L2 reset whose pin falls within 3 ``clk_core`` cycles
+       less 1 ``clk_l2`` cycle after ``rst_core_n`` rises (1.45 ns at 900 ps,
+       1.25 ns at 833 ps) may act as a joint reset and empty the FIFO, because
+       the core's reset copy is still high when it sees the L2 reset.
    * - Flush pending at a reset
      - As in section `Reset behaviour at the ports`_. A core reset drops it,
        and an L2 reset alone leaves it acting.

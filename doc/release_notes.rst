@@ -8,27 +8,86 @@ Oatmeal-STB release notes
 Releases
 ========
 
-Every database of the block is built by make from the same checkout, each in
-a build folder of its own, and each has a sign-off configuration of its own.
-The databases are listed below.
+Every database of the block is built by make, each in a build folder of its
+own, and each has a sign-off configuration of its own. The databases are
+listed below. Release 2.2 and the frozen database are built by the current
+checkout. The ECOs of releases 1.0, 1.1 and 2.1 and the layouts of release
+2.0 and the 2.1 base are built by the make targets of commit ``a36bdc3``,
+whose scripts and patches stay in ``eco/``.
 
-================  ======================  =====================  ==========  ==================================  ==============
-Database          Built by                Start                  Core clock  Sign-off configuration              Runs
-================  ======================  =====================  ==========  ==================================  ==============
-Frozen            ``make route``          frozen RTL             900 ps      ``signoff/oatmeal_stb.toml``        12
-Release 1.0       ``make eco``            frozen database        900 ps      ``signoff/oatmeal_stb_eco.toml``    13, 14
-Release 1.1       ``make flush-eco``      release 1.0 database   900 ps      ``signoff/oatmeal_stb_flush.toml``  15 to 17
-Release 2.0       ``make grade``          release 1.1's RTL      833 ps      ``signoff/oatmeal_stb_1g2.toml``    19 to 23
-2.1 base          ``make spare``          release 2.0's sources  833 ps      ``signoff/oatmeal_stb_spare.toml``  24
-Release 2.1       ``make metal``          2.1 base database      833 ps      ``signoff/oatmeal_stb_metal.toml``  24
-================  ======================  =====================  ==========  ==================================  ==============
+================  ======================  =====================  ==========  ===================================  ==============
+Database          Built by                Start                  Core clock  Sign-off configuration               Runs
+================  ======================  =====================  ==========  ===================================  ==============
+Frozen            ``make route``          frozen RTL             900 ps      ``signoff/oatmeal_stb.toml``         12
+Release 1.0       ``make eco``            frozen database        900 ps      ``signoff/oatmeal_stb_eco.toml``     13, 14
+Release 1.1       ``make flush-eco``      release 1.0 database   900 ps      ``signoff/oatmeal_stb_flush.toml``   15 to 17
+Release 2.0       ``make grade``          release 1.1's RTL      833 ps      ``signoff/oatmeal_stb_1g2.toml``     19 to 23
+2.1 base          ``make spare``          release 2.0's sources  833 ps      ``signoff/oatmeal_stb_spare.toml``   24
+Release 2.1       ``make metal``          2.1 base database      833 ps      ``signoff/oatmeal_stb_metal.toml``   24
+Release 2.2       ``make retire``         release 2.1's sources  833 ps      ``signoff/oatmeal_stb_retire.toml``  25
+================  ======================  =====================  ==========  ===================================  ==============
 
 The frozen RTL and testbench are as released. Every later change of
 function or testbench is a patch that make applies to a copy in the build
-folder, so the frozen database and every release keep building from one
-checkout. Run 22 is the latest rebuild of every released database from a
-clean clone (section `Rebuild from a clean clone`_), and run 23 holds the
-latest release runs of releases 1.1 and 2.0.
+folder (``eco/flush/``, ``eco/metal/``, ``l2_retire/``). Run 22 is the latest
+rebuild of the frozen database and releases 1.0 to 2.0 from a clean clone
+(section `Rebuild from a clean clone`_), and run 24 that of the 2.1 base and
+release 2.1.
+
+Faults of the earlier databases
+===============================
+
+The frozen database and releases 1.0 to 2.1 keep the two faults below,
+which release 2.2 mends.
+
+* **A line is lost at an L2 reset alone.** The L2 link retires a line in the
+  cycle of its fourth beat, whatever ``rst_l2_n``. Its synchronous reset
+  follows the pin two or three ``clk_l2`` edges late, so a line whose fourth
+  beat is in cycles *n* to *n* + 2 of a reset that falls in cycle *n* is
+  retired although the L2, which takes no beat while its reset pin is low,
+  did not receive it. Its stores are lost, and a flush pending across the
+  reset completes on it. Each of the seven databases has the fault.
+* **``scan_en`` was timed by no sign-off check.** Their sign-off held
+  ``scan_en`` constant in both modes, so no path from it was timed, setup or
+  hold, and the layout flows of releases 2.0 and 2.1 declared its setup
+  paths false. Their constraints stay as released.
+
+Release 2.2
+===========
+
+Release 2.2 mends the two faults of section `Faults of the earlier
+databases`_ and keeps release 2.1's function otherwise (run 25). A line is
+retired, and counts for a flush, only three ``clk_l2`` edges after the L2
+sampled its fourth beat and only if the L2 side's reset is not seen by then,
+so every line that the L2 may not have taken is sent again whole. Sign-off
+times ``scan_en`` in scan shift against both clocks, setup and hold, and the
+flow holds its setup paths to 6.0 ns. The change is ``l2_retire/rtl.patch``
+and ``l2_retire/tb.patch`` on release 2.1's sources (Oatmeal-STB
+specification, section Release 2.2).
+
+Since the L2 domain has no spare flop, the mend is laid out anew by ``make
+retire`` at the grade's targets, with release 2.1's 50 spare groups and in
+release 2.0's outline, pins, pin order, ports, macro places and power grid,
+which ``flow/release_2_0_floorplan.def`` holds. Release 2.1's flush
+completion figure moves by three ``clk_l2`` cycles (Oatmeal-STB interface,
+section Completion).
+
+Its whole sign-off (``signoff/oatmeal_stb_retire.toml``, ``--record``, layout
+of commit ``1bc6238``, run 25) gave **SIGNOFF PASS**, 30 checks: setup +38.6
+ps at SS, hold +23.8 ps at SS and +11.1 ps at FF, ``scan_en`` timed in scan
+shift (setup +4,675.8 ps, hold +48.8 ps), utilization 65.39%, port registers
+21.2 ps from the mean clock arrival, IR drop 2.86%, 12 of 12 testbench runs,
+coverage 100% of lines and branches, mutants 29 of 30 and 17 of 20, and 19 of
+19 faults, the old retirement among them. The frozen check against release
+2.0's floorplan keeps the outline, pins, pin order, ports and the 16 macro
+places.
+
+=========================================  ====================================
+File                                       MD5
+=========================================  ====================================
+``build/retire/final/oatmeal_stb.def``     ``ec112e25b9372a9c215c1c054f82b6c0``
+``build/retire/final/oatmeal_stb.v``       ``4c531d66262598f4febf005b209a4e13``
+=========================================  ====================================
 
 Release 2.1
 ===========
@@ -216,9 +275,10 @@ Checks by release
 
 ``make check``, which CI calls, runs the checks below in one call. Each of
 the project's checks is also run on a bad input that it must reject. The
-sign-off of the sources and the early checks run as background lanes beside
-the layouts (``scripts/check.sh``), and their logs are printed at the end. A
-failing stage prints the end of its log and the free space.
+sign-off of the sources, the early checks, release 2.2's equivalence and its
+frozen check run as background lanes beside the layouts
+(``scripts/check.sh``), and their logs are printed at the end. A failing
+stage prints the end of its log and the free space.
 
 .. list-table::
    :header-rows: 1
@@ -228,27 +288,23 @@ failing stage prints the end of its log and the free space.
      - Checks in ``make check``
    * - Frozen
      - The sign-off command's source, testbench, coverage and mutant checks,
-       the full-size flow through detailed routing (``make route``, about two
-       minutes, leaving the layout in ``build/final/``), the project's checks
-       of the routed flow and layout targets (``make check-flow``),
-       equivalence of the final netlist to the RTL (``make equivalence``),
-       the project's own simulations (``make check-own``: a four-state run in
-       which no control output may be unknown after reset, and a shift
-       through every scan chain of the routed netlist), the early constraint
-       and tap check on the placed design, and the floorplan and scan check.
-   * - Release 1.0
-     - The kit-update ECO on the routed layout with its checks (``make
-       check-eco``).
-   * - Release 1.1
-     - The patched sources and testbench under the sign-off command, the
-       flush ECO with its checks (``make check-flush-eco``), its equivalence
-       to the patched RTL (``make equivalence-flush``) and the four-state
-       check of the patched RTL.
-   * - Release 2.0
-     - The patched testbench at 833 ps under the sign-off command, the
-       grade's flow through detailed routing with its routed checks (``make
-       check-grade``), its equivalence to the patched RTL (``make
-       equivalence-grade``) and the early check of its placed design.
+       the full-size flow through detailed routing (``make route``, leaving
+       the layout in ``build/final/``), the project's checks of the routed
+       flow and layout targets (``make check-flow``), equivalence of the
+       final netlist to the RTL (``make equivalence``), the project's own
+       simulations (``make check-own``: a four-state run in which no control
+       output may be unknown after reset, and a shift through every scan
+       chain of the routed netlist), the early constraint and tap check on
+       the placed design, and the floorplan and scan check.
+   * - Release 2.2
+     - The patched sources and testbench at 833 ps under the sign-off
+       command, the layout through detailed routing with the spare checks,
+       the comparison with release 2.0's floorplan, the routed checks, the
+       registered ports and the scan shift (``make check-retire``), its
+       equivalence to the patched RTL (``make equivalence-retire``), the
+       four-state check of the patched RTL, the early check of its placed
+       design and the sign-off's frozen check against release 2.0's
+       floorplan.
 
 The patched RTL's coverage and mutants run in its whole sign-off only.
 
@@ -263,51 +319,46 @@ The other make targets are listed below.
 
    * - Target
      - Action
-   * - ``make eco``
-     - The updated kit and the ECO on the frozen database (release 1.0),
-       into ``build/eco/``
-   * - ``make flush-eco``
-     - The patched RTL and testbench copies, their synthesis and the
-       combine-flush ECO on release 1.0 (release 1.1), into ``build/flush/``
-   * - ``make check-flush-eco``, ``make equivalence-flush``, ``make
-       four-state-flush``
-     - The checks of release 1.1
-   * - ``make grade``
-     - Release 1.1's patched RTL synthesized at 833 ps on the updated kit and
-       laid out anew in release 1.1's outline with its pins (release 2.0),
-       into ``build/grade/``. ``make grade-STAGE`` runs one stage.
-   * - ``make check-grade``, ``make equivalence-grade``, ``make
-       path-report-grade``
-     - The checks, equivalence and worst paths by class of release 2.0
-   * - ``make flush-paths``
-     - Worst paths through the flush ECO's new logic on a sign-off run's
-       extraction
+   * - ``make retire``
+     - Release 2.1's sources with the patches of ``l2_retire/``, synthesized
+       at 833 ps on the updated kit and laid out with 50 spare groups in
+       release 2.0's floorplan, into ``build/retire/``. ``make retire-STAGE``
+       runs one stage.
+   * - ``make check-retire``, ``make equivalence-retire``, ``make
+       four-state-retire``, ``make path-report-retire``
+     - The checks, equivalence, four-state check and worst paths by class of
+       release 2.2
+   * - ``make scan-enable-report``
+     - Worst setup and hold paths from ``scan_en`` to each clock in scan
+       shift, and the settle time that they leave the tester, on the
+       sign-off run's extraction
+   * - ``make picture-retire``
+     - The picture of release 2.2 with the spare groups marked
    * - ``make handoff``
      - GDS, netlist, SPEF, SDC of each mode, abstract LEF and SS and FF
-       Liberty models of the frozen database and the three releases, into
-       ``build/handoff/`` (the grade's with its 833 ps constraints)
+       Liberty models of the frozen database and release 2.2, into
+       ``build/handoff/``
    * - ``make check-views``
      - Reads the views together against a sign-off run
        (``SIGNOFF_TIMING=DIR``)
    * - ``make path-report``
      - Worst setup and hold paths by class (``PATH_REPORT_SIGNOFF=DIR`` for
        sign-off's extraction)
-   * - ``make kit-trial``
-     - The kit update tried on the routed layout, with the router's own
-       extraction
    * - ``make model``
      - The protocol models
    * - ``make signoff``
-     - Rebuilds the frozen database, runs its checks and its release
-       sign-off, then both ECOs and the grade, their checks and release
-       sign-offs, and the views of all four (about three and a half hours,
-       each sign-off on ``SIGNOFF_JOBS`` = 6 cores, up to 26 GB, run 22).
-       ``make signoff-frozen``, ``signoff-eco``, ``signoff-flush``,
-       ``signoff-grade`` and ``signoff-views`` run one part.
+     - Rebuilds the frozen database and release 2.2, runs their checks and
+       release sign-offs, their views and the checksums of both (each
+       sign-off on ``SIGNOFF_JOBS`` = 6 cores). ``make signoff-frozen``,
+       ``signoff-retire``, ``signoff-views`` and ``checksums`` run one part.
    * - ``scripts/flush_seeds.sh``, ``scripts/wait_fault.sh``
      - The patched testbench's ``flush_cases`` run over seeds and periods on
        a sign-off-built bench, and the planted fault that its wait after a
        reset must catch (run 21)
+
+The targets of the ECOs and of the layouts of release 2.0 and the 2.1 base
+(``make eco``, ``kit-trial``, ``flush-eco``, ``grade``, ``spare``, ``metal``
+with their checks, sign-offs and views) are those of commit ``a36bdc3``.
 
 Project folders
 ---------------
@@ -322,19 +373,20 @@ Folder             Contents
 ``tb/``            Self-checking testbench, reference model and run list
 ``model/``         Protocol models (Murphi)
 ``constraints/``   Timing constraints of both modes
-``flow/``          Floorplan, pin, power-grid, scan, clock-tree and routing scripts
+``flow/``          Floorplan, pin, power-grid, scan, clock-tree and routing
+                   scripts, and release 2.0's floorplan
 ``tools/``         Tool commands, tool versions and notes
 ``signoff/``       Sign-off configuration, locked limits and pending items
-``eco/``           Late kit update, its trial and the ECO on the frozen database;
-                   ``eco/flush/``, the RTL and testbench patches and the ECO of
-                   release 1.1
+``eco/``           Late kit update; the ECO scripts and patches of releases 1.0,
+                   1.1 (``eco/flush/``) and 2.1 (``eco/metal/``)
+``l2_retire/``     The RTL and testbench patches of release 2.2
 ``scripts/``       The project's own checks and utility scripts
 ``doc/``           Specification, interface, design review, integration notes,
                    release notes
 ``runs/``          Run table and run records
 ``tests/cases/``   Test inputs written for the project's own checks
 ``tests/faults/``  Patches that take the design review's RTL fixes out, planted
-                   by sign-off; ``tests/faults/flush/``, those of release 1.1
+                   by sign-off, by release
 =================  ==============================================================
 
 Open items
@@ -342,13 +394,36 @@ Open items
 
 The items below are open on the released databases.
 
+Release 2.2
+-----------
+
+* Release 2.2's ``--release`` sign-off from a clean clone had not been made
+  at this commit.
+* A line whose fourth beat is in the cycle before ``rst_l2_n`` falls reaches
+  the L2 twice, as identical copies, because the block cannot tell that
+  edge from one inside the synchronizer's resolution window. The L2 must
+  accept the second copy (Oatmeal-STB interface, section Reset behaviour at
+  the ports).
+* An L2 reset whose pin falls within 3 ``clk_core`` cycles less one
+  ``clk_l2`` cycle after ``rst_core_n`` rises may act as a joint reset and
+  empty the FIFO (Oatmeal-STB design review, finding L3). A core reset whose
+  pin falls within 7.15 ns after ``rst_l2_n`` rises does the same. Both
+  pointers are always cleared together.
+* The spare grid is a plain rectangular one. A staggered grid would meet
+  the 25 um rule with fewer groups, and was not tried.
+
 Release 2.1
 -----------
 
-* ``make signoff`` has not run from a clean checkout with the 2.1 base and
-  release 2.1 (finding R2.0-2), and ``make signoff-flush signoff-grade``
-  has not run from a clean clone since the testbench patch changed at
-  ``1349c48``. The clean clone of run 24 ran the targets of the base and release 2.1 and rebuilt the frozen database and release 1.0 with matching checksums, but did not run their ``--release`` sign-offs, which last ran from a clean clone at ``ab7b15e``.
+* Release 2.1 and every database before it keep the faults of section
+  `Faults of the earlier databases`_.
+* ``make signoff`` of commit ``a36bdc3`` has not run from a clean checkout
+  with the 2.1 base and release 2.1 (finding R2.0-2), and ``make
+  signoff-flush signoff-grade`` has not run from a clean clone since the
+  testbench patch changed at ``1349c48``. The clean clone of run 24 ran the
+  targets of the base and release 2.1 and rebuilt the frozen database and
+  release 1.0 with matching checksums, but did not run their ``--release``
+  sign-offs, which last ran from a clean clone at ``ab7b15e``.
 * Release 2.1's ECO changed the shapes of three DRC windows (``c15r09``,
   ``c16r09``, ``c16r10``), and nine more hold a part of a tapped net whose
   shapes did not change. The recorded run and seeds 1 to 3 drew all three
@@ -360,8 +435,6 @@ Release 2.1
   ECO's own single extraction (``build/metal/oatmeal_stb.spef``), the view
   check failed by up to 24.5 ps, and on the sign-off's extraction it
   passed.
-* The spare grid is a plain rectangular one. A staggered grid would meet
-  the 25 um rule with fewer groups, and was not tried.
 * The ECO's stage that finds the changed registers covers a change of
   reset value only. Another kind of fix needs its cone mapped anew, and
   equivalence is the guard.
@@ -385,8 +458,9 @@ Layout and drawn checks
 Timing and clocks
 -----------------
 
-* The grade's flow times ``scan_en`` for hold only. Its setup is left to
-  sign-off's shift mode (``constraints/oatmeal_stb_1g2_flow.sdc``).
+* The flows of releases 2.0 and 2.1 time ``scan_en`` for hold only, and no
+  sign-off before release 2.2 times it (section `Faults of the earlier
+  databases`_).
 * The grade's FF hold margin is +9.5 ps at sign-off, on the scan input path
   from ``scan_l2_in`` to ``u_l2_link.data_q[75]``. A top that adds hold
   uncertainty at that port has little room.

@@ -256,9 +256,12 @@ an unsent slot and a credit is held. The credit is taken at E(*s* + 1). The
 four beats are read from the FIFO macros at E(*s* + 2) to E(*s* + 5) and
 registered on the pins one edge later, so ``l2_valid`` is high in cycles *s* +
 3 to *s* + 6 with ``l2_last`` in the last. The next line can start in the cycle
-of the fourth read, which sends lines back to back. The Gray read pointer
-advances at E(*s* + 7), after the fourth beat has left. An ``l2_credit`` cycle
-is sampled into a flop and counted one edge later.
+of the fourth read, which sends lines back to back. The L2 samples the fourth
+beat at E(*s* + 7). The line is retired, and the Gray read pointer advances,
+three edges later at E(*s* + 10), unless the L2 side's synchronous reset is
+seen by then (section `Each reset alone`_). Up to three started lines are
+then ahead of the read pointer. An ``l2_credit`` cycle is sampled into a flop
+and counted one edge later.
 
 Ordering between threads
 ========================
@@ -439,7 +442,9 @@ Completion
 ----------
 
 ``commit{t}_ready`` of the flushing thread is low from cycle *n* + 2 until every
-line that is closing in cycle *f* + 1 has left on the L2 link. These are the
+line that is closing in cycle *f* + 1 has been retired by the L2 link, which
+is three ``clk_l2`` edges after the L2 took its fourth beat with ``rst_l2_n``
+high (section `L2 sender`_). These are the
 flushed lines and every line that closed earlier and has not yet left. Up to
 16 closing lines and 16 unread FIFO slots can be ahead of the flush, 32 lines
 in all, which a compare of the 5-bit pointers would alias. The lines are
@@ -512,7 +517,10 @@ at or past the target.
        this line publishes is taken as the target at E(*c* + 1).
    * - *p*
      - The synchronized read pointer is seen at or past the target
-       (*p* is *c* + 1 or later).
+       (*p* is *c* + 1 or later). If the last counted line leaves after
+       cycle *c*, with ``l2_last`` in ``clk_l2`` cycle *m*, the read pointer
+       advances at E(*m* + 4) of ``clk_l2`` and is seen two or three
+       ``clk_core`` edges later.
    * - *p* + 1
      - The registered compare is high.
    * - *p* + 2
@@ -565,8 +573,9 @@ Flush and resets
 A core reset clears the flag, both completions and their busy flops, so a
 flush pending when the core reset asserts is dropped with the lines. An L2
 reset alone leaves the flush and its completion running. The closed lines
-wait in the FIFO, the line in flight is sent again from its first beat, and
-the ready returns once the covered lines have left.
+wait in the FIFO, every line that the L2 may not have taken is sent again from
+its first beat, and the ready returns once the covered lines have been
+retired.
 
 Flush ECO
 ---------
@@ -827,8 +836,23 @@ already published in the FIFO are still sent, and a line whose write-out had
 not finished is dropped.
 
 An L2 reset clears the L2 link. The credits restart at ``L2_LINE_CREDITS``, and
-the line in flight is sent again from its first beat, because the read pointer
-advances only after the fourth beat. The core domain keeps its state.
+every line that the L2 may not have taken is sent again from its first beat.
+The core domain keeps its state.
+
+The L2 takes no beat that it samples while ``rst_l2_n`` is low. The link's
+synchronous reset follows the pin through two flops, so if the pin falls in
+``clk_l2`` cycle *n* the beats go on in cycles *n* to *n* + 2 (to *n* + 3
+within the synchronizer's resolution window), and the L2 takes none of them. A
+line whose fourth beat is on the pins in cycle *m* is sampled at E(*m* + 1)
+and retired at E(*m* + 4), and its retirement is cancelled whenever the
+synchronous reset is seen in cycle *m* + 2 or *m* + 3. That happens whenever
+the pin fell before E(*m* + 2), and so always when it was low at E(*m* + 1),
+even if the synchronizer resolves one edge late. Every line whose fourth beat
+is in cycle *n* - 1 or later is therefore sent again whole after the L2 side
+leaves reset, before any later line. The line whose fourth beat is in cycle
+*n* - 1 was taken by the L2 with the pin high, so the L2 receives it twice,
+the second copy identical. Lines whose fourth beat is in cycle *n* - 2 or
+earlier are retired and are not sent again.
 
 Both together
 -------------
@@ -1116,11 +1140,16 @@ that they fixed, are listed below.
    * - ``l2_reset_beats_before_internal_reset``
      - ``l2_valid`` has a synchronous reset, so beats may go out for up to
        two ``clk_l2`` edges after ``rst_l2_n`` falls, as the interface
-       allows.
+       allows. The L2 takes none of them, so the lines that they end are
+       not retired and are sent again whole (section `Each reset alone`_).
 
 The models leave out configuration packets other than the flush, more than
 one reset of each domain after power-on, and sizes beyond the smallest
-colliding case. The pipeline model has no resets and one load port.
+colliding case. The pipeline model has no resets and one load port. The
+message model takes an L2 reset at once, so that the last beat of a line
+that it sends is both received and retired. The beats that go on between
+the pin's fall and the link's reset, and the lines that they end, are left
+to the testbench.
 
 For release 1.1 both models take the flush at their smallest colliding sizes,
 two entries, two FIFO slots and four pointer values. The message model has the
@@ -1428,17 +1457,26 @@ Scan enable in the layout flow
 
 The layout flow of the grade reads its own constraints file,
 ``constraints/oatmeal_stb_1g2_flow.sdc``. It sources the constraints that
-both grades share and adds one exception, a setup false path from the
-``scan_en`` port. Sign-off reads the shared constraints alone.
+both grades share and adds one exception on the ``scan_en`` port. Sign-off
+reads the shared constraints alone.
 
-``scan_en`` is static in ``func``, where sign-off holds it at 0 by case
-analysis, and sign-off times its setup in ``scan_shift`` at 10 ns. Without
-the exception the flow times it at 833 ps, and repair builds a fast enable
-tree to all 16,800 scan flops and clock gates, for which the outline has no
-room. In the first trial of the grade, 9,950 endpoints failed the setup
-margin of repair, and repair added 5,087 buffers. In a trial with the
-exception, repair after the clock tree found 698 endpoints and added 1,281
-buffers. The hold paths from ``scan_en`` stay timed.
+``scan_en`` changes only in scan shift, where both clocks run at 10 ns and
+the port has an external delay of 3.0 ns, so its paths have 7.0 ns inside
+the block. In ``func`` sign-off holds it at 0 by case analysis. The flow
+runs at 833 ps, where timing ``scan_en`` would have repair build a fast
+enable tree to all 16,800 scan flops and clock gates, for which the outline
+has no room. In the first trial of the grade, 9,950 endpoints failed the
+setup margin of repair, and repair added 5,087 buffers.
+
+From release 2.2 on, sign-off leaves ``scan_en`` free in ``scan_shift`` and
+times its paths to both clocks there, setup and hold, and the flow holds its
+setup paths to 6.0 ns by a maximum delay, 1.0 ns inside the sign-off budget
+for the difference in parasitics. Its hold paths are timed in the flow at
+both clocks. Releases 2.0 and 2.1 declared its setup paths false in the flow
+and held it at 1 in ``scan_shift`` at sign-off, so no check of theirs timed a
+path from ``scan_en``, setup or hold. The sign-off of the earlier databases
+held it constant in both modes as well. Their flow timed it to ``clk_core``
+alone, at the functional period.
 
 Implementation
 --------------
@@ -1695,3 +1733,50 @@ order below:
 Equivalence proves the ECO netlist equal to the patched RTL. Release 2.1
 has its own sign-off configuration, whose frozen check starts from the
 base.
+
+Release 2.2
+===========
+
+Release 2.2 mends two faults of release 2.1 and of every database before it.
+An L2 reset alone could lose a line that the L2 never received (section
+`Each reset alone`_), and no sign-off check timed ``scan_en`` (section `Scan
+enable in the layout flow`_). It has release 2.1's function otherwise, T of
+32 after a core reset included. Since the L2 domain has no spare flop, the
+mend is laid out anew, at the grade's targets (section `Targets`_) and in
+release 2.0's outline, pins, pin order, ports, macro places and power grid,
+with the 50 spare groups of release 2.1.
+
+The change is a patch pair of its own, ``l2_retire/rtl.patch`` and
+``l2_retire/tb.patch``, applied to copies of release 2.1's sources. The
+frozen sources and the patches of releases 1.1 and 2.1 stay as released.
+
+Line retirement
+---------------
+
+The link passes the line end (``l2_valid`` and ``l2_last`` on the pins)
+through three flops that its synchronous reset clears, and moves the read
+pointer and its count of started lines from the third, with the reset low.
+The three flops add to the 16,789 registers of release 2.1. The cost is three
+``clk_l2`` cycles (3.75 ns) of every flush completion that waits for a line,
+and one more line ahead of the read pointer, which the 16 slots hold. The
+credit counter still counts starts, so the line rate is unchanged.
+
+Layout
+------
+
+``make retire`` synthesizes the patched RTL at 833 ps on the updated kit
+and lays it out with the stages and settings of the 2.1 base, the spare
+stage included (``flow/retire.mk``). The flow reads
+``constraints/oatmeal_stb_1g2_flow.sdc`` with ``SCAN_ENABLE_TIMED`` set. The
+pins are copied from ``flow/release_2_0_floorplan.def``, which
+``scripts/floorplan_def.py`` wrote from release 2.0's routed DEF with its
+rows and macro places and the checksum of its power grid, so the layout no
+longer needs the ECO of release 1.1. ``make check-retire`` compares the
+routed DEF with that file: the outline, 1,771 rows, 16 macro places, 1,227
+pins and the power grid are as released.
+
+Synthesis gives 79,225 cells (16,792 registers, 14,706 um2). The routed
+block has 91,592 placed cells, 650 of them spare, at 65.39% utilization and
+4.7% SLVT. The worst cell lies 23.17 um from its nearest group's centre,
+and the groups take 74.36 um2 (0.279% of the core). The scan chains hold
+1,036 or 1,037 flops on ``clk_core`` and 221 on ``clk_l2``.

@@ -53,8 +53,10 @@ the entry clock gates::
 
 The layout flow leaves ``scan_en`` free, so at 833 ps its paths to the
 16,749 scan flops and the clock gates were repaired as if they were
-functional. Sign-off holds ``scan_en`` at 0 in functional mode and times it
-at 10 ns in scan shift. The grade's flow reads
+functional. Sign-off holds ``scan_en`` at 0 in functional mode and at 1 in
+scan shift, so no sign-off check times its paths (the release notes, section
+Faults of the earlier databases; release 2.2 times them). The grade's flow
+reads
 ``constraints/oatmeal_stb_1g2_flow.sdc``, which adds a setup false path from
 ``scan_en`` to the shared constraints (hold stays timed). With it, trial 3's
 tree repair found 698 endpoints, inserted 1,281 buffers, took out 1,504 and

@@ -34,6 +34,8 @@ Run  Stage reached             WNS (ps)  TNS (ps)  Hold (ps)  GR overflow  DRC  
 21   grade, testbench fix      none      none      none       none         none     79,244  14,716
 22   release, four sign-offs   +36.3     0         +9.5       40 edges     0        79,244  14,716
 23   bench clock, 2 sign-offs  +36.3     0         +9.5       40 edges     0        79,244  14,716
+24   spare base, metal ECO     +31.4     0         +9.2       not read     0        79,260  14,716
+25   release 2.2, sign-off     +38.6     0         +11.1      47 edges     0        79,225  14,706
 ===  ========================  ========  ========  =========  ===========  =======  ======  ==========
 
 From run 06 on, the overflow is the router's last count of gcell edges over
@@ -103,3 +105,13 @@ after a core reset from two spare inverters, a NAND2 and a NOR2, with no
 cell added or moved and nothing changed on M6 to M9 or V5 to V9; both are
 recorded with SIGNOFF PASS. The wait fault is armed by port activity at a
 reset and runs at 833 and 900 ps. Record: ``24_release_2_1.rst``.
+
+Run 25 builds release 2.2: the L2 link retires a line three ``clk_l2``
+edges after the L2 samples its fourth beat and only with the L2 side's reset
+not seen, so that an L2 reset alone loses no line, and sign-off times
+``scan_en`` in scan shift. The testbench's L2 takes no beat sampled in
+reset, and its new case fails on release 2.1 and passes on release 2.2. The
+layout is new, from synthesis, in release 2.0's committed floorplan with 50
+spare groups, and its record run gives SIGNOFF PASS with 30 checks. CI
+builds only the frozen database and release 2.2. Record:
+``25_release_2_2.rst``.
