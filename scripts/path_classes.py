@@ -30,8 +30,9 @@ CLASSES = [
 ]
 TITLES = dict(CLASSES)
 
+# The spare groups of the layout are cells of the top, named by group
 UNITS = re.compile(r"^u_(core_reset|l2_reset|reset_control|commit\d|queue\d|forward\d|arbiter|drain|combine|"
-                   r"write_out|fifo|l2_link)\.")
+                   r"write_out|fifo|l2_link)\.|^spare_g\d+_\w+$")
 SYNCHRONIZER = re.compile(r"(^|\.)u_\w+_sync\.|^u_(core|l2)_reset\.")
 MACRO = re.compile(r"\.u_(drain_)?ram_\w+\.")
 
