@@ -13,7 +13,11 @@ This interface is that of release 1.1, which adds the flush (section
 flush and ignores mask bit 2 of a configuration packet. Release 2.0 has the
 interface of release 1.1 with ``clk_core`` at 833 ps, and release 2.1
 differs from release 2.0 only in the value of T after a core reset (section
-`Configuration packets`_). The ports are the same in all of them.
+`Configuration packets`_). Release 2.2 is this interface as written: it
+differs from release 2.1 in the lines sent again after an L2 reset and in the
+flush completion (sections `Reset behaviour at the ports`_ and
+`Completion`_), which releases up to 2.1 do not meet. The ports are the same
+in all of them.
 
 The function holds with ``clk_core`` at its rated period (900 ps, or 833 ps
 from release 2.0 on) or slower and ``clk_l2`` at 1250 ps or slower, in any

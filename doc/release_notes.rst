@@ -82,6 +82,14 @@ coverage 100% of lines and branches, mutants 29 of 30 and 17 of 20, and 19 of
 2.0's floorplan keeps the outline, pins, pin order, ports and the 16 macro
 places.
 
+From a clean clone of commit ``ad4b198``, ``make signoff-retire`` rebuilt
+the layout with the checksums below, passed ``make check-retire``,
+equivalence and the four-state check, and gave **SIGNOFF PASS** with
+``--release``, 31 checks with the record (run 25). The path report that the
+target runs last then stopped on a path from a spare flop, which
+``scripts/path_classes.py`` now classes as a scan path. The hand-off views
+pass ``make check-views`` against the record run, worst optimism 0.4 ps.
+
 =========================================  ====================================
 File                                       MD5
 =========================================  ====================================
@@ -397,8 +405,11 @@ The items below are open on the released databases.
 Release 2.2
 -----------
 
-* Release 2.2's ``--release`` sign-off from a clean clone had not been made
-  at this commit.
+* The testbench's twelve runs take 45 s in all, over the 40 s that the
+  sign-off command asks for, so its gate simulation and mutants run slowly.
+* The views of release 2.2 were judged in the project's own build against
+  the record run, not in the clean clone.
+* Sampled DRC drew one seed's 62 of the 308 windows of the new layout.
 * A line whose fourth beat is in the cycle before ``rst_l2_n`` falls reaches
   the L2 twice, as identical copies, because the block cannot tell that
   edge from one inside the synchronizer's resolution window. The L2 must

@@ -54,7 +54,12 @@ On release 2.2 the group passes (sign-off ``bench``, this run):
 
 With the corrected L2 receiver, the older case
 ``l2_reset_beats_before_internal_reset`` fails on release 2.1 too, as the
-second line above shows. The flush workload's worst time from a flush to
+last line above shows, and on release 2.2 it sees 16 of 16 cut lines sent
+again (4 before). A copy of release 2.2's link that retires one edge early
+passed every older check and failed only the new case, at both periods
+(``position 4 ... not sent again within 400 cycles``). The reference accepts
+the line whose fourth beat is in the cycle before the fall with or without
+its copy; only the new case requires the copy. The flush workload's worst time from a flush to
 its ready rose from 44 to 48 core cycles, the three ``clk_l2`` cycles of the
 later retirement.
 
@@ -157,8 +162,37 @@ The fault ``retire_at_fourth_beat`` was caught by ``test=reset_timeout_cases``
 holds nothing``), ahead of the new case's group. Sampled DRC drew 62 of the
 308 windows with no violation; the others were not drawn for release 2.2.
 
-5. Not checked
+5. Release run from a clean clone
+=================================
+
+A clean clone of commit ``ad4b198`` ran ``make signoff-retire`` with an empty
+build folder and an empty HOME, in 4,000 s. It rebuilt the layout with the
+README's checksums (DEF ``ec112e25b9372a9c215c1c054f82b6c0``), passed ``make
+check-retire``, ``make equivalence-retire`` (EQUIVALENT) and ``make
+four-state-retire`` (4 passed), and the sign-off with ``--release``:
+
+::
+
+    PASS  bench        16 of 16 items passed, 1362 s
+            note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+    PASS  faults       19 of 19 items passed, 1218 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS oatmeal_stb_retire: 31 passed; not applicable: antenna, rebuilt, levels
+
+The target's last step, ``make path-report-retire``, then stopped:
+``spare_g05_flop is in no unit of the design, so the path has no class``.
+``scripts/path_classes.py`` now takes the spare groups as cells of the top,
+and the report on the record run's extraction passes, worst setup +38.1 ps
+(forwarding compare and pick), with its bad case rejected. ``make
+signoff-views SIGNOFF_VIEWS=retire`` in the project's build passes against
+the record run: worst optimism 0.4 ps, both bad cases rejected. A CI trial
+on a fresh clone of ``ad4b198`` passed in 932 s beside the release run.
+
+6. Not checked
 ==============
+
+* The testbench's runs take 45 s in all, over the sign-off command's 40 s.
+* The views were not judged in the clean clone.
 
 * The sampled DRC drew one seed's 62 windows of the new layout, and no
   other seed was run.

@@ -36,7 +36,7 @@ Release 2.2 was recorded at 833 ps on the updated kit with
 **SIGNOFF PASS**, 30 checks, with setup +38.6 ps and hold +11.1 ps at FF,
 every `scan_en` path timed in scan shift, 19 of 19 faults caught, and the
 frozen outline, pins, pin order, ports and macro places of release 2.0.
-Its `--release` run from a clean clone had not been made at this commit.
+From a clean clone of commit `ad4b198`, `make signoff-retire` rebuilt the layout with the checksums below, passed `make check-retire`, equivalence and the four-state check, and gave **SIGNOFF PASS** with `--release`, 31 checks, record included (run 25). Its last step, the path report, then stopped on a spare flop's path, which the next commit classes. The views pass `make check-views` against the record run (worst optimism 0.4 ps).
 
 `make checksums` compares the databases that the current checkout builds
 with the table below. The databases of releases 1.0 to 2.1 are built at
@@ -87,12 +87,15 @@ sign-off runs named, unless another source is named.
 
 The full list is in the release notes, section Open items.
 
-- Release 2.2's `--release` sign-off from a clean clone had not been made
-  at this commit.
+- The testbench's twelve runs take 45 s in all, over the 40 s that the
+  sign-off command asks for, which slows its gate simulation and mutants.
+- The views of release 2.2 were judged in the working build, not in the
+  clean clone.
 - The frozen database's `--release` sign-off last ran from a clean clone at
   `ab7b15e`, and its inputs are unchanged (its checksums match).
 - Sampled DRC draws 62 of the 308 windows a run. Release 2.2's record run
-  drew one seed; windows never drawn are listed in run 25.
+  drew one seed with no violation, and the other 246 windows of the new
+  layout were not drawn.
 - The macros have a typical view only, so their paths, power and IR drop
   are estimates, and no top level has read the hand-off views.
 - Five mutants survive on the frozen RTL (read as equivalent) and some of
