@@ -92,14 +92,16 @@ The full list is in the release notes, section Open items.
 - The views of release 2.2 were judged in the working build, not in the
   clean clone.
 - The frozen database's `--release` sign-off last ran from a clean clone at
-  `ab7b15e`, and its inputs are unchanged (its checksums match).
+  `ab7b15e`. Its constraints file has since gained the `SCAN_ENABLE_TIMED`
+  branch, which it leaves unset, and it rebuilds with the checksums below.
 - Sampled DRC draws 62 of the 308 windows a run. Release 2.2's record run
   drew one seed with no violation, and the other 246 windows of the new
   layout were not drawn.
 - The macros have a typical view only, so their paths, power and IR drop
   are estimates, and no top level has read the hand-off views.
-- Five mutants survive on the frozen RTL (read as equivalent) and some of
-  the same kinds on the patched RTL. Two testbench cases have never failed.
+- Five mutants survive on the frozen RTL (read as equivalent), and one of
+  30 and three of 20 on release 2.2's RTL. Two testbench cases have never
+  failed.
 - The wait fault after a reset, coverage and mutants of the patched RTL are
   not in CI, for its time.
 
